@@ -237,6 +237,9 @@ module rss_slice
   logic [2:0]  line_room;
   logic [2:0]  store_count;
   logic [15:0] posted;
+  logic [2:0]  posted_bound;
+  logic [4:0]  posted_after_line;
+  logic [2:0]  next_line_bound;
   logic        tail_in_line;
   logic [15:0] sum_base;
   logic [2:0]  sum_step;
@@ -323,6 +326,7 @@ module rss_slice
   logic        fill_held;
   logic        fill_held_error;
   logic [6:0]  fill_held_ring;
+  logic [2:0]  fill_held_bound;
   logic [3:0][57:0] fill_held_slot;
   logic        fill_clk;
   logic        base_valid;
@@ -332,13 +336,17 @@ module rss_slice
   logic        launch_valid;
   logic [6:0]  launch_ring;
   logic [13:0] launch_index;
+  logic [2:0]  launch_bound;
   logic [6:0]  fetch_ring;
+  logic [2:0]  fetch_bound;
   logic [QUEUE_DEPTH-1:0][6:0] queue_ring;
+  logic [QUEUE_DEPTH-1:0][2:0] queue_bound;
   logic [2:0]  queue_write;
   logic [2:0]  queue_read;
   logic [2:0]  queue_read_next;
   logic [3:0]  queue_count;
   logic [6:0]  fill_ring;
+  logic [2:0]  fill_bound;
   logic        fill_request;
   logic        fill_take;
   prefetch_phase_t prefetch_phase;
@@ -639,7 +647,7 @@ module rss_slice
   assign line_room = 3'd4 - {1'b0, fetch[1:0]};
   assign store_count = cache_room < line_room ? cache_room : line_room;
   assign posted = tail - fetch;
-  assign tail_in_line = posted[15:3] == 13'd0 && posted[2:0] < store_count;
+  assign tail_in_line = fill_held_bound < store_count;
   assign store_end = {1'b0, fetch[1:0]} + store_count;
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -650,8 +658,9 @@ module rss_slice
   assign second_needed = (store_slots[0] & store_slots[2]) | (store_slots[1] & store_slots[3]);
 
   // Check for the next read. After a return the ring wants one more only if
-  // the line's end bounded the store ahead of head + 4 and of tail.
-  assign fill_more = fill_store & line_room < cache_room & (posted[15:3] != 13'd0 | posted[2:0] > line_room);
+  // the line's end bounded the store ahead of head + 4 and of the tail taken
+  // at the request. A doorbell since then has left the ring wanting a read.
+  assign fill_more = fill_store & line_room < cache_room & fill_held_bound > line_room;
   assign frame_more = stage_frame & stage_enabled & ~stage_reading & fetch != tail;
   assign prefetch_room = fetch != tail & fetch[2:0] - head[2:0] != 3'd4;
   assign prefetch_go = stage_prefetch & stage_enabled & ~stage_reading & prefetch_room;
@@ -674,7 +683,7 @@ module rss_slice
       sum_step = 3'd1;
     end else if (stage_fill) begin
       sum_base = fetch;
-      sum_step = store_count;
+      sum_step = fill_stored;
     end else begin
       sum_base = back;
       sum_step = waiting_count;
@@ -721,8 +730,6 @@ module rss_slice
       pointer_value = head;
     end else if (stage_fill && !fill_store) begin
       pointer_value = fetch;
-    end else if (stage_fill && tail_in_line) begin
-      pointer_value = tail;
     end else begin
       pointer_value = pointer_sum;
     end
@@ -743,7 +750,7 @@ module rss_slice
 
   // Mark a ring whose cache holds two descriptors or fewer
   assign cache_used = fetch[2:0] - head[2:0];
-  assign fill_stored = tail_in_line ? posted[2:0] : store_count;
+  assign fill_stored = tail_in_line ? fill_held_bound : store_count;
   assign low_write = (ring_frame & frame_use) | (ring_fill & fill_store) | enable_go;
   always_comb begin
     if (ring_frame) begin
@@ -1209,11 +1216,21 @@ module rss_slice
     end
   end
 
+  // Bound the slots that a read may store by the tail at its request: the
+  // count of posted slots from the read's first slot, saturated at 7, since
+  // a store takes at most 4. A return's next read starts at the next line;
+  // it is launched only when the tail lies beyond that line's start.
+  assign posted_bound = posted[15:3] != 13'd0 ? 3'd7 : posted[2:0];
+  assign posted_after_line = {1'b0, posted[3:0]} - {2'b0, line_room};
+  assign next_line_bound = posted[15:4] != 12'd0 || posted_after_line[4:3] != 2'd0 ? 3'd7 : posted_after_line[2:0];
+
   always_ff @(posedge clk) begin
     launch_ring <= stage_ring;
     launch_index <= fill_launch ? fetch[15:2] + 14'd1 : fetch[15:2];
+    launch_bound <= stage_fill ? next_line_bound : posted_bound;
     if (launch_valid) begin
       fetch_ring <= launch_ring;
+      fetch_bound <= launch_bound;
       fetch_address <= base_address + {44'd0, launch_index & base_mask};
     end
   end
@@ -1239,6 +1256,7 @@ module rss_slice
   always_ff @(posedge clk) begin
     if (fetch_take) begin
       queue_ring[queue_write] <= fetch_ring;
+      queue_bound[queue_write] <= fetch_bound;
     end
   end
 
@@ -1248,8 +1266,10 @@ module rss_slice
   always_ff @(posedge clk) begin
     if (fetch_take && queue_write == queue_read_next) begin
       fill_ring <= fetch_ring;
+      fill_bound <= fetch_bound;
     end else begin
       fill_ring <= queue_ring[queue_read_next];
+      fill_bound <= queue_bound[queue_read_next];
     end
   end
 
@@ -1267,6 +1287,7 @@ module rss_slice
 
   always_ff @(posedge fill_clk) begin
     fill_held_ring <= fill_ring;
+    fill_held_bound <= fill_bound;
     fill_held_error <= fill_error;
     for (int s = 0; s < 4; s++) begin
       fill_held_slot[s] <= fill_data[128*s+6 +: 58];
