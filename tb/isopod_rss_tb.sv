@@ -1345,6 +1345,7 @@ module isopod_rss_tb;
       int line_index;
       bit posted;
       int c;
+      longint slot_address;
       reads_seen++;
       if (!ring_of_address(ar.addr, r, gen)) begin
         fail($sformatf("descriptor read of %016h outside every ring", ar.addr));
@@ -1377,10 +1378,20 @@ module isopod_rss_tb;
       if (!posted && ring_state[r] == ST_ENABLED)
         fail($sformatf("descriptor read of ring %0d line %0d holds no posted descriptor (head %0d tail %0d)", r,
                        line_index, ring_head[r], host_tail[r]));
+      // Host memory serves the line now, so every descriptor posted so far
+      // must still be in it
+      for (int s = 0; s < 4; s++) begin
+        slot_address = longint'(ar.addr) + 16 * s;
+        // Test for the entry on its own: the simulator evaluates both operands
+        // of && and its read of a missing key would add one
+        if (expect_desc.exists(slot_address)) begin
+          if (ar.data[128 * s +: 128] != expect_desc[slot_address])
+            fail($sformatf("posted descriptor at %016h was overwritten before its fetch", slot_address));
+        end
+      end
     endfunction
 
     function void read_return(input ar_t ar, input logic [511:0] data, input logic [1:0] resp);
-      longint slot_address;
       if (ar.ring < 0) return;
       ring_reads[ar.ring]--;
       if (resp != 0) begin
@@ -1392,15 +1403,6 @@ module isopod_rss_tb;
           drop_open_frames(ar.ring, cycle - 32, 1'b0);
         end
         return;
-      end
-      for (int s = 0; s < 4; s++) begin
-        slot_address = longint'(ar.addr) + 16 * s;
-        // Test for the entry on its own: the simulator evaluates both operands
-        // of && and its read of a missing key would add one
-        if (expect_desc.exists(slot_address)) begin
-          if (data[128 * s +: 128] != expect_desc[slot_address])
-            fail($sformatf("posted descriptor at %016h was overwritten before its fetch", slot_address));
-        end
       end
     endfunction
 
@@ -1814,6 +1816,9 @@ module isopod_rss_tb;
           ar.stamp = sb.cycle;
           ar.due = sb.cycle + longint'($urandom_range(r_latency_max, r_latency_min));
           ar.error = 1'b0;
+          // Host memory serves the line when it accepts the read: descriptors
+          // posted later are not in the returned data
+          ar.data = sb.memory_read(ar.addr);
           sb.read_address(ar);
           if (ar.ring >= 0 && ar.ring == r_error_ring) begin
             ar.error = 1'b1;
@@ -1992,7 +1997,7 @@ module isopod_rss_tb;
     r_list.delete(pick);
     r_active = 1'b1;
     m_axi_rid = r_current.id;
-    m_axi_rdata = r_current.error ? sb.garbage_line(r_current.addr) : sb.memory_read(r_current.addr);
+    m_axi_rdata = r_current.error ? sb.garbage_line(r_current.addr) : r_current.data;
     m_axi_rresp = r_current.error ? 2'b10 : 2'b00;
     m_axi_rlast = 1'b1;
     m_axi_rvalid = 1'b1;
@@ -2467,6 +2472,9 @@ module isopod_rss_tb;
     flow_t flow;
     logic [319:0] other_key;
     logic [63:0] entries;
+    int read_mark;
+    int wait_count;
+    bit in_flight;
     sb.watchdog_cycles = 80000;
     apply_reset(5, 0.3);
     wait_cycles(3);
@@ -2550,6 +2558,31 @@ module isopod_rss_tb;
     check_ring_registers(20, 1'b1);
     check_ring_registers(90, 1'b1);
     check_ring_registers(300, 1'b1);
+
+    sb.progress("doorbell while the ring's descriptor read is in flight");
+    // The interface's ring rules: a return stores slots only up to the tail
+    // taken when its read was requested
+    r_latency_min = 150;
+    r_latency_max = 150;
+    ring_up(7, 6, 4, 0);
+    read_mark = sb.ring_read_count[7];
+    post(7, 1);
+    wait_count = 0;
+    while (sb.ring_read_count[7] == read_mark && wait_count < 2000) begin
+      @(posedge clk);
+      wait_count++;
+    end
+    if (sb.ring_read_count[7] == read_mark) sb.fail("ring 7: no descriptor read after the first doorbell");
+    post(7, 3);
+    in_flight = r_active && r_current.ring == 7;
+    foreach (r_list[i]) if (r_list[i].ring == 7) in_flight = 1'b1;
+    if (!in_flight) sb.fail("ring 7: the read returned before the second doorbell, so the case was not reached");
+    for (int n = 0; n < 4; n++) sb.queue_frame(frame_to(7, 100, 0));
+    wait_idle(4000, "frames to ring 7");
+    r_latency_min = 6;
+    r_latency_max = 6;
+    drain_lines(4000);
+    check_ring_registers(7, 1'b1);
 
     sb.progress("requests with a bad format");
     bad_request(sb.new_request(0, 0, 32'h0), 1);

@@ -296,6 +296,7 @@ package isopod_rss_tb_pkg;
     int ring;
     int gen;
     bit error;
+    logic [511:0] data;  // host memory's line when the read was accepted
   } ar_t;
 
   localparam int RK_NONE = 0;
