@@ -45,8 +45,13 @@ CELL_AREA_UM2                  := $(shell awk '$$1 == "cell_area_um2" || $$1 == 
 CORE_AREA_UM2                  := $(shell awk 'BEGIN { print ($(MACRO_AREA_UM2) + $(CELL_AREA_UM2)) / $(CORE_UTILIZATION_TARGET) }')
 LEAST_WIDTH_UM                 := $(shell awk 'BEGIN { print $(NORTH_ROW_MACROS) * $(MACRO_WIDTH_UM) + $(NORTH_ROW_MACROS) / 2 * $(PIN_CHANNEL_UM) }')
 LEAST_HEIGHT_UM                := $(shell awk 'BEGIN { print 2 * $(MACRO_HEIGHT_UM) + $(MIDDLE_BAND_UM) }')
-CORE_WIDTH_UM                  := $(shell awk 'BEGIN { w = sqrt($(CORE_AREA_UM2) * $(CORE_ASPECT)); if (w < $(LEAST_WIDTH_UM)) w = $(LEAST_WIDTH_UM); print $(GRID_X_UM) * int(w / $(GRID_X_UM) + 0.999) }')
-CORE_HEIGHT_UM                 := $(shell awk 'BEGIN { h = $(CORE_AREA_UM2) / $(CORE_WIDTH_UM); if (h < $(LEAST_HEIGHT_UM)) h = $(LEAST_HEIGHT_UM); print $(GRID_Y_UM) * int(h / $(GRID_Y_UM) + 0.999) }')
+DERIVED_CORE_WIDTH_UM          := $(shell awk 'BEGIN { w = sqrt($(CORE_AREA_UM2) * $(CORE_ASPECT)); if (w < $(LEAST_WIDTH_UM)) w = $(LEAST_WIDTH_UM); print $(GRID_X_UM) * int(w / $(GRID_X_UM) + 0.999) }')
+DERIVED_CORE_HEIGHT_UM         := $(shell awk 'BEGIN { h = $(CORE_AREA_UM2) / $(DERIVED_CORE_WIDTH_UM); if (h < $(LEAST_HEIGHT_UM)) h = $(LEAST_HEIGHT_UM); print $(GRID_Y_UM) * int(h / $(GRID_Y_UM) + 0.999) }')
+# The outline is frozen with the RTL (Specification, section Outline): the
+# derivation above gave this core from the netlist of the freeze, and later
+# netlists keep it. The derived figures stay for comparison only.
+CORE_WIDTH_UM                  := 366.12
+CORE_HEIGHT_UM                 := 244.08
 export DIE_AREA                := 0 0 $(shell awk 'BEGIN { print $(CORE_WIDTH_UM) + 2 * $(CORE_MARGIN_UM), $(CORE_HEIGHT_UM) + 2 * $(CORE_MARGIN_UM) }')
 export CORE_AREA               := $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(shell awk 'BEGIN { print $(CORE_WIDTH_UM) + $(CORE_MARGIN_UM), $(CORE_HEIGHT_UM) + $(CORE_MARGIN_UM) }')
 
