@@ -393,3 +393,41 @@ synchronously at every edge while asserted: valid bits, counters, state
 machines, handshake registers, ring states and written flags. Data registers
 have no reset, because the kit's scan flops have no reset pin and a gate on
 every data flop would cost about 14,000 cells.
+
+Outline
+-------
+
+The outline is derived from the area of the synthesized netlist at RTL freeze
+(RTL of commit f8ddeaa, synthesis of run 06) at 62% utilization, with the
+core about 3:2 and its long side east to west:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Macro area, 33 macros
+     - 38,342.3 um2
+   * - Standard-cell area after synthesis
+     - 15,147.4 um2
+   * - Area added by the scan flop swap
+     - 1,737.4 um2
+   * - Core area at 62%: (38,342.3 + 15,147.4 + 1,737.4) / 0.62
+     - 89,076 um2
+   * - Width: square root of 1.5 x 89,076 = 365.5 um, at least the north
+       macro row's 347.84 um, rounded up to 1.08 um
+     - 366.12 um
+   * - Height: 89,076 / 366.12 = 243.3 um, at least two macro rows and the
+       middle band (228 um), rounded up to 2.16 um
+     - 244.08 um
+   * - Core (aspect 1.50)
+     - 366.12 x 244.08 um
+   * - Die: the core with 1.08 um on every side
+     - 368.28 x 246.24 um
+   * - Utilization of the core at the floorplan
+     - 61.8%
+
+The flow holds this outline from the freeze on (``flow/config.mk``); it still
+computes the derivation from each new netlist for comparison. The rows, macro
+places and pin channels inside it are in the floorplan guide (Floorplan,
+sections Core size and Rows).
