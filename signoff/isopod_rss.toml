@@ -67,8 +67,8 @@ reason = "read and write addresses are 64-byte aligned (interface, Frames and bu
 
 [[allow]]
 what = "constant_output"
-names = ["m_axi_awlen", "m_axi_arlen", "m_axi_awsize", "m_axi_arsize", "m_axi_awburst", "m_axi_arburst", "m_axi_awid", "m_axi_arid[2]", "m_axi_arid[3]"]
-reason = "every transfer is one 64-byte INCR beat, writes use ID 0 and reads the slice number (0 to 3)"
+names = ["m_axi_awlen", "m_axi_arlen", "m_axi_awsize", "m_axi_arsize", "m_axi_awburst", "m_axi_arburst", "m_axi_awid", "m_axi_arid[3]", "m_axi_wlast"]
+reason = "every transfer is one 64-byte INCR beat, so every write beat is its last; writes use ID 0 and reads the slice number (0 to 3), whose top ID bit is tied; bit 2 comes from the read skid register's unused slice bit, which synthesis keeps"
 
 [[retimed]]
 registers = ["u_issuer.queue_address*", "u_issuer.u_aw.main_data*", "u_issuer.u_aw.spare_data*"]
