@@ -370,8 +370,23 @@ sequence number) to find the ring of a write that failed, and a queue of
 outstanding writebacks to send each one's event when its response returns.
 With 8 entries the queue covers a write response time of 32 cycles at the
 goal of 760 frames per 1,000 cycles (8 lines of 4 frames in 42 cycles at the
-bound of 0.19 lines a cycle). A longer response time lowers the rate to about
-``4 x 8 / latency`` frames a cycle, without loss.
+bound of 0.19 lines a cycle). A longer response time ``L`` lowers the rate,
+without loss. Two queues then bound it: the 34 outstanding frames (a queue of
+32 and a head register of 2) give ``34 / (L + 4)`` frames a cycle, and the 8
+writeback lines, each held ``L + 3`` cycles, give ``4 x 8 / (L + 3)`` when every
+line carries 4 frames. At 300 cycles that is 112 and 105 frames per 1,000
+cycles.
+
+The writeback bound holds while line completions are spread out. Each ring has
+one completion line, so a frame that starts a ring's next line waits in the
+slice until the previous line has entered the writeback queue, and the issuer,
+which takes frames in order, stops meanwhile. A burst of ``B`` lines that
+complete together costs about ``(B / 8 - 1)(L + 3)`` cycles, less the data of
+one pass of frames. The queue run of the testbench completes 128 lines in one
+pass and measures 83 frames per 1,000 cycles at 300 cycles. A copy of that
+run with monitors on the issuer and the slices (seed 1, not kept in the
+repository) measured a stall of 3,349 cycles in its window of 12,221, against
+about 3,340 from the formula.
 
 The read channel serves the slices in turn (``arid`` is the slice number), and
 each return goes to the slice that its ``rid`` names.
