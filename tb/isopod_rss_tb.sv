@@ -188,6 +188,8 @@ module isopod_rss_tb;
     int ring_writebacks[RINGS];
     int ring_last_wb_slots[RINGS];
     int ring_last_wb_first[RINGS];
+    // Frames a run knows to wait in their slice for a descriptor
+    bit frame_waiting[int];
     int generation_serial = 0;
     int region_owner[longint];
     int region_gen[longint];
@@ -733,7 +735,8 @@ module isopod_rss_tb;
             if (f.cand_ring[c] == r && f.cand_fate[c] == FATE_WRITE) touched = 1'b1;
           end
           if (touched) begin
-            if (all) begin
+            // A frame known to wait for its descriptor can only be dropped
+            if (all || frame_waiting.exists(id)) begin
               for (int c = 0; c < f.candidates; c++) begin
                 if (f.cand_ring[c] == r && f.cand_fate[c] == FATE_WRITE) begin
                   f.cand_fate[c] = FATE_DISABLED;
@@ -1486,6 +1489,7 @@ module isopod_rss_tb;
       meet_table = 1'b0;
       expected_events.delete();
       expect_desc.delete();
+      frame_waiting.delete();
     endfunction
 
   endclass
@@ -3417,10 +3421,17 @@ module isopod_rss_tb;
     int status;
     longint release_edge;
     longint step;
+    int id;
+    int read_mark;
+    int write_mark;
+    int wait_count;
+    int latency_min;
+    int latency_max;
+    bit in_flight;
     sb.watchdog_cycles = 60000;
     apply_reset(5, 0.3);
     wait_cycles(3);
-    rings = '{5, 133, 260, 6, 390};
+    rings = '{5, 133, 260, 6, 390, 391};
     write_key(MS_KEY);
     table_for_rings(rings);
     set_timeout(4096);
@@ -3463,6 +3474,51 @@ module isopod_rss_tb;
     ring_up(5, 5, 3, 32);
     for (int n = 0; n < 10; n++) sb.queue_frame(frame_to(5, 100, 0));
     wait_idle(4000, "ring 5 after the new base");
+
+    sb.progress("disable of ring 391 with a frame waiting for its descriptor");
+    latency_min = r_latency_min;
+    latency_max = r_latency_max;
+    r_latency_min = 200;
+    r_latency_max = 200;
+    ring_up(391, 6, 2, 0);
+    wait_idle(2000, "ring 391 set-up");
+
+    // Post one descriptor and wait for its read to leave
+    read_mark = sb.ring_read_count[391];
+    post(391, 1);
+    wait_count = 0;
+    while (sb.ring_read_count[391] == read_mark && wait_count < 2000) begin
+      @(posedge clk);
+      wait_count++;
+    end
+    if (sb.ring_read_count[391] == read_mark) sb.fail("ring 391: no descriptor read after the doorbell");
+
+    // Send one frame and let it reach its slice
+    id = frame_to(391, 100, 0);
+    sb.queue_frame(id);
+    wait_accepted(id, 1000);
+    wait_cycles(30);
+    in_flight = r_active && r_current.ring == 391;
+    foreach (r_list[i]) if (r_list[i].ring == 391) in_flight = 1'b1;
+    if (!in_flight)
+      sb.fail("ring 391: the descriptor read returned before the disable, so the case was not reached");
+
+    // Disable with the frame still waiting
+    sb.progress($sformatf("frame %0d accepted at cycle %0d waits, disabling ring 391", id, sb.frames[id].accept_edge));
+    sb.frame_waiting[id] = 1'b1;
+    write_mark = sb.data_writes_seen;
+    simple(OP_DISABLE, 391, 32'h0);
+    if (sb.data_writes_seen != write_mark)
+      sb.fail($sformatf("ring 391: %0d data writes after the disable of a ring with a waiting frame",
+                        sb.data_writes_seen - write_mark));
+    if (sb.frames[id].fate != FATE_DISABLED)
+      sb.fail($sformatf("frame %0d waiting at the disable of ring 391 ended with fate %0d, expected a drop as disabled",
+                        id, sb.frames[id].fate));
+    wait_idle(2000, "disable of ring 391");
+    check_counters();
+    check_ring_registers(391, 1'b1);
+    r_latency_min = latency_min;
+    r_latency_max = latency_max;
 
     sb.progress("disable with only a descriptor read in flight");
     ring_up_async(6, 6, 2, 16);
