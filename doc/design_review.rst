@@ -66,12 +66,12 @@ run in this repository that covers it. Bench runs are named by their plusarg
      - A corner-rooted tree with delay chains and unbalanced clock gates reached 61 to 82 ps of skew at SS.
      - Medium
      - A trunk to the block centre and a balanced H-tree, ungated branches matched to the gate delay, designed for 30 ps at SS.
-     - Hand-off clock report (``make clock-report``) per sink group at SS and FF in both modes, run 04: insertion 317.9 to 349.2 ps and skew 31.3 ps at SS, 201.1 to 230.5 ps and 29.5 ps at FF. The tree is one balanced tree with the SRAM clock pins on the register tree, not the planned hand-built trunk and H-tree, which missed both targets in trial
+     - Hand-off clock report (``make clock-report``) per sink group at SS and FF in both modes, run 04: insertion 317.9 to 349.2 ps and skew 31.3 ps at SS, 201.1 to 230.5 ps and 29.5 ps at FF; run 06 (RTL freeze): 339.0 to 370.7 ps and 31.8 ps at SS, 215.8 to 243.0 ps and 27.2 ps at FF. The tree is one balanced tree with the SRAM clock pins on the register tree, not the planned hand-built trunk and H-tree, which missed both targets in trial
    * - DR11
      - SRAM inputs need 50 ps of hold at every corner, so hold buffers came to about 9% of cell area against 7%.
      - Medium
      - Hold repair may use the kit's ``HB*`` cells, and the key and staging write-data registers sit on the same tap as their loads.
-     - Clock report, run 04: hold buffers 4.47% of standard-cell area after hold repair at FF
+     - Clock report after hold repair at FF: hold buffers 4.47% of standard-cell area in run 04 and 4.57% in run 06
    * - SR1
      - Head marked both started and completed frames, so a timeout during a long frame wrote back a completion that did not exist yet, and the real one was never written.
      - High

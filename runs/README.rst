@@ -5,6 +5,10 @@ Each row is one run that decided something. Slack is at the slow corner, in
 ps; hold is the worst hold slack after hold repair. A dash means that the run
 did not reach that figure.
 
+The RTL is frozen at commit f8ddeaa (run 06), with the core at
+366.12 x 244.08 um and the die at 368.28 x 246.24 um. Since then an RTL change
+needs a reason from a report, a review or a failing test, and its run names it.
+
 .. list-table::
    :header-rows: 1
 
@@ -62,3 +66,12 @@ did not reach that figure.
      - -
      - -
      - -
+   * - 06 fill-bound fix, RTL freeze
+     - b5970cf
+     - GDS
+     - +41.4
+     - 0
+     - +8.9 (FF)
+     - 1,164 (adjusted capacity; detailed route clean)
+     - 0
+     - 104,744 / 15,147 um2
