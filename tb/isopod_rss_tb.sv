@@ -181,6 +181,7 @@ module isopod_rss_tb;
     longint ring_werr_edge[RINGS];
     int ring_reads[RINGS];
     int ring_read_count[RINGS];
+    longint ring_read_edge[RINGS];
     int ring_wb_inflight[RINGS];
     int ring_events_pending[RINGS];
     bit ring_repost[RINGS];
@@ -1358,6 +1359,7 @@ module isopod_rss_tb;
       ar.ring = r;
       ar.gen = gen;
       ring_read_count[r]++;
+      ring_read_edge[r] = cycle;
       if (read_log_on) read_log[r / 128].push_back(r);
       if (trace) $display("TRACE cycle %0d: descriptor read %016h ring %0d head %0d", cycle, ar.addr, r, ring_head[r]);
       if (idle_ring >= 0 && r != idle_ring) fail($sformatf("descriptor read of ring %0d during the idle check", r));
@@ -3353,8 +3355,83 @@ module isopod_rss_tb;
     simple(OP_DISABLE, 171, 32'h0);
     simple(OP_DISABLE, 298, 32'h0);
 
+    read_beside_stopped_ring();
     event_order();
     check_counters();
+  endtask
+
+  task automatic wait_read_of(input int r, input int mark, input int cap);
+    int n;
+    n = 0;
+    while (sb.ring_read_count[r] == mark) begin
+      @(posedge clk);
+      n++;
+      if (n > cap) begin
+        sb.fail($sformatf("ring %0d: no descriptor read within %0d cycles", r, cap));
+        return;
+      end
+    end
+  endtask
+
+  // A ring stopped by a read error while a doorbell left it wanting another
+  // read must take no turn in its slice's read schedule. Its turn would show
+  // as a later read for a frame on another ring of the slice, so time that
+  // read with and without the doorbell. Both rings are in slice 1.
+  task automatic read_beside_stopped_ring();
+    int rings[$];
+    int stopped;
+    int running;
+    int id;
+    int mark;
+    int errors_before;
+    bit in_flight;
+    longint delay[2];
+    stopped = 143;
+    running = 140;
+    rings = '{stopped, running};
+    table_for_rings(rings);
+    for (int round = 0; round < 2; round++) begin
+      sb.progress($sformatf("read error on ring %0d %0s, then a frame on ring %0d", stopped,
+                            (round == 0) ? "alone" : "with a doorbell in flight", running));
+      ring_up(stopped, 6, 2, 0);
+      ring_up(running, 6, 2, 0);
+
+      // Hold the read data until both rings have a read out
+      r_valid_pct = 0;
+      r_error_ring = stopped;
+      mark = sb.ring_read_count[stopped];
+      post(stopped, 4);
+      wait_read_of(stopped, mark, 200);
+      mark = sb.ring_read_count[running];
+      post(running, 8);
+      wait_read_of(running, mark, 200);
+      if (round == 1) begin
+        post(stopped, 4);
+        in_flight = 1'b0;
+        foreach (r_list[i]) if (r_list[i].ring == stopped) in_flight = 1'b1;
+        if (!in_flight) sb.fail($sformatf("ring %0d: the read returned before the second doorbell", stopped));
+      end
+
+      // Return both lines back to back, the error first
+      errors_before = sb.count_read_errors;
+      r_valid_pct = 100;
+      wait_read_errors(errors_before + 1, 200);
+      wait_idle(1000, "read error beside a running ring");
+
+      // Time the read that a frame on the running ring starts
+      mark = sb.ring_read_count[running];
+      id = frame_to(running, 64, 0);
+      sb.queue_frame(id);
+      wait_read_of(running, mark, 200);
+      delay[round] = sb.ring_read_edge[running] - sb.frames[id].accept_edge;
+      sb.progress($sformatf("frame %0d on ring %0d: read %0d cycles after its first beat", id, running, delay[round]));
+      wait_idle(1000, "frame beside a stopped ring");
+      simple(OP_DISABLE, stopped, 32'h0);
+      simple(OP_DISABLE, running, 32'h0);
+    end
+    if (delay[1] > delay[0] + 1)
+      sb.fail($sformatf("ring %0d: read %0d cycles after the frame beside stopped ring %0d that wanted a read, %0d without",
+                        running, delay[1], stopped, delay[0]));
   endtask
 
   task automatic wait_read_errors(input int count, input int cap);
