@@ -75,3 +75,12 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 1,164 (adjusted capacity; detailed route clean)
      - 0
      - 104,744 / 15,147 um2
+   * - 07 whole sign-off, frozen RTL
+     - b74750d (layout of run 06)
+     - Sign-off, every check run
+     - +42.0
+     - 0
+     - +7.5 (FF)
+     - -
+     - 0
+     - 104,711 / 19,011 um2 placed
