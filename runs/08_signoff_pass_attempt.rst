@@ -1,0 +1,21 @@
+Run 08: whole sign-off with the empty pending list
+===================================================
+
+``signoff run signoff/isopod_rss.toml -j 4``, both modes, on commit e8f4fdb
+(layout of run 06, the bench with the waiting-frame and stopped-ring phases),
+with ``signoff/pending`` empty and ``runs/signoff.csv`` from run 07.
+
+When this record was written the run had passed lock, size, design,
+structure, placement, grid, equiv, lvs, crossings, macros, rtl, bench,
+coverage, power, electrical, parasitics, slack, corners, ir, routing and
+gatesim, and was still running the timing audits, DRC and mutants. No verdict
+had been printed.
+
+Beside it, ``signoff run --only drc --seed 2`` drew another 185 of the die's
+925 windows on the same layout and passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3990 s
+         note: the deck ran on 185 of the die's 925 windows; --seed draws others
+         note: 119047 markers lie in 17 rules that stock blocks break too, and are not judged
