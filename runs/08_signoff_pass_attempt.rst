@@ -5,11 +5,13 @@ Run 08: whole sign-off with the empty pending list
 (layout of run 06, the bench with the waiting-frame and stopped-ring phases),
 with ``signoff/pending`` empty and ``runs/signoff.csv`` from run 07.
 
-When this record was written the run had passed lock, size, design,
-structure, placement, grid, equiv, lvs, crossings, macros, rtl, bench,
-coverage, power, electrical, parasitics, slack, corners, ir, routing and
-gatesim, and was still running the timing audits, DRC and mutants. No verdict
-had been printed.
+Every check passed in 2 hours 33 minutes, with the figures of run 07
+(``record``, 22 of 22 within 2%) and mutants at 93.3% (all, 28 of 30) and 85%
+(control). The run printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS isopod_rss: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Beside it, ``signoff run --only drc --seed 2`` drew another 185 of the die's
 925 windows on the same layout and passed:

@@ -86,10 +86,10 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 104,711 / 19,011 um2 placed
    * - 08 whole sign-off, empty pending list
      - e8f4fdb (layout of run 06)
-     - Sign-off, not finished at landing
-     - slack check passed
-     - -
-     - slack check passed
+     - Sign-off, SIGNOFF PASS
+     - +42.0
+     - 0
+     - +7.5 (FF)
      - -
      - second DRC draw passed
      - -
