@@ -79,3 +79,7 @@ min = 950
 [[goal]]
 figure = "bench_first_beat_to_aw_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 90686
