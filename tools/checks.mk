@@ -31,7 +31,7 @@ LAST_DATABASE   = $(firstword $(shell ls -t $(wildcard $(foreach stage,3_place 4
 CHECK_NETLIST  := $(CHECKS_BUILD)/netlist/isopod_rss.v
 CELL_MODELS    := $(CHECKS_BUILD)/cells
 
-.PHONY: check-netlist cell-models clock-report scan-sim xprop xprop-rtl xprop-netlist eqcheck check-flow check-cases
+.PHONY: check-netlist cell-models clock-report scan-sim xprop xprop-rtl xprop-netlist equivalence check-flow check-cases
 
 # Write the netlist of the last database without taps and fillers
 check-netlist:
@@ -103,12 +103,12 @@ xprop-netlist: check-netlist cell-models
 # Prove the last netlist equal to the RTL. The checker refuses paths through
 # links and inputs in its own folder, so it runs in the resolved build folder
 # with its inputs one level down.
-EQ_BUILD       ?= $(shell realpath -m $(CHECKS_BUILD))/eqcheck
+EQ_BUILD       ?= $(shell realpath -m $(CHECKS_BUILD))/equivalence
 EQ_NETLIST     ?= $(CHECK_NETLIST)
 EQ_WALL_S      ?= 3600
-eqcheck: $(if $(filter $(CHECK_NETLIST),$(EQ_NETLIST)),check-netlist)
+equivalence: $(if $(filter $(CHECK_NETLIST),$(EQ_NETLIST)),check-netlist)
 	@rm -rf $(EQ_BUILD) && mkdir -p $(EQ_BUILD)/in
-	@echo "eqcheck: reference from the RTL"
+	@echo "equivalence: reference from the RTL"
 	cd $(EQ_BUILD) && $(SYNTHESIS) ref --top isopod_rss $(addprefix --lib ,$(CHECK_SS_LIBS)) --remove-port scan_out \
 	  --findings in/ref.findings -o in/ref.v $(addprefix $(PROJECT_ROOT)/,$(CHECK_RTL)) > ref.log 2>&1 \
 	  || { tail -5 $(EQ_BUILD)/ref.log; exit 1; }
@@ -136,10 +136,10 @@ eqcheck: $(if $(filter $(CHECK_NETLIST),$(EQ_NETLIST)),check-netlist)
 	   echo "budget_wall_s: $(EQ_WALL_S)"; \
 	   echo "report_json: report.json"; \
 	   echo "log_file: eqcheck.log"; } > $(EQ_BUILD)/job.yaml
-	@echo "eqcheck: proving $(notdir $(EQ_NETLIST)) ($$(cat $(CHECKS_BUILD)/netlist/source.txt 2>/dev/null)) against the RTL"
+	@echo "equivalence: proving $(notdir $(EQ_NETLIST)) ($$(cat $(CHECKS_BUILD)/netlist/source.txt 2>/dev/null)) against the RTL"
 	cd $(EQ_BUILD) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -E "Verdict|VERIFIED|exit" run.log | tail -3; \
-	if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status)"; exit 1; fi; echo "eqcheck: PASS"
+	if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi; echo "equivalence: PASS"
 
 # Hold the routed flow's results to the pending list
 check-flow:
@@ -176,8 +176,8 @@ check-cases: check-netlist cell-models
 	echo "cases: equivalence of a netlist with one output buffer turned into an inverter"; \
 	sed -f $(PROJECT_ROOT)/tests/cases/inverted_output.sed $(CHECK_NETLIST) > $(CASES_BUILD)/inverted_output.v; \
 	if cmp -s $(CHECK_NETLIST) $(CASES_BUILD)/inverted_output.v; then echo "cases: the edit did not apply"; exit 1; fi; \
-	if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) eqcheck EQ_NETLIST=$(CASES_BUILD)/inverted_output.v \
-	  EQ_BUILD=$(shell realpath -m $(CASES_BUILD))/eqcheck; \
+	if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) equivalence EQ_NETLIST=$(CASES_BUILD)/inverted_output.v \
+	  EQ_BUILD=$(shell realpath -m $(CASES_BUILD))/equivalence; \
 	then echo "cases: equivalence passed an inverted output"; else refused=$$((refused + 1)); fi; \
 	echo "cases: $$refused of 5 bad inputs refused"; \
 	[ $$refused -eq 5 ]
