@@ -43,7 +43,7 @@ What followed each failure:
 - rtl: the writeback queue's address bits and the write-address skid data are
   merged and renamed by synthesis, so the register-by-register comparison
   cannot pair them (144 differ, 48 found on one side only). The equivalence
-  tool proves the final netlist equal to the RTL (``make eqcheck``), so they
+  tool proves the final netlist equal to the RTL (``make equivalence``), so they
   are listed under ``[[retimed]]``. The slices' undecided registers rest on
   the random runs, as the check allows.
 

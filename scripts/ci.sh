@@ -45,7 +45,7 @@ if step "synthesis" make synth; then
     step "floorplan and scan targets" make check-floorplan
     if step "clock tree and routing" make route; then
       step "flow results against pending" scripts/check_flow.py
-      step "equivalence" make eqcheck
+      step "equivalence" make equivalence
     fi
   fi
 fi
