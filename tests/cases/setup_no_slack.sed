@@ -1,0 +1,2 @@
+# Path report case: a setup report that has lost its slack lines
+/slack (\(MET\|VIOLATED\))/d
