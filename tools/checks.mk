@@ -31,7 +31,7 @@ LAST_DATABASE   = $(firstword $(shell ls -t $(wildcard $(foreach stage,3_place 4
 CHECK_NETLIST  := $(CHECKS_BUILD)/netlist/isopod_rss.v
 CELL_MODELS    := $(CHECKS_BUILD)/cells
 
-.PHONY: check-netlist cell-models clock-report scan-sim xprop xprop-rtl xprop-netlist equivalence check-flow check-cases
+.PHONY: check-netlist cell-models clock-report path-report scan-sim xprop xprop-rtl xprop-netlist equivalence check-flow check-cases
 
 # Write the netlist of the last database without taps and fillers
 check-netlist:
@@ -60,6 +60,13 @@ cell-models:
 clock-report:
 	@mkdir -p $(CHECKS_BUILD)/clock
 	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash $(PROJECT_ROOT)/scripts/clock_report.tcl
+
+# Report the worst paths by class and the hold buffers on the sign-off
+# parasitics of the newest sign-off run
+PATH_SIGNOFF   ?= $(patsubst %/parasitics/SS.spef,%,$(firstword $(shell ls -t $(wildcard $(PROJECT_ROOT)/build/signoff/*/parasitics/SS.spef) 2>/dev/null)))
+path-report:
+	@mkdir -p $(CHECKS_BUILD)/paths
+	FLOW_HOME=$(FLOW_HOME) PATH_SIGNOFF=$(PATH_SIGNOFF) openroad -exit -no_splash -threads 1 $(PROJECT_ROOT)/scripts/path_report.tcl
 
 # Shift through every scan chain of the netlist
 SCAN_BUILD     ?= $(CHECKS_BUILD)/scan
@@ -173,11 +180,24 @@ check-cases: check-netlist cell-models
 	if CLOCK_DEF=$(PROJECT_ROOT)/tests/cases/clock_empty.def CLOCK_REPORT_DIR=$(CASES_BUILD)/clock \
 	  CLOCK_REPORT=$(CASES_BUILD)/clock_report.txt $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) clock-report; \
 	then echo "cases: clock report passed a layout with no clock"; else refused=$$((refused + 1)); fi; \
+	echo "cases: path report on a sign-off run whose setup report has no slack"; \
+	test -f "$(PATH_SIGNOFF)/report.json" || { echo "cases: no sign-off run for the path report case"; exit 1; }; \
+	mkdir -p $(CASES_BUILD)/signoff_run/timing/func/SS $(CASES_BUILD)/signoff_run/timing/func/FF; \
+	ln -s $(PATH_SIGNOFF)/parasitics $(CASES_BUILD)/signoff_run/parasitics; \
+	cp $(PATH_SIGNOFF)/report.json $(CASES_BUILD)/signoff_run/; \
+	cp $(PATH_SIGNOFF)/timing/func/FF/hold.rpt $(CASES_BUILD)/signoff_run/timing/func/FF/; \
+	sed -f $(PROJECT_ROOT)/tests/cases/setup_no_slack.sed $(PATH_SIGNOFF)/timing/func/SS/setup.rpt \
+	  > $(CASES_BUILD)/signoff_run/timing/func/SS/setup.rpt; \
+	if cmp -s $(PATH_SIGNOFF)/timing/func/SS/setup.rpt $(CASES_BUILD)/signoff_run/timing/func/SS/setup.rpt; \
+	then echo "cases: the edit did not apply"; exit 1; fi; \
+	if PATH_SIGNOFF=$(CASES_BUILD)/signoff_run PATH_REPORT_DIR=$(CASES_BUILD)/paths \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) path-report; \
+	then echo "cases: path report passed a setup report without slack"; else refused=$$((refused + 1)); fi; \
 	echo "cases: equivalence of a netlist with one output buffer turned into an inverter"; \
 	sed -f $(PROJECT_ROOT)/tests/cases/inverted_output.sed $(CHECK_NETLIST) > $(CASES_BUILD)/inverted_output.v; \
 	if cmp -s $(CHECK_NETLIST) $(CASES_BUILD)/inverted_output.v; then echo "cases: the edit did not apply"; exit 1; fi; \
 	if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) equivalence EQ_NETLIST=$(CASES_BUILD)/inverted_output.v \
 	  EQ_BUILD=$(shell realpath -m $(CASES_BUILD))/equivalence; \
 	then echo "cases: equivalence passed an inverted output"; else refused=$$((refused + 1)); fi; \
-	echo "cases: $$refused of 5 bad inputs refused"; \
-	[ $$refused -eq 5 ]
+	echo "cases: $$refused of 6 bad inputs refused"; \
+	[ $$refused -eq 6 ]
