@@ -1,0 +1,492 @@
+Isopod-RSS integration
+======================
+
+Isopod-RSS is placed in the network controller as one hard macro,
+``isopod_rss``, on ASAP7. It runs on the single clock ``clk`` at 1.05 GHz
+(952 ps at SS) and contains 33 SRAM macros. This guide gives what you need to
+place the block and to join its pins, supplies, clock, reset and scan to the
+controller. What the ports do is given in *Isopod-RSS interface*.
+
+The figures come from sign-off run 08 on commit e8f4fdb, which judged the
+layout of run 06, unless a table names another run. Positions are in um from
+the southwest corner of the die.
+
+Outline
+-------
+
+The block is a rectangle with its long side east to west. Its core is the die
+less 1.08 um on every side, and is derived in the specification
+(Specification, section Outline).
+
+=========================  ==========================================
+Figure (run 08)            Value
+=========================  ==========================================
+Die                        368.28 x 246.24 um, 90,685.3 um2
+Core                       366.12 x 244.08 um from (1.08, 1.08)
+Core area                  89,362.6 um2
+Utilization of the core    64.6%, routed
+=========================  ==========================================
+
+Pins
+----
+
+The block has 2,049 signal pins and two supply pins, ``VDD`` and ``VSS``, as
+the DEF of the run 06 layout places them. Every signal pin is a rectangle
+0.024 um wide that reaches 0.084 um into the die. Pins on the west and east
+edges are on M4, and pins on the north and south edges are on M5. The pin
+script also allows M6 and M7, but the layout put no pin on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Stretch (um)
+   * - Clock
+     - ``clk``
+     - 1
+     - West
+     - M4
+     - y = 4.00
+   * - Reset
+     - ``rst_n``
+     - 1
+     - West
+     - M4
+     - y = 6.01
+   * - Receive stream
+     - ``rx_*``
+     - 587
+     - West
+     - M4
+     - y = 10.09 to 122.80
+   * - AXI4 write address, data and response
+     - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``
+     - 670
+     - East
+     - M4
+     - y = 2.03 to 123.08
+   * - AXI4 read address and data
+     - ``m_axi_ar*``, ``m_axi_r*``
+     - 604
+     - East
+     - M4
+     - y = 123.18 to 244.24
+   * - Configuration, responses and events
+     - ``cfg_*``, ``rsp_*``, ``evt_*``
+     - 152
+     - North
+     - M5
+     - x = 48.78 to 122.70
+   * - Scan
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - 34
+     - South
+     - M5
+     - x = 10.52 to 357.76
+
+The stretch runs between pin centres. The west edge holds 589 pins, the east
+edge 1,274, the north edge 152 and the south edge 34. The scan pins of each
+chain are listed under Scan.
+
+Routing layers
+--------------
+
+Signals inside the block route on M2 to M7. M1 carries the cells' own shapes
+and the rails. The power grid uses M1, M2 and M5 to M9, and its M8 and M9
+straps are the supply pins. Run 08 found no net above M7 and no signal wire on
+M8 or M9.
+
+==========  =================================================  ===============================
+Layer       In the block                                       Over the block at integration
+==========  =================================================  ===============================
+M1          Cell shapes, rails                                 Nothing
+M2          Signals, rails                                     Nothing
+M3          Signals                                            Nothing
+M4          Signals, west and east pins, SRAM pins and rails   Nothing
+M5          Signals, straps, north and south pins              Nothing
+M6, M7      Signals, straps                                    Nothing
+M8, M9      Supply straps, which are the supply pins           The chip's supply mesh only
+==========  =================================================  ===============================
+
+Route no chip signal over the block. The chip's M8 and M9 mesh may cross it on
+the tracks of the block's own straps (see Power).
+
+Clock
+-----
+
+``clk`` enters on the west edge, 4 um above the southwest corner, beside the
+root of the clock tree. The tree is one balanced tree to every flop, clock
+gate and SRAM clock pin. Its insertion delay from the pin is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Run
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - 23,835 register clock pins
+     - Sign-off run 08
+     - 337.5 / 351.8 / 368.5
+     - 216.3 / 229.6 / 243.9
+   * - 23,872 flop and SRAM clock pins
+     - Run 06, hand-off clock report (no derates)
+     - 339.0 / 353.8 / 370.7
+     - 215.8 / 228.8 / 243.0
+
+The port budgets count from the mean clock arrival of the block's own
+registers. The constraints set every input and output delay against the
+register whose clock arrives nearest the mean at every corner
+(``-reference_pin``). In run 08 that was
+``g_slice[2].u_slice.response_data[38]``, at 351.7 ps at SS. Balance the
+controller's clock spine so that the partner registers of every port are
+clocked at the block's mean arrival. The spine must therefore reach the
+``clk`` pin earlier than those registers by the mean insertion delay at each
+corner. The 2,121 registers at the block's ports lie within 14.8 ps of the
+mean at SS (run 08, limit 47.6 ps).
+
+The constraints drive ``clk`` from a ``BUFx4_ASAP7_75t_L`` and set no
+transition limit on the clock path. Inside the block the worst clock slew is
+32.0 ps at TT (run 08, limit 60 ps).
+
+Port budgets
+------------
+
+Every input is registered at the pin and every output leaves from a register
+(Interface, section Ports). The constraints give the partner's side of each
+path the delays below, counted from the mean clock arrival. The block's side
+has the rest of the period less the 30 ps setup uncertainty. Every minimum
+input and output delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay (ps)
+     - Output delay (ps)
+     - Block's side (ps)
+     - Output load (fF)
+   * - Receive stream
+     - 380
+     - 380
+     - 542
+     - 4
+   * - AXI4 master
+     - 520
+     - 520
+     - 402
+     - 8
+   * - Configuration, responses and events
+     - 475
+     - 475
+     - 447
+     - 4
+   * - Scan in functional mode (40% of 952 ps)
+     - 380.8
+     - 380.8
+     - 541.2
+     - 4
+   * - Every port in shift mode (40% of 10 ns)
+     - 4,000
+     - 4,000
+     - 5,970
+     - 8 on AXI4, 4 elsewhere
+
+The partner has only its budget for its clock-to-output or setup, its own
+logic and the wire between the blocks, so plan on a partner that registers
+its side of each port as well. Every input, ``clk`` included, is driven in the
+constraints by a ``BUFx4_ASAP7_75t_L`` with an ideal input transition. A weaker
+driver, a slower edge or a larger load than the table's takes slack that
+sign-off did not see.
+
+The minimum delays of 0 assume that a partner output changes no earlier than
+the block's mean clock arrival. The hold slack at the ports is small at FF
+(see Figures from the views), so the partner must not be clocked earlier than
+that. The constraints also take 10 ps of hold uncertainty, derate cells and
+nets by 5%, and derate the SRAM macros by 10%.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, and goes only to the block's
+two-stage reset synchronizer. It must be held low for at least 4 cycles of
+``clk`` (Interface, section Reset). From the moment it falls, every
+``tready``, ``valid`` and ``ready`` output is low, so no transfer completes
+while it is low. Counting the first rising edge of ``clk`` after ``rst_n``
+rises as edge 1, the ready outputs can rise after edge 2, and the first
+transfer on any port can complete at edge 3.
+
+Assert ``rst_n`` together with the resets of the parser, the DMA engine and the
+configuration agent. A reset of the block alone abandons its reads and writes
+in flight, and responses to them must not arrive after it.
+
+The constraints bound the path from the pin into the synchronizer at 952 ps
+without clock latency, and drop its hold check. The release passed with
+466.5 ps of recovery slack at SS (run 08), and the crossing check found the two
+reset crossings into the synchronizer.
+
+With ``scan_mode`` high the synchronizer is bypassed, and ``rst_n`` reaches the
+reset logic directly. Set ``scan_mode`` before a test and hold it through the
+test. In functional use it is 0. In the shift mode ``rst_n`` is timed like every
+other input, and its removal slack was at least 130.0 ps, at FF (run 08).
+
+Scan
+----
+
+The block contains 23,833 scan flops in 16 chains. The two synchronizer stages
+stay plain flops. The scan flops are cut into 16 strips of equal count from
+west to east. Chain i runs from ``scan_in[i]`` north through the west half of
+strip i and back south through its east half to ``scan_out[i]``, so both of its
+pins lie on the south edge below its strip. The chains as traced from the
+netlist of the run 06 layout:
+
+=====  ===================  ====================  =======  ==========================
+Chain  ``scan_in`` x (um)   ``scan_out`` x (um)   Flops    ``scan_out`` after a load
+=====  ===================  ====================  =======  ==========================
+0      10.524               12.492                1,489    Inverted
+1      33.516               35.532                1,490    Same as shifted in
+2      56.556               58.524                1,489    Inverted
+3      79.548               81.564                1,490    Same as shifted in
+4      102.588              104.556               1,489    Inverted
+5      125.580              127.596               1,490    Same as shifted in
+6      148.620              150.636               1,489    Inverted
+7      171.612              173.628               1,490    Same as shifted in
+8      194.652              196.668               1,490    Same as shifted in
+9      217.644              219.660               1,489    Inverted
+10     240.684              242.700               1,490    Same as shifted in
+11     263.724              265.692               1,489    Inverted
+12     286.716              288.732               1,490    Same as shifted in
+13     309.756              311.724               1,489    Inverted
+14     332.748              334.764               1,490    Same as shifted in
+15     355.788              357.756               1,490    Same as shifted in
+=====  ===================  ====================  =======  ==========================
+
+``scan_en`` is at x = 181.164 um and ``scan_mode`` at x = 187.164 um. A full
+load takes 1,490 shift cycles, or 14.9 us at the shift clock of 100 MHz.
+
+ASAP7's scan flop (``SDFH``) has only a QN output, so every stage of a chain
+inverts, and the links between the flops add no inverter. Seen from the pins, a
+chain of 1,490 flops returns a bit at ``scan_out`` unchanged after 1,490 shifts,
+and a chain of 1,489 flops returns it inverted. Inside a chain, flop k counted
+from ``scan_in`` captures the shifted-in bit inverted k - 1 times, so
+neighbouring flops hold opposite values. Pattern generation must take these
+inversions from the netlist.
+
+``scan_en`` drives the scan enable of every scan flop and opens every clock
+gate. ``scan_mode`` only selects the reset bypass. In functional use both are
+held at 0, and ``scan_out`` follows the last flop of each chain, so those pins
+toggle. The shift mode is timed at a 10 ns period with both at 1, and passed
+with 1,081 ps of setup slack at SS and the same hold slack as the functional
+mode (run 08). ``scan_en`` is timed only in that mode, so a change of
+``scan_en`` within a functional cycle of a capture edge is not covered by
+sign-off.
+
+The shift of all 16 chains was simulated on the netlist of this layout in run
+07 (``make scan-sim``). The equivalence check of run 08 compared the netlist
+only with ``scan_en`` and ``scan_mode`` at 0, and left ``scan_out`` out.
+
+Power
+-----
+
+The supply pins are the block's own M8 and M9 straps. Each is 1.6 um wide, on
+a pitch of 25.2 um, and ``VSS`` runs 3.2 um west of or south of ``VDD``. The
+pitch is the one assumed for the chip's mesh (Floorplan, section Power grid).
+Place the block so that its straps lie on the tracks of the chip's M8 and M9
+mesh, and join the mesh to them.
+
+=====  =====  ======  ======================  =====================
+Net    Layer  Straps  Centres (um)            Extent (um)
+=====  =====  ======  ======================  =====================
+VDD    M9     15      x = 8.28 to 361.08      y = 1.071 to 245.169
+VSS    M9     15      x = 5.08 to 357.88      y = 1.071 to 245.169
+VDD    M8     10      y = 8.28 to 235.08      x = 1.08 to 367.20
+VSS    M8     10      y = 5.08 to 231.88      x = 1.08 to 367.20
+=====  =====  ======  ======================  =====================
+
+Run 08 measured 226.6 mW on the workload run (``+test=workload``) in
+functional mode at TT, with ``clk`` at 952 ps. The activity comes from a
+simulation without cell delays, so glitch power is left out. Leakage is
+4.4 mW of the total.
+
+=====================  ==========
+Part (run 08)          Power (mW)
+=====================  ==========
+SRAM macros            197.6
+Sequential cells       15.1
+Clock tree             9.2
+Combinational cells    4.6
+Total                  226.6
+=====================  ==========
+
+The macros' figure is the sum of two parts. Sign-off adds a fixed estimate per
+macro, set in its limits (``power.macro_mw``), to what the macros' typical
+Liberty states for the same run.
+
+======================  =====  ==================  ===============  ========================
+Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 08 (mW)
+======================  =====  ==================  ===============  ========================
+``fakeram_256x128``     24     3.0 mW              72.0             71.7
+``fakeram_256x64``      5      2.0 mW              10.0             14.8
+``fakeregfile_128x64``  4      1.5 mW              6.0              23.1
+All                     33                         88.0             109.6
+======================  =====  ==================  ===============  ========================
+
+Static IR drop adds level by level. The chip's own drop from its supply down
+to the block's pins comes on top of the block's share below, so the chip's
+budget must leave that share to the block. Sign-off held each net at its ideal
+voltage over the whole length of its 15 M9 pin straps, took no source on M8,
+and loaded the grid with each instance's power from the workload run (227 mW
+at 0.7 V). The block's limit is 3% per rail.
+
+=====  =========  ==============  ===============================================
+Rail   Drop (mV)  Share of 0.7 V  Worst place (run 08)
+=====  =========  ==============  ===============================================
+VDD    15.6       2.23%           Slice 0's pointer file, at (50.836, 143.832)
+VSS    16.1       2.31%           Slice 0's pointer file, at (50.836, 144.216)
+=====  =========  ==============  ===============================================
+
+What rests on estimates
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure or check
+     - What it rests on (run 08)
+   * - Timing through the SRAM macros
+     - Typical views only, derated by 10% in the constraints. The worst setup
+       path at SS (+42.0 ps) starts at a pointer-file output.
+   * - Power and IR drop of the SRAM macros
+     - What their typical Liberty states, plus the fixed estimates per macro
+   * - Switching activity
+     - A simulation without cell delays, so glitch power is left out
+   * - DRC
+     - The kit's deck on 185 of the die's 925 windows. It did not judge
+       120,846 markers in 16 rules that stock blocks break too. A second draw
+       of another 185 windows (seed 2) passed, with 119,047 such markers in
+       17 rules. The macros are black boxes, taken as their LEF pins.
+   * - LVS
+     - The kit has no LVS deck. The GDS's metal and vias were traced to the
+       cells' pins, and no device was extracted.
+   * - Antenna
+     - Not checked, because the kit has no antenna rules
+   * - Parasitics
+     - One set of RC rules serves the slow and the fast corner
+   * - Clock crossings
+     - Searched in the functional mode only. The path of ``rst_n`` through the
+       bypass in the shift mode is listed with a reason and not verified.
+
+Open items
+----------
+
+These are the open items of the project's status as they stand after run 08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+   * - A second draw of 185 DRC windows on the same layout also passed.
+     - Run 08
+   * - DRC ran on 185 of 925 windows and left the markers of 16 rules
+       unjudged, LVS traced metal and vias only, and timing, power and IR drop
+       through the macros rest on their typical views (see above).
+     - Run 08
+   * - Five mutants survive (extractor VLAN bound, slice 0 ``ring_back``
+       reset value, two staging read details, a write error on a slice-1 ring
+       that is not Enabled). Each is argued to change no port behaviour, and
+       sign-off counts them as survivors.
+     - Run 07
+   * - The clock tree is one balanced tree with the SRAM clock pins on the
+       register tree, not the planned hand-built trunk and H-tree. It meets
+       both targets, with 9.3 ps to spare on insertion delay at SS.
+     - Run 06
+   * - Global routing reports 1,164 tracks over its adjusted capacity, mostly
+       on M6 over the staging row, although detailed routing is clean.
+     - Run 06
+   * - With write responses delayed 300 cycles the bench measures 83 frames
+       per 1,000 cycles. Plan the controller's write response time with this
+       in mind (Specification, section Write issuer).
+     - Bench, run 08
+   * - The clock-pin slew check does not apply, because the constraints set
+       no transition limit on the clock path. Flat timing across a hierarchy
+       does not apply, because the block is one level.
+     - Run 08
+
+Figures from the views
+----------------------
+
+The block's hand-off views (its Liberty and LEF abstract) are written by
+``make handoff``. The clock pin's latency in the Liberty view at SS and FF,
+the clock-to-output times by interface and the pin count of the LEF have not
+yet been read from the views. Until they are, the table gives the worst port
+slacks of sign-off run 08 in functional mode, where sign-off reports the same
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+   * - Receive stream, inputs
+     - +61.4
+     - +41.6
+     - +267.4
+     - +8.2
+   * - Receive stream, output
+     - +128.5
+     - +316.8
+     - +294.3
+     - +172.0
+   * - AXI4 write channels, inputs
+     - +62.0
+     - +69.5
+     - +201.2
+     - +23.1
+   * - AXI4 write channels, outputs
+     - +95.6
+     - +127.5
+     - +224.4
+     - +53.4
+   * - AXI4 read channels, inputs
+     - +79.0
+     - +44.6
+     - +219.2
+     - +13.7
+   * - AXI4 read channels, outputs
+     - +96.9
+     - +162.1
+     - +233.6
+     - +78.7
+   * - Configuration, responses and events, inputs
+     - +66.3
+     - +54.7
+     - +255.1
+     - +12.6
+   * - Configuration, responses and events, outputs
+     - +110.6
+     - +156.8
+     - +270.0
+     - +76.7
+   * - Scan, inputs
+     - +241.9
+     - +47.2
+     - +396.9
+     - +18.0
+   * - Scan, outputs
+     - +337.0
+     - +106.0
+     - +439.6
+     - +48.3
+
+The worst input setup paths end at the clock-gate enable of the write-data
+register (``m_axi_wready``), at the clock-gate enable of the read-address
+register (``m_axi_arready``) and at the byte count of the last beat
+(``rx_tkeep``), not at a plain port register.
