@@ -10,6 +10,7 @@ all: final picture
 # Flow stages and tool commands
 include tools/flow.mk
 -include tools/checks.mk
+-include tools/survivors.mk
 -include model/model.mk
 
 # Run the checks that every landing runs
