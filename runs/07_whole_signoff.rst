@@ -88,22 +88,20 @@ The mutant survivors and what followed them:
        ring that was stopped while it wanted a read (28 of 30 in a mutants run
        with that bench)
    * - 7, the VLAN bound of ``ports_fit`` set to 11
-     - No port behaviour changes: with a VLAN and an IHL of 11 no port offset
-       matches, so the ports stay zero as when they do not fit. An induction proof
-       on the extractor module alone, outside the repository, found the two
-       equal; the sign-off command did not prove it
+     - Proved: the extractor with the mutation is equal to the original
+       (``make survivor-proofs``, target ``survivor-extract``, run 09)
    * - 29, reset value of ``ring_back`` in slice 0
-     - No port behaviour changes, by reasoning: it lasts one cycle after reset
-       and writes an age that is already 0
+     - Open: it lasts one cycle after reset and writes an age that is already
+       0, but the unit proof ended undecided (run 09)
    * - 97, ``landing_position`` loaded on the write cycle before the read
-     - No port behaviour changes, by reasoning: reads and writes alternate
-       from reset and ``read_position`` cannot change in between
+     - Open, argued only: reads and writes alternate from reset and
+       ``read_position`` cannot change in between
    * - 102, an extra read of staging half 1
-     - No port behaviour changes, by reasoning: nothing uses the extra data
+     - Open, argued only: nothing uses the extra data
    * - 106, a write error stopping a slice-1 ring that is not Enabled
-     - No port behaviour changes, by reasoning: a Disabled ring gets no write
-       error, and on a Draining ring the error flag and the final Disabled
-       state come out the same
+     - Open, argued only: a Disabled ring gets no write error, and on a
+       Draining ring the error flag and the final Disabled state come out the
+       same
 
 The five left are not proved equivalent by the sign-off command, so they
 count as survivors in its figures.
