@@ -18,6 +18,19 @@ foreach inst [$block getInsts] {
 }
 puts "Took [llength $::macro_clock_pins] SRAM clock pins off the tree"
 
+# Swap each clock gate to its SLVT twin of the same size. The gates sit in
+# the middle of the longest branches (the staging queue's gate was 32 ps of
+# the 371 ps to its last flop at SS in run 06), and the SLVT cell is 16 ps
+# faster with the same footprint and pins.
+set gates 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(ICGx\w+)_ASAP7_75t_[RL]$} $master_name -> size]} continue
+  $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  incr gates
+}
+puts "Swapped $gates clock gates to SLVT"
+
 # Estimate clock wires on M5, where the tree is routed, rather than by the
 # platform's value, which is nearly three times its resistance
 set_wire_rc -clock -layer M5
