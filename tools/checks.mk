@@ -31,7 +31,7 @@ LAST_DATABASE   = $(firstword $(shell ls -t $(wildcard $(foreach stage,3_place 4
 CHECK_NETLIST  := $(CHECKS_BUILD)/netlist/isopod_rss.v
 CELL_MODELS    := $(CHECKS_BUILD)/cells
 
-.PHONY: check-netlist cell-models clock-report path-report scan-sim xprop xprop-rtl xprop-netlist equivalence check-flow check-cases
+.PHONY: check-netlist cell-models clock-report clock-path path-report scan-sim xprop xprop-rtl xprop-netlist equivalence check-flow check-cases
 
 # Write the netlist of the last database without taps and fillers
 check-netlist:
@@ -67,6 +67,16 @@ PATH_SIGNOFF   ?= $(patsubst %/parasitics/SS.spef,%,$(firstword $(shell ls -t $(
 path-report:
 	@mkdir -p $(CHECKS_BUILD)/paths
 	FLOW_HOME=$(FLOW_HOME) PATH_SIGNOFF=$(PATH_SIGNOFF) openroad -exit -no_splash -threads 1 $(PROJECT_ROOT)/scripts/path_report.tcl
+
+# Break down the latency of the latest clock sinks at SS in mode func
+CLOCK_PATH_DEF ?= $(FLOW_RESULTS)/6_final.def
+clock-path:
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@test -r $(CLOCK_PATH_DEF) || { echo "clock path: FAIL no layout at $(CLOCK_PATH_DEF)"; exit 1; }
+	FLOW_HOME=$(FLOW_HOME) CLOCK_DEF=$(CLOCK_PATH_DEF) CLOCK_SINKS=5 CLOCK_PATH_REPORT=$(CHECKS_BUILD)/clock/path-func-ss.txt \
+	  openroad -exit -no_splash -threads $(CHECK_THREADS) $(PROJECT_ROOT)/scripts/clock_path.tcl > $(CHECKS_BUILD)/clock/path-func-ss.log 2>&1 \
+	  || { tail -3 $(CHECKS_BUILD)/clock/path-func-ss.log; exit 1; }
+	@cat $(CHECKS_BUILD)/clock/path-func-ss.txt
 
 # Shift through every scan chain of the netlist
 SCAN_BUILD     ?= $(CHECKS_BUILD)/scan

@@ -55,7 +55,7 @@ DEF_SOURCE=$(FLOW_RESULTS)/$(1).odb DEF_TARGET=$(FLOW_RESULTS)/$(1).def \
 	$(LAYOUT_TOOL) -exit -no_splash $(PROJECT_ROOT)/flow/save_def.tcl > $(FLOW_BUILD)/logs/$(1)_def.log 2>&1
 endef
 
-.PHONY: synth floorplan place cts route final eco picture early-def check-floorplan timing-report
+.PHONY: synth floorplan place cts route final eco picture congestion-picture early-def check-floorplan timing-report
 
 synth:
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),\
@@ -119,3 +119,8 @@ timing-report:
 	REPORT_STAGE=$(REPORT_STAGE) REPORT_FILE=$(FLOW_REPORTS)/timing_$(REPORT_STAGE).txt \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) > /dev/null
 	cat $(FLOW_REPORTS)/timing_$(REPORT_STAGE).txt
+
+# Draw the global route's overflow over the routed layout
+congestion-picture:
+	FLOW_HOME=$(FLOW_HOME) $(PICTURE_PYTHON) $(PROJECT_ROOT)/flow/congestion_picture.py $(FLOW_RESULTS)/5_route.def \
+	  $(FLOW_REPORTS)/asap7/isopod_rss/base/congestion.rpt $(PROJECT_ROOT)/doc/congestion.png 1000 > $(FLOW_BUILD)/logs/congestion_picture.log 2>&1
