@@ -93,3 +93,21 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - -
      - second DRC draw passed
      - -
+   * - 09 survivor proofs
+     - 91b9019
+     - Unit proofs of mutant survivors
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 10 clock gates in SLVT
+     - c8c9e7a
+     - GDS
+     - +40.1
+     - 0
+     - +8.4 (FF)
+     - 1,644 (adjusted capacity; detailed route clean)
+     - 0
+     - 104,744 cells after synthesis

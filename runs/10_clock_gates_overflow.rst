@@ -1,0 +1,112 @@
+Run 10: clock gates in SLVT, and the global-route overflow read
+=================================================================
+
+Commit c8c9e7a (RTL at the freeze, f8ddeaa), 8 threads, slow and fast
+corners, from the tree stage to GDS. The netlist, floorplan and placement are
+those of run 06.
+
+Clock insertion margin
+----------------------
+
+Run 06 reached its slowest sink at 370.7 ps at SS, 9.3 ps under the
+Specification's limit of 380 ps. The latency breakdown (``make clock-path``,
+which walks the five latest sinks back to the clock pin on the extracted
+layout) showed that every one of them sat behind the staging queue's clock
+gate, and that the gate was the slowest single stage on the way:
+
+.. code-block:: text
+
+   sink u_staging.g_queue[0].data[507]$_DFF_P_/CLK at 370.7 ps
+     clk                          port                 cell    0.0  wire   22.0
+     clkbuf_0_clk/Y               BUFx6f_ASAP7_75t_SL  cell   26.6  wire   12.8
+     ...
+     clkbuf_leaf_3_clk/Y          BUFx12f_ASAP7_75t_SL cell   23.9  wire   10.2
+     u_staging.g_queue[0].u_gate.u_cell/GCLK  ICGx1_ASAP7_75t_R  cell  32.1  wire  0.1
+     clkbuf_0_u_staging__02144_/Y BUFx8_ASAP7_75t_SL   cell   36.5  wire    5.6
+     clkbuf_2_2__f_u_staging__02144_/Y  BUFx12f_ASAP7_75t_SL  cell  25.9  wire 14.0
+     clkbuf_leaf_12_u_staging__02144_/Y BUFx6f_ASAP7_75t_SL   cell  33.9  wire  2.0
+     total: cells 272.2 ps, wires 98.5 ps, 11 stages
+
+The clock gates are instantiated as RVT cells behind their wrapper, while the
+tree is built of SLVT buffers. Swapping that one gate to its SLVT twin on the
+run 06 database moved the sink from 370.7 to 354.7 ps, and larger sizes of the
+gate gained nothing more (ICGx2 353.8, ICGx3 355.7, ICGx5 360.2 ps). The tree
+step now swaps all 189 gates to SLVT of the same size before the tree is
+built, and the tree builder balances the rest of the tree to the faster
+gated branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 06
+     - Run 10
+   * - Insertion at SS, min / mean / max (ps)
+     - 339.0 / 353.8 / 370.7
+     - 319.1 / 330.6 / 350.5
+   * - Skew at SS / FF (ps)
+     - 31.8 / 27.2
+     - 31.3 / 25.6
+   * - Insertion at FF, max (ps)
+     - 243.0
+     - 229.3
+   * - Margin to the 380 ps limit at SS (ps)
+     - 9.3
+     - 29.5
+   * - Hold buffers, share of cell area
+     - 4.57%
+     - 4.72%
+   * - SLVT share of cells
+     - 5.09%
+     - 6.51%
+   * - Flow setup at SS / hold at FF (ps)
+     - +41.4 / +8.9
+     - +40.1 / +8.4
+   * - Router violations
+     - 0
+     - 0
+   * - Global-route overflow against adjusted capacity (tracks)
+     - 1,164
+     - 1,644
+
+Both modes give the same clock figures, because the shift constraints change
+only the port budgets. The latest sinks are now behind the write issuer's
+spare data gate, whose 512 flops spread over 90 um west of the gate: its first
+buffer drives 270 um of wire (24.4 ps). That is the next place to gain, and
+was left alone because the margin is met.
+
+Global-route overflow
+---------------------
+
+The global router leaves 1,644 tracks over its adjusted capacity (the
+platform's 0.25 reduction on M2 to M7), against 1,164 in run 06, and reports
+that every such gcell edge still has free tracks. Detailed routing is clean in
+both. By layer, M6 holds 1,359 of them, M4 166, M2 116, M5 2 and M3 1. By
+place (``make congestion-picture``, doc/congestion.png):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Tracks over
+   * - South row, x 160 to 320 um (the staging row's east half and its seam with the write issuer)
+     - 1,149
+   * - Middle band, x 120 to 240 um, above the staging row
+     - 231
+   * - North row, the slices' pin channels
+     - 229
+
+The nets on the overflowing edges are mostly the staging unit's and the write
+issuer's, and the repair buffers between them. The staging macros block M1
+to M4, and M5 and M7 run north-south, so east-west wires over the staging row
+have M6 alone, where the 5.4 um power straps already take a share. The
+1,024-bit read buses from the staging channels to the issuer at the east end
+and the write data from the front end cross the row there. The swing from
+1,164 to 1,644 came from the new tree alone, with the same placement, which
+shows how near capacity M6 is over that row.
+
+No fix was tried in this run. The causes point at the floorplan (an issuer
+that sits beside the staging row, or channels that let the read buses leave
+north into the middle band) or at fewer M6 straps over the staging macros,
+which the IR-drop margin (2.3% against 3%) may allow. Each needs a new
+placement and an IR check, so the overflow stays an open item.
