@@ -1,0 +1,2 @@
+# Drop the receive stream valid pin
+/^  PIN rx_tvalid$/,/^  END rx_tvalid$/d

@@ -1,0 +1,2 @@
+# Drop the obstruction on M5
+/^  OBS$/,/^  END$/ { /LAYER M5 ;/,+1d }
