@@ -5,7 +5,13 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set results $root/build/flow/results/asap7/isopod_rss/base
 set out_dir [expr {[info exists ::env(CLOCK_REPORT_DIR)] ? $::env(CLOCK_REPORT_DIR) : "$root/build/checks/clock"}]
 set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
-set macro_clocks {fakeram_256x128 clk fakeram_256x64 clk fakeregfile_128x64 {rclk wclk}}
+# The pointer file's read and write clocks are reported apart
+set macro_groups {
+  fakeram_256x128 {fakeram_256x128 clk}
+  fakeram_256x64 {fakeram_256x64 clk}
+  {fakeregfile_128x64 rclk} {fakeregfile_128x64 rclk}
+  {fakeregfile_128x64 wclk} {fakeregfile_128x64 wclk}
+}
 set modes {func shift}
 set corners {ss ff}
 
@@ -29,7 +35,7 @@ proc fail {message} {
 
 # Measure one mode and corner in this session
 proc measure {scene def_file} {
-  global platform root macros macro_clocks out_dir
+  global platform root macros macro_groups out_dir
   lassign [split $scene :] mode corner
   set corner_name [string toupper $corner]
   puts "clock: $mode $corner: reading the libraries and $def_file"
@@ -55,6 +61,23 @@ proc measure {scene def_file} {
   }
   read_def $def_file
 
+  # Read the corner's own extraction where a folder of them is named
+  if {[info exists ::env(CLOCK_SPEF_DIR)]} {
+    set spef $::env(CLOCK_SPEF_DIR)/$corner_name.spef
+    if {![file readable $spef]} { fail "$mode $corner: no parasitics $spef" }
+  } else {
+    set spef [file rootname $def_file].spef
+  }
+
+  # Annotate extracted wires before the constraints, as sign-off does, so
+  # that the port budgets count from the same mean clock arrival
+  set extracted [file exists $spef]
+  if {$extracted} {
+    puts "clock: $mode $corner: reading $spef"
+    read_spef $spef
+    set parasitics "extracted ([file tail $spef])"
+  }
+
   # Read the mode's constraints as after the tree, with the derates taken
   # off, so that the figures are the tree's own delays at this corner.
   set ::clock_tree_built 1
@@ -62,13 +85,8 @@ proc measure {scene def_file} {
   set_propagated_clock [all_clocks]
   unset_timing_derate
 
-  # Annotate wires
-  set spef [file rootname $def_file].spef
-  if {[file exists $spef]} {
-    puts "clock: $mode $corner: reading $spef"
-    read_spef $spef
-    set parasitics "extracted ([file tail $spef])"
-  } else {
+  # Estimate wires from placement where nothing was extracted
+  if {!$extracted} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
     set parasitics "estimated from placement"
@@ -116,23 +134,19 @@ proc measure {scene def_file} {
     lappend sinks(flops) $pin
     if {[info exists gated($inst)]} { lappend sinks($gated($inst)) $pin }
   }
-  foreach macro $macros {
-    set sinks($macro) {}
-    foreach inst [get_cells -filter "ref_name == $macro"] {
-      foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin lib_pin_name] in [dict get $macro_clocks $macro]} { lappend sinks($macro) $pin }
-      }
-    }
-    if {[llength $sinks($macro)] == 0} { fail "$mode $corner: no clock pins on $macro" }
+  dict for {group clock_pin} $macro_groups {
+    lassign $clock_pin macro pin_name
+    set sinks($group) [get_pins -of_objects [get_cells -filter "ref_name == $macro"] -filter "lib_pin_name == $pin_name"]
+    if {[llength $sinks($group)] == 0} { fail "$mode $corner: no $pin_name pins on $macro" }
   }
-  set sinks(all) [concat $sinks(flops) {*}[lmap macro $macros { set sinks($macro) }]]
+  set sinks(all) [concat $sinks(flops) {*}[lmap group [dict keys $macro_groups] { set sinks($group) }]]
   puts "clock: $mode $corner: [llength $sinks(all)] sinks, [llength $sinks(flops)] flops, [array size gated] gated"
 
   # Measure the rising clock arrival at every sink. A sink that the clock
   # does not reach in this mode is counted apart and reported as a miss.
   set handle [open $out_dir/$mode-$corner.txt w]
   puts $handle "parasitics $parasitics"
-  set groups [concat flops [lsort [array names sinks gated*]] $macros all]
+  set groups [concat flops [lsort -dictionary [array names sinks gated*]] [dict keys $macro_groups] all]
   foreach group $groups {
     set count 0
     set unclocked 0
@@ -244,6 +258,8 @@ lappend lines "Clock tree of isopod_rss"
 lappend lines ""
 lappend lines "Layout [file tail $def_file], rising clock arrival at every sink from the clk pin, without derates."
 set table {}
+set parasitics {}
+set row_format "%-6s %-6s %-24s %6s %8s %8s %8s %8s %8s %8s %9s"
 foreach mode $modes {
   foreach corner $corners {
     set handle [open $out_dir/$mode-$corner.txt]
@@ -251,7 +267,8 @@ foreach mode $modes {
     close $handle
     foreach row $rows {
       if {[string match parasitics* $row]} {
-        set parasitics [string range $row 11 end]
+        set source "[string toupper $corner] [string range $row 11 end]"
+        if {$source ni $parasitics} { lappend parasitics $source }
         continue
       }
       if {[catch {llength $row}] || [lindex $row 0] ni {group share}} { fail "unreadable line in $mode-$corner.txt: $row" }
@@ -264,21 +281,39 @@ foreach mode $modes {
         lappend misses "$unclocked sinks without clock arrival in $mode $corner $group"
       }
       if {$count == 0} {
-        lappend table [format "%-6s %-6s %-20s %6d %8s %8s %8s %8s %9d" $mode [string toupper $corner] $group $count - - - - $unclocked]
+        lappend table [format $row_format $mode [string toupper $corner] $group $count - - - - - - $unclocked]
         continue
       }
       set skew [expr {$most - $least}]
-      lappend table [format "%-6s %-6s %-20s %6d %8.1f %8.1f %8.1f %8.1f %9d" $mode [string toupper $corner] $group $count $least $mean $most $skew $unclocked]
+      set insertion_margin [expr {$insertion_limit - $most}]
+      set skew_margin [expr {$skew_limit - $skew}]
+      lappend table [format $row_format $mode [string toupper $corner] $group $count \
+        [format %.1f $least] [format %.1f $mean] [format %.1f $most] [format %.1f $insertion_margin] \
+        [format %.1f $skew] [format %.1f $skew_margin] $unclocked]
+
+      # Keep the worst of each for the summary
+      if {![info exists worst_insertion] || $insertion_margin < [lindex $worst_insertion 0]} {
+        set worst_insertion [list $insertion_margin $most "$mode [string toupper $corner] $group"]
+      }
+      if {![info exists worst_skew] || $skew_margin < [lindex $worst_skew 0]} {
+        set worst_skew [list $skew_margin $skew "$mode [string toupper $corner] $group"]
+      }
       if {$most > $insertion_limit} { lappend misses [format "insertion %.1f ps in %s %s %s" $most $mode $corner $group] }
       if {$skew > $skew_limit} { lappend misses [format "skew %.1f ps in %s %s %s" $skew $mode $corner $group] }
     }
   }
 }
-lappend lines "Parasitics $parasitics."
+lappend lines "Parasitics: [join $parasitics {, }]."
 lappend lines ""
-lappend lines [format "%-6s %-6s %-20s %6s %8s %8s %8s %8s %9s" mode corner group sinks min_ps mean_ps max_ps skew_ps unclocked]
+lappend lines [format $row_format mode corner group sinks min_ps mean_ps max_ps margin skew_ps margin unclocked]
 lappend lines {*}$table
 lappend lines ""
+if {[info exists worst_insertion]} {
+  lassign $worst_insertion margin value where
+  lappend lines [format "%-34s %6.1f ps   limit %.0f ps, margin %.1f ps (%s)" "worst insertion delay" $value $insertion_limit $margin $where]
+  lassign $worst_skew margin value where
+  lappend lines [format "%-34s %6.1f ps   limit %.0f ps, margin %.1f ps (%s)" "worst skew within a group" $value $skew_limit $margin $where]
+}
 lappend lines [format "%-34s %6.2f%%   limit below %.0f%%" "hold buffers (HB*, hold*) of area" $share(hold_pct) $hold_limit]
 lappend lines [format "%-34s %6.2f%%" "  of which hold repair (hold*)" $share(repair_pct)]
 lappend lines [format "%-34s %6.2f%%   limit %.0f%%" "SLVT cells of [expr {int($share(cells))}]" $share(slvt_pct) $slvt_limit]
@@ -287,6 +322,7 @@ if {$share(hold_pct) >= $hold_limit} { lappend misses [format "hold buffers %.2f
 if {$share(slvt_pct) > $slvt_limit} { lappend misses [format "SLVT %.2f%% of cells" $share(slvt_pct)] }
 lappend lines ""
 lappend lines "Limits: insertion at most $insertion_limit ps and skew at most $skew_limit ps in every group, mode and corner."
+lappend lines "A margin is the limit less the figure, so a negative one is a miss."
 
 set handle [open $report_file w]
 puts $handle [join $lines \n]
