@@ -209,5 +209,8 @@ check-cases: check-netlist cell-models
 	if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) equivalence EQ_NETLIST=$(CASES_BUILD)/inverted_output.v \
 	  EQ_BUILD=$(shell realpath -m $(CASES_BUILD))/equivalence; \
 	then echo "cases: equivalence passed an inverted output"; else refused=$$((refused + 1)); fi; \
-	echo "cases: $$refused of 6 bad inputs refused"; \
-	[ $$refused -eq 6 ]
+	echo "cases: handoff abstract check and integration reading"; \
+	if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/handoff.mk handoff-cases HANDOFF_CASES=$(CASES_BUILD)/handoff; \
+	then refused=$$((refused + 1)); else echo "cases: a handoff check passed a bad input"; fi; \
+	echo "cases: $$refused of 7 bad inputs refused"; \
+	[ $$refused -eq 7 ]
