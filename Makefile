@@ -11,6 +11,7 @@ all: final picture
 include tools/flow.mk
 -include tools/checks.mk
 -include tools/survivors.mk
+include tools/handoff.mk
 -include model/model.mk
 
 # Run the checks that every landing runs
