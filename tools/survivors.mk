@@ -3,11 +3,21 @@
 SURVIVOR_BUILD ?= $(shell realpath -m $(PROJECT_ROOT)/build)/survivors
 SURVIVOR_WALL_S ?= 900
 
-.PHONY: survivor-proofs survivor-extract survivor-extract-bad
+.PHONY: survivor-proofs survivor-extract survivor-extract-bad \
+        survivor-slice-reset survivor-slice-reset-bad survivor-slice-reset-bad-age \
+        survivor-slice-reset-bad-completion survivor-staging-landing survivor-staging-landing-bad \
+        survivor-staging-landing-bad-last survivor-staging-read survivor-staging-read-bad \
+        survivor-staging-read-bad-head
 
 # Prove the extractor with mutant 7 equal to the original extractor, and
-# see the same job refuse a mutation that changes the hash input
-survivor-proofs: survivor-extract survivor-extract-bad
+# see the same job refuse a mutation that changes the hash input. Prove the
+# properties of the slice and the staging buffer that cover mutants 29, 97
+# and 102, and see each refused on a broken copy.
+survivor-proofs: survivor-extract survivor-extract-bad \
+                 survivor-slice-reset survivor-slice-reset-bad survivor-slice-reset-bad-age \
+                 survivor-slice-reset-bad-completion survivor-staging-landing survivor-staging-landing-bad \
+                 survivor-staging-landing-bad-last survivor-staging-read survivor-staging-read-bad \
+                 survivor-staging-read-bad-head
 
 survivor-extract:
 	@$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/survivors.mk PROJECT_ROOT=$(PROJECT_ROOT) \
@@ -16,6 +26,39 @@ survivor-extract:
 survivor-extract-bad:
 	@$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/survivors.mk PROJECT_ROOT=$(PROJECT_ROOT) \
 	  survivor-unit PROOF=bad_extract UNIT=rss_extract UNIT_FILE=rss_extract.sv SED=tests/cases/survivor_bad_extract.sed EXPECT=1
+
+# Check the properties with SymbiYosys, where the checker found no relation
+SURVIVOR_PROPERTY = $(PROJECT_ROOT)/scripts/survivor_property.sh
+
+survivor-slice-reset:
+	@$(SURVIVOR_PROPERTY) survivor_29 tests/proofs/slice_reset.sby pass
+
+survivor-slice-reset-bad:
+	@$(SURVIVOR_PROPERTY) survivor_29_mutant tests/proofs/slice_reset.sby fail tests/cases/survivor_29.sed rss_slice.sv
+
+survivor-slice-reset-bad-age:
+	@$(SURVIVOR_PROPERTY) bad_slice_age tests/proofs/slice_reset.sby fail tests/cases/slice_age_unreset.sed rss_slice.sv
+
+survivor-slice-reset-bad-completion:
+	@$(SURVIVOR_PROPERTY) bad_slice_completion tests/proofs/slice_reset.sby fail tests/cases/slice_completion_unreset.sed rss_slice.sv
+
+survivor-staging-landing:
+	@$(SURVIVOR_PROPERTY) survivor_97 tests/proofs/staging_landing.sby pass
+
+survivor-staging-landing-bad:
+	@$(SURVIVOR_PROPERTY) bad_staging_landing tests/proofs/staging_landing.sby fail tests/cases/staging_read_every_cycle.sed rss_staging.sv
+
+survivor-staging-landing-bad-last:
+	@$(SURVIVOR_PROPERTY) bad_staging_last tests/proofs/staging_landing.sby fail tests/cases/staging_last_in_reset.sed rss_staging.sv
+
+survivor-staging-read:
+	@$(SURVIVOR_PROPERTY) survivor_102 tests/proofs/staging_read.sby pass
+
+survivor-staging-read-bad:
+	@$(SURVIVOR_PROPERTY) bad_staging_read tests/proofs/staging_read.sby fail tests/cases/staging_no_second_read.sed rss_staging.sv
+
+survivor-staging-read-bad-head:
+	@$(SURVIVOR_PROPERTY) bad_staging_head tests/proofs/staging_read.sby fail tests/cases/staging_skip_entry.sed rss_staging.sv
 
 # Reference of the original unit from gatesyn ref; the mutated unit elaborated
 # to Yosys gates, since the checker takes no word cells in the candidate.
