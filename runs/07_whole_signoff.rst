@@ -91,20 +91,27 @@ The mutant survivors and what followed them:
      - Proved: the extractor with the mutation is equal to the original
        (``make survivor-proofs``, target ``survivor-extract``, run 09)
    * - 29, reset value of ``ring_back`` in slice 0
-     - Open: it lasts one cycle after reset and writes an age that is already
-       0, but the unit proof ended undecided (run 09)
+     - Proved by a property of the original slice: after a reset edge
+       ``age_write`` is low and every age is 0, so the mutant's one-cycle
+       write changes nothing (target ``survivor-slice-reset``, run 09)
    * - 97, ``landing_position`` loaded on the write cycle before the read
-     - Open, argued only: reads and writes alternate from reset and
-       ``read_position`` cannot change in between
+     - Proved by a property of the original staging buffer: a read follows a
+       cycle without one at the same ``read_position[1:0]`` (target
+       ``survivor-staging-landing``, run 09)
    * - 102, an extra read of staging half 1
-     - Open, argued only: nothing uses the extra data
+     - Proved by a property of the original staging buffer: an entry of half
+       1 loads only after a read of half 1, and a presented entry was loaded
+       by a read since reset, so only ``stage_data`` with ``stage_valid`` low
+       can change (target ``survivor-staging-read``, run 09)
    * - 106, a write error stopping a slice-1 ring that is not Enabled
      - Open, argued only: a Disabled ring gets no write error, and on a
        Draining ring the error flag and the final Disabled state come out the
-       same
+       same. A property needs an assumption on write errors that the
+       documents do not give, since a Draining ring can still get one (run 09)
 
-The five left are not proved equivalent by the sign-off command, so they
-count as survivors in its figures.
+The five are not proved equivalent by the sign-off command, so they count as
+survivors in its figures, although four of them are proved by the unit
+proofs of run 09.
 
 The project's own checks on this layout (``make clock-report``, ``scan-sim``,
 ``xprop``) passed; their figures are in run 06. The CI command on a fresh
