@@ -72,8 +72,9 @@ clock gates run as the latch models of ``tests/proofs/cells.v``. The macros
 are removed and their read data left free. Assertions of the RTL itself are
 removed, because the frame-limit assertion of the staging buffer holds only
 under the receive side's frame limit. The staging checks assume that a trace
-starts in reset. ``scan_en`` is left free, which only opens the gates more
-often.
+starts in reset. ``scan_en`` is left free in the proofs. The arguments below
+take it low, as in functional operation, because with it high every clock
+gate is open and the queue entries load on every edge.
 
 .. list-table::
    :header-rows: 1
@@ -169,14 +170,22 @@ Survivor 106
 
 Survivor 106 stops ring 98 of slice 1 on a write error in any state. The
 original changes state on a write error only when the ring is Enabled, and a
-Stopped ring stays Stopped either way. A property that a write error names
-only an Enabled ring cannot be stated from the documents. A Draining ring
-still finishes the writes of frames that had started (Isopod-RSS interface,
-section "Rings"), so a write error can name it. For a Disabled ring the documents give the needed
-guarantee only through the partner's writes (no write follows the disable's
-response, and no response arrives after a reset), which the slice's own
-inputs do not show. The Draining case needs a proof that Draining and Stopped
-give the same outputs until the drain ends, and that was not built.
+Stopped ring stays Stopped either way. The property that a write error names
+only an Enabled ring cannot be stated from the documents, for two reasons.
+
+- A Disabled ring would become Stopped and refuse a configuration or an
+  enable. The slice needs the assumption that no write error names one of its
+  Disabled rings. The documents give this only through the partner's writes
+  (no write of the ring follows the disable's response, and no response
+  arrives after a reset, Isopod-RSS interface, sections "Rings" and "Reset"),
+  which the slice's own inputs do not show.
+- A Draining ring still finishes the writes of frames that had started, so a
+  write error can name it. The mutant then shows Stopped where the original
+  shows Draining. From the RTL, a request check should not read the state of
+  a Draining ring, because the slice takes one request at a time and the
+  drain is that request, but this is not proved. The state is also read by ``writeback_error``, which the original takes from
+  ``drain_stopped`` instead. A proof that the two agree for every writeback of
+  the drain, across the issue and stage pipeline, was not built.
 
 Survivors stay counted as survivors in sign-off's figures. The sign-off
 command was not run for this record.
