@@ -129,14 +129,17 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - Run
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
+   * - 23,872 flop and SRAM clock pins
+     - Run 10 layout, hand-off clock report on sign-off's parasitics (no derates)
+     - 323.0 / 334.7 / 355.8
+     - 206.6 / 218.6 / 233.6
    * - 23,835 register clock pins
-     - Sign-off run 08
+     - Sign-off run 08 (run 06 layout)
      - 337.5 / 351.8 / 368.5
      - 216.3 / 229.6 / 243.9
-   * - 23,872 flop and SRAM clock pins
-     - Run 06, hand-off clock report (no derates)
-     - 339.0 / 353.8 / 370.7
-     - 215.8 / 228.8 / 243.0
+
+The run 10 tree is the one handed off. Its skew over all sinks is 32.8 ps at SS
+and 26.9 ps at FF, and the latest sink lies 24.2 ps under the 380 ps limit.
 
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
@@ -420,12 +423,38 @@ These are the open items of the project's status as they stand after run 08.
 Figures from the views
 ----------------------
 
-The block's hand-off views (its Liberty and LEF abstract) are written by
-``make handoff``. The clock pin's latency in the Liberty view at SS and FF,
-the clock-to-output times by interface and the pin count of the LEF have not
-yet been read from the views. Until they are, the table gives the worst port
-slacks of sign-off run 08 in functional mode, where sign-off reports the same
-figure.
+``make handoff`` writes the abstract (LEF), a timing model of mode ``func`` at
+SS, FF and TT (Liberty), the netlists, the sign-off parasitics and constraints,
+and the clock report into ``build/handoff/``. Read with a generated top in the
+timer, with an ideal clock at ``clk``, zero input slew and the functional
+constraints' loads, the views of the run 10 layout give a die of 368.28 x
+246.24 um with 2,051 pins and these figures:
+
+=====================================  ==========  ==========  ==========
+Figure                                 SS          FF          TT
+=====================================  ==========  ==========  ==========
+Clock latency, early / late (ps)       290.1 /     192.4 /     227.3 /
+                                       335.4       225.2       263.3
+Receive stream inputs, worst setup /   161.2 /     57.3 /      88.8 /
+hold requirement (ps)                  254.0       174.9       200.6
+AXI4 write data outputs, clock to      446.7 to    273.4 to    335.2 to
+output (ps)                            596.6       366.6       441.6
+AXI4 read address outputs, clock to    461.4 to    296.4 to    354.8 to
+output (ps)                            602.0       376.0       456.0
+Configuration response outputs,        463.1 to    282.0 to    346.3 to
+clock to output (ps)                   607.9       383.5       461.5
+Events outputs, clock to output (ps)   509.3 to    315.1 to    385.5 to
+                                       638.9       392.4       478.4
+=====================================  ==========  ==========  ==========
+
+The model's latency is the tree's own from an ideal pin with the constraints'
+derates, so it reads lower than the clock report, which starts at the pin's
+driving cell without derates. ``build/handoff/integration_figures.txt`` lists
+every interface, and ``integration_figures.tsv`` every port. A port with no
+arc to ``clk`` in mode ``func`` (scan enables held by case analysis, inputs that
+the block does not read, outputs that it ties) has no figure.
+
+The port slacks of sign-off run 08 (run 06 layout) in functional mode are:
 
 .. list-table::
    :header-rows: 1
