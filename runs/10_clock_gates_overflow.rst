@@ -69,6 +69,33 @@ gated branches.
      - 1,164
      - 1,644
 
+The figures above use the flow's own extraction. The hand-off clock report
+(``make handoff``) reads the sign-off command's parasitics instead, which put
+the run 06 tree's latest sink 6.4 ps later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off clock report, sign-off parasitics
+     - Run 06
+     - Run 10
+   * - Insertion at SS, max (ps) and margin to 380 ps
+     - 377.1 (2.9)
+     - 355.8 (24.2)
+   * - Skew over all sinks at SS / FF (ps)
+     - 34.1 / 30.8
+     - 32.8 / 26.9
+   * - Insertion at FF, max (ps)
+     - 250.5
+     - 233.6
+   * - Latest group at SS
+     - pointer file ``wclk``
+     - 256x128 SRAMs
+
+The sign-off command's slack and electrical checks on the run 10 layout
+(``--only slack,electrical``) passed: setup +39.8 ps at SS and hold +6.7 ps at
+FF, against +42.0 and +7.5 ps on the run 06 layout.
+
 Both modes give the same clock figures, because the shift constraints change
 only the port budgets. The latest sinks are now behind the write issuer's
 spare data gate, whose 512 flops spread over 90 um west of the gate: its first
