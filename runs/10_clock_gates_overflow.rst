@@ -132,8 +132,35 @@ and the write data from the front end cross the row there. The swing from
 1,164 to 1,644 came from the new tree alone, with the same placement, which
 shows how near capacity M6 is over that row.
 
-No fix was tried in this run. The causes point at the floorplan (an issuer
-that sits beside the staging row, or channels that let the read buses leave
-north into the middle band) or at fewer M6 straps over the staging macros,
-which the IR-drop margin (2.3% against 3%) may allow. Each needs a new
-placement and an IR check, so the overflow stays an open item.
+Two trials took the power grid's share of M6 down, each from synthesis to
+detailed routing at 3 threads in a scratch folder, with only the M6 straps
+changed. The placement differs from the 8-thread run at any change, so they
+are compared with each other as much as with run 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 straps
+     - M6 resource (tracks)
+     - Overflow, total / M6
+     - Router violations
+   * - 0.288 um at 5.4 um (run 10, 8 threads)
+     - 1,418,035
+     - 1,644 / 1,359
+     - 0
+   * - 0.288 um at 10.8 um
+     - 1,543,985
+     - 917 / 808
+     - 0
+   * - 0.160 um at 5.4 um
+     - 1,493,738
+     - 1,130 / 992
+     - 0
+
+With 9% more M6 tracks the overflow fell by less than half and stayed on M6
+over the same row, so the straps add to it but do not cause it. The cause is
+the east-west demand over the staging row, and a fix lies in the floorplan: an
+issuer beside the staging row rather than at its east end, or staging channels
+that let the read buses leave north into the middle band. Neither trial was
+taken into the flow, because neither removes the overflow and each would need
+its IR drop checked. The overflow stays an open item.
