@@ -109,7 +109,9 @@ The global router leaves 1,644 tracks over its adjusted capacity (the
 platform's 0.25 reduction on M2 to M7), against 1,164 in run 06, and reports
 that every such gcell edge still has free tracks. Detailed routing is clean in
 both. By layer, M6 holds 1,359 of them, M4 166, M2 116, M5 2 and M3 1. By
-place (``make congestion-picture``, doc/congestion.png):
+place (``make congestion-picture``, doc/congestion.png; doc/congestion_run06.png
+is the same picture of run 06, drawn by the same script from a rerun of commit
+6d78ca4 at 8 threads, which gave the same 1,164 tracks):
 
 .. list-table::
    :header-rows: 1
