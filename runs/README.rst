@@ -111,3 +111,12 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 1,644 (adjusted capacity; detailed route clean)
      - 0
      - 104,744 cells after synthesis
+   * - 11 release 1.0, clean clone
+     - d505a76 (layout of run 10)
+     - Sign-off, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +6.7 (FF)
+     - 1,644
+     - 0
+     - 104,710 / 19,165 um2 placed
