@@ -71,6 +71,28 @@ estimates; power from activity without cell delays; the 12 mutants set aside
 by rule. Five mutants survive (7, 29, 97, 102, 106); run 09 gives the proofs
 that stand for four of them.
 
-The project's own checks (``scripts/signoff_extra.sh``: clock report, scan
-shift, four-state reset, path report) ran after the verdict in the same clone
-and had not ended when this record was written.
+The project's own checks (``scripts/signoff_extra.sh``) ran after the verdict
+in the same clone: the clock report and the scan shift passed, and the path
+report (``make path-report``, on this run's parasitics) matched sign-off's
+worst slacks within 0.03 ps. Its worst path of each class, in ps:
+
+.. code-block:: text
+
+   Setup at SS, register to register  +57.3  levels 19  g_slice[2].u_slice.fill_phase[1] -> stage_waiting
+   Setup at SS, input to register     +39.8  levels  7  m_axi_wready -> u_issuer.u_w.main_valid
+   Setup at SS, register to output    +99.5  levels  9  u_reset_sync.u_second -> m_axi_arvalid
+   Setup at SS, through a macro       +52.0  levels 21  g_slice[0] pointer file rdata_out[16] -> ring_age[252]
+   Hold at FF, register to register   +12.5  levels  0  g_slice[3] bypass_value[14] -> ring_state[12]/SI
+   Hold at FF, input to register      +17.3  levels  2  rx_tdata[132] -> u_rx.skid_data[132]
+   Hold at FF, register to output     +45.2  levels  1  u_issuer.u_w.main_data[120] -> scan_out[15]
+   Hold at FF, through a macro         +6.7  levels  1  g_slice[0] cpl_hash[9] -> completion SRAM wd_in[9]
+
+   class                   buffers   area um2  of cells
+   scan links                 8253      558.2     2.91%
+   functional paths           2779      211.9     1.11%
+   input ports                 839       73.9     0.39%
+   total                     11871      844.0     4.40%   target below 7%
+
+The full report gives five paths of each class with the split of each
+arrival (launch, cells, wires, end clock, skew). The four-state reset run had
+not ended when this record was written.
