@@ -113,10 +113,14 @@ set spare [expr {$core_sites - $root_gap - $medium_sites - $staging_sites}]
 set front_end_share 0.6
 set column [expr {$root_gap + $medium_sites + int($front_end_share * $spare)}]
 puts "South row: staging row from [expr {$column * $site_width}] um, issuer room [expr {($core_sites - $column - $staging_sites) * $site_width}] um"
-for {set bank 0} {$bank < 8} {incr bank} {
+# Each channel holds the two banks of one 128-bit slice of the beat, one of
+# each half, so that a slice's read data land beside its own channel and only
+# the queue's output crosses the row toward the write issuer.
+set position 0
+foreach bank {0 4 1 5 2 6 3 7} {
   set inst [find_macro "u_staging\\.g_bank\\\[$bank\\\]\\.u_ram\\.u_macro"]
   set column [on_tracks $column]
-  if {$bank % 2 == 0} {
+  if {[incr position] % 2 == 1} {
     put_macro $inst $column 0 MY
     incr column [expr {$large_sites + $staging_channel_sites}]
   } else {

@@ -227,6 +227,11 @@ def main():
             if len(partner) != 1:
                 unpaired.append(name)
     check(not unpaired, "the 256x128 macros stand in facing pairs across their pin channels" + (f", not {unpaired[:3]}" if unpaired else ""))
+    staging = sorted(rows["south"], key=lambda name: boxes[name][0])
+    banks = [int(re.search(r"g_bank\[(\d+)\]", name).group(1)) for name in staging]
+    pairs = [banks[index:index + 2] for index in range(0, len(banks), 2)]
+    check(all(len(pair) == 2 and pair[1] == pair[0] + 4 for pair in pairs),
+          f"each staging channel holds bank k and bank k + 4 ({pairs})")
     for name, item in macros.items():
         if name.startswith("u_indirection."):
             box = boxes[name]
