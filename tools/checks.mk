@@ -212,5 +212,12 @@ check-cases: check-netlist cell-models
 	echo "cases: handoff abstract check and integration reading"; \
 	if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/handoff.mk handoff-cases HANDOFF_CASES=$(CASES_BUILD)/handoff; \
 	then refused=$$((refused + 1)); else echo "cases: a handoff check passed a bad input"; fi; \
-	echo "cases: $$refused of 7 bad inputs refused"; \
-	[ $$refused -eq 7 ]
+	for case in staging_banks_unpaired moved_pin; do \
+	  echo "cases: floorplan check on the placement with $$case.sed applied"; \
+	  sed -f $(PROJECT_ROOT)/tests/cases/$$case.sed $(FLOW_BUILD)/results/early.def > $(CASES_BUILD)/$$case.def; \
+	  if cmp -s $(FLOW_BUILD)/results/early.def $(CASES_BUILD)/$$case.def; then echo "cases: the edit did not apply"; exit 1; fi; \
+	  if python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/config.mk $(CASES_BUILD)/$$case.def; \
+	  then echo "cases: floorplan check passed $$case"; else refused=$$((refused + 1)); fi; \
+	done; \
+	echo "cases: $$refused of 9 bad inputs refused"; \
+	[ $$refused -eq 9 ]
