@@ -69,7 +69,8 @@ Middle band                Each slice's ring configuration macro        MX (pins
                            between its descriptor and completion pairs
 South (84 um)              Indirection macro beside the clock root,     MY west of a
                            front end logic, the eight staging macros    channel, R0 east;
-                           in four facing pairs, and the write issuer   indirection MY
+                           in four facing pairs (banks 0 and 4, 1 and   indirection MY
+                           5, 2 and 6, 3 and 7), and the write issuer
 =========================  ===========================================  ===============
 
 The north channels take what the core width leaves over the macros, up to
@@ -78,7 +79,19 @@ The north channels take what the core width leaves over the macros, up to
 puts two full pin edges into one channel and the macros block M1 to M4, so
 that every wire leaving a channel sideways runs on M6 over the macros. With
 10 um channels, global routing overflowed on M6 in the middle of the staging
-row. The indirection macro stands 12 um from the west edge of the core, so
+row.
+
+Each staging channel holds the two banks that store one 128-bit slice of the
+beat, bank k of the even beats and bank k + 4 of the odd beats. Each queue
+entry loads a whole beat from one half, so the queue registers of a slice
+sit at the mouth of that slice's channel, and only the queue's 512-bit output
+runs east to the write issuer, a quarter of it from each channel. The write
+data of a slice likewise ends in one channel. With the banks of one half side
+by side, as in the first layouts, all 1,024 read bits of the row ran east
+over the macros on M6 to the queue, and global routing left 1,170 tracks of
+overflow over the row's east half. The pairing took that to 68 (run 12).
+
+The indirection macro stands 12 um from the west edge of the core, so
 that the clock root and the receive registers have room between it and the
 pins. Of the south row's width that the macros leave, 60% lies west of the
 staging row for the front end and 40% east of it for the write issuer.
@@ -223,26 +236,22 @@ exceeds the rest. In the current layout no edge lacks real tracks, and the
 detailed router closes without violations, which took the macros on the
 track grid and the gaps between back-to-back macros (see Rows).
 
-The last full run gave these figures (slack with the 5% derates, setup at
-SS, hold at FF where both corners are loaded):
+Run 12, the layout of the current floorplan, gave these figures (slack with
+the 5% derates, setup at SS, hold at FF where both corners are loaded):
 
 =========================  ==========  ========  ==========  ==========================
 Stage                      Setup (ps)  TNS (ps)  Hold (ps)   Notes
 =========================  ==========  ========  ==========  ==========================
-Placement                  +35.7       0         not timed   ideal clock
-Clock tree, after repair   +11.1       0         +14.6       7,740 hold buffers
-Global route, after repair +0.7        0         not timed   3,488 more hold buffers
-Finish (extracted)         +19.4       0         +7.9        no slew or load misses
+Placement, after repair    +44.5       0         not timed   ideal clock
+Clock tree, after repair   +4.9        0         +14.3       8,052 hold buffers
+Global route, after repair +12.1       0         +15.0       3,493 more hold buffers
+Finish (extracted)         +19.3       0         +6.6        no slew or load misses
 =========================  ==========  ========  ==========  ==========================
 
-Timed one corner at a time, the finished layout has setup slack of
-+19.4 ps at SS and +182.0 ps at FF, and hold slack of +23.6 ps at SS and
-+10.1 ps at FF. Global routing reported an overflow of 945 tracks over the
-adjusted capacity (796 on M6), and 806 after the repairs, with the tightest
-place at 105% of
-what the detailed router can fill, at the east end of the staging row. The
-detailed router closed with no violations. The 11,297 hold buffers take 4.1%
-of the standard-cell area, and 5.9% of the cells are SLVT.
+Global routing left an overflow of 416 tracks over the adjusted capacity
+(286 on M6), most of it at the top of slice 2's completion channel, and the
+detailed router closed with no violations. Run 12 records the attempts that
+led to this floorplan and what the overflow left has as its cause.
 
 The ``eco`` target takes the finished layout, times it on extracted wires at
 both corners and, where setup, hold, slew or capacitance fails, repairs it,
