@@ -187,6 +187,7 @@ module isopod_rss_tb;
     bit ring_repost[RINGS];
     longint ring_drain_edge[RINGS];
     int ring_writebacks[RINGS];
+    int ring_werr_writebacks[RINGS];
     int ring_last_wb_slots[RINGS];
     int ring_last_wb_first[RINGS];
     // Frames a run knows to wait in their slice for a descriptor
@@ -1294,6 +1295,7 @@ module isopod_rss_tb;
       for (int k = 0; k < n; k++) void'(ring_completions[r].pop_front());
       ring_wb[r] = wrap16(ring_wb[r] + n);
       ring_writebacks[r]++;
+      if (werr_seen) ring_werr_writebacks[r]++;
       ring_last_wb_slots[r] = n;
       ring_last_wb_first[r] = first;
       for (int s = first; s <= last; s++) begin
@@ -3355,9 +3357,175 @@ module isopod_rss_tb;
     simple(OP_DISABLE, 171, 32'h0);
     simple(OP_DISABLE, 298, 32'h0);
 
+    write_error_while_stopped();
+    write_error_while_draining();
     read_beside_stopped_ring();
     event_order();
     check_counters();
+  endtask
+
+  // Answer a write held in the response queue with SLVERR
+  task automatic fail_held_write(input int id, input int beat);
+    bit found;
+    found = 1'b0;
+    foreach (b_fifo[i]) begin
+      if (b_fifo[i].aw.kind == KIND_DATA && b_fifo[i].aw.frame == id && b_fifo[i].aw.beat == beat) begin
+        b_fifo[i].resp = 2'b10;
+        found = 1'b1;
+      end
+    end
+    if (!found) sb.fail($sformatf("frame %0d beat %0d: no held write response to answer with an error", id, beat));
+  endtask
+
+  task automatic wait_data_writes(input int count, input int cap);
+    int n;
+    n = 0;
+    while (sb.data_writes_seen < count) begin
+      @(posedge clk);
+      n++;
+      if (n > cap) begin
+        sb.fail($sformatf("%0d data writes, expected %0d", sb.data_writes_seen, count));
+        return;
+      end
+    end
+  endtask
+
+  // Ring 226 is ring 98 of slice 1. The first error stops the enabled ring,
+  // and the second, on a frame that had started, finds it stopped.
+  task automatic write_error_while_stopped();
+    int rings[$];
+    int ids[2];
+    int mark;
+    int errors_before;
+    int writebacks_before;
+    int flagged_before;
+    sb.progress("write errors on ring 226 while enabled and then while stopped");
+    rings = '{226};
+    table_for_rings(rings);
+    ring_up(226, 6, 16, 64);
+
+    // Hold the responses until both frames are written
+    b_valid_pct = 0;
+    mark = sb.data_writes_seen;
+    for (int k = 0; k < 2; k++) begin
+      ids[k] = frame_to(226, 128, 0);
+      sb.queue_frame(ids[k]);
+    end
+    wait_data_writes(mark + 4, 500);
+    fail_held_write(ids[0], 1);
+    fail_held_write(ids[1], 0);
+    errors_before = sb.events_by_kind[2];
+    writebacks_before = sb.ring_writebacks[226];
+    flagged_before = sb.ring_werr_writebacks[226];
+    b_valid_pct = 100;
+    wait_event_kind(2, errors_before + 2, 500);
+    wait_written_back(2000, "ring 226 after two write errors");
+
+    // Check the state and the error bit of the line
+    check_ring_registers(226, 1'b1);
+    if (sb.events_by_kind[2] != errors_before + 2)
+      sb.fail($sformatf("ring 226: %0d write error events, expected 2", sb.events_by_kind[2] - errors_before));
+    if (sb.ring_writebacks[226] == writebacks_before)
+      sb.fail("ring 226: the frames that had started were not written back");
+    if (sb.ring_werr_writebacks[226] - flagged_before != sb.ring_writebacks[226] - writebacks_before)
+      sb.fail($sformatf("ring 226: %0d of %0d writebacks after the errors carry the write error bit",
+                        sb.ring_werr_writebacks[226] - flagged_before, sb.ring_writebacks[226] - writebacks_before));
+    sb.progress($sformatf("ring 226 reads Stopped: %0d write error events, %0d of %0d writebacks with the error bit",
+                          sb.events_by_kind[2] - errors_before, sb.ring_werr_writebacks[226] - flagged_before,
+                          sb.ring_writebacks[226] - writebacks_before));
+    simple(OP_DISABLE, 226, 32'h0);
+  endtask
+
+  // Disable ring 226 while the last beats of a frame wait on the write data
+  // channel, then fail a data write of the ring. The ring stays Draining, and
+  // the frame's completion reaches the slice after the error.
+  task automatic write_error_while_draining();
+    int ids[5];
+    int mark;
+    int seq;
+    int state_seq;
+    int errors_before;
+    int writeback_events_before;
+    int writebacks_before;
+    int flagged_before;
+    int events_before;
+    int writes_before;
+    int reads_before;
+    longint error_edge;
+    request_t q;
+    sb.progress("write error on ring 226 while it drains");
+    ring_up(226, 6, 16, 64);
+
+    // Write four single-beat frames and part of a 12-beat frame, holding every response
+    b_valid_pct = 0;
+    mark = sb.data_writes_seen;
+    for (int k = 0; k < 5; k++) begin
+      ids[k] = frame_to(226, (k < 4) ? 64 : 768, 0);
+      sb.queue_frame(ids[k]);
+    end
+    b_error_frame = ids[1];
+    b_error_beat = 0;
+    wait_data_writes(mark + 6, 500);
+    w_ready_pct = 0;
+    wait_cycles(4);
+    if (!m_axi_wvalid || sb.frames[ids[4]].issued >= sb.frames[ids[4]].write_beats)
+      sb.fail("ring 226: no data write of the long frame waits on the write channel, so the case was not reached");
+
+    // Disable, then answer the held writes, one of them with an error
+    errors_before = sb.events_by_kind[2];
+    writeback_events_before = sb.events_by_kind[0];
+    writebacks_before = sb.ring_writebacks[226];
+    flagged_before = sb.ring_werr_writebacks[226];
+    seq = sb.submit(sb.new_request(OP_DISABLE, 226, 32'h0));
+    wait_cycles(30);
+    if (sb.ring_state[226] != ST_DRAINING || sb.answer_status.exists(seq))
+      sb.fail("ring 226: the disable was not in progress when the write error was answered");
+    b_valid_pct = 100;
+    wait_event_kind(2, errors_before + 1, 500);
+    error_edge = sb.ring_werr_edge[226];
+
+    // A state read waits behind the disable, so it cannot see Draining
+    q = sb.new_request(OP_READ, REG_RING_STATE + 226, 32'h0);
+    q.read_kind = RK_STATE;
+    state_seq = sb.submit(q);
+
+    // Let the long frame finish well after the error
+    wait_cycles(50);
+    if (sb.answer_status.exists(seq)) sb.fail("ring 226: disable answered before the long frame was written");
+    w_ready_pct = 100;
+    wait_answer(seq);
+    sb.progress($sformatf("disable answered %0d cycles after the write error", sb.cycle - error_edge));
+    events_before = sb.events_seen;
+    writes_before = sb.data_writes_seen + sb.wb_writes_seen;
+    reads_before = sb.ring_read_count[226];
+    wait_answer(state_seq);
+
+    // Check the events and the error bit of every writeback of the drain
+    if (sb.events_by_kind[2] != errors_before + 1)
+      sb.fail($sformatf("ring 226: %0d write error events during the drain, expected 1",
+                        sb.events_by_kind[2] - errors_before));
+    if (sb.ring_writebacks[226] - writebacks_before != 2)
+      sb.fail($sformatf("ring 226: %0d writebacks during the drain, expected 2",
+                        sb.ring_writebacks[226] - writebacks_before));
+    if (sb.events_by_kind[0] - writeback_events_before != sb.ring_writebacks[226] - writebacks_before)
+      sb.fail($sformatf("ring 226: %0d writeback events for %0d writebacks", sb.events_by_kind[0] - writeback_events_before,
+                        sb.ring_writebacks[226] - writebacks_before));
+    if (sb.ring_werr_writebacks[226] - flagged_before != sb.ring_writebacks[226] - writebacks_before)
+      sb.fail($sformatf("ring 226: %0d of %0d writebacks after the error carry the write error bit",
+                        sb.ring_werr_writebacks[226] - flagged_before, sb.ring_writebacks[226] - writebacks_before));
+    sb.progress($sformatf("drain of ring 226: %0d write error event, %0d of %0d writebacks with the error bit",
+                          sb.events_by_kind[2] - errors_before, sb.ring_werr_writebacks[226] - flagged_before,
+                          sb.ring_writebacks[226] - writebacks_before));
+
+    // Send a frame to the disabled ring and see nothing of the ring follow
+    sb.queue_frame(frame_to(226, 64, 0));
+    wait_idle(300, "frame to the disabled ring 226");
+    wait_cycles(250);
+    if (sb.events_seen != events_before || sb.data_writes_seen + sb.wb_writes_seen != writes_before ||
+        sb.ring_read_count[226] != reads_before)
+      sb.fail("ring 226: an event, write or read after the disable response");
+    check_ring_registers(226, 1'b1);
+    sb.progress("ring 226 reads Disabled, with nothing of the ring after the response");
   endtask
 
   task automatic wait_read_of(input int r, input int mark, input int cap);
