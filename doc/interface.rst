@@ -308,13 +308,37 @@ Errors
 ------
 
 A descriptor read answered with ``rresp`` other than OKAY (0) is discarded, the
-ring stops, and an event of kind 1 is sent. A write answered with ``bresp``
-other than OKAY stops that write's ring and sends an event of kind 2. Every
-writeback of a stopped ring that leaves after the error carries the write error
-bit in all its completions. A stopped ring drops its frames, reads no
-descriptors and sends writebacks only for frames that had started. Only a
-disable, then an enable, starts it again. Responses with IDs that were not used
-are not expected.
+ring stops, and an event of kind 1 is sent.
+
+A write answered with ``bresp`` other than OKAY is a write error of the ring
+that the write belongs to, whether it carries frame data or a writeback. Every
+write error sends one event of kind 2 and counts in ``WRITE_ERRORS``. Every
+writeback of the ring that leaves after it, until the ring is enabled again,
+carries the write error bit in all its completions. What happens to the ring
+depends on its state when the response arrives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Outcome of a write error
+   * - Enabled
+     - The ring becomes Stopped.
+   * - Draining
+     - The ring stays Draining, and the disable in progress goes on. Frames
+       that had started finish and the open line is written back. The kind 2
+       event leaves on ``evt_`` before the disable's response, like every other
+       event of the ring. Once the drain is done the ring becomes Disabled and
+       the response is sent with status 0, as for any disable.
+   * - Stopped
+     - The ring stays Stopped.
+   * - Disabled
+     - Cannot arise. No write of a ring follows its disable's response, and no
+       response arrives after a reset.
+
+A stopped ring drops its frames, reads no descriptors and sends writebacks only
+for frames that had started. Only a disable, then an enable, starts it again.
+Responses with IDs that were not used are not expected.
 
 Configuration packets
 ---------------------
@@ -447,7 +471,10 @@ finish their writes and completions, the read in flight (if any) returns and is
 discarded, and the open line is written back. Once that writeback has its
 response and every event of the ring has been accepted on ``evt_``, the ring
 becomes Disabled and the response is sent. No event, read or write of the ring
-follows the response.
+follows the response. A write error during the drain leaves the ring Draining
+(see Errors), so the disable ends in the same way. Because requests are taken
+one at a time, a ``RING_STATE`` read sent during the drain is answered after the
+disable's response and reads Disabled.
 
 Registers
 ---------

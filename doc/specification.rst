@@ -192,8 +192,8 @@ Slice to issuer, writebacks
   For each slice: ``writeback_valid``, ``writeback_ready``,
   ``writeback_ring[6:0]``, ``writeback_address[63:6]``,
   ``writeback_slots[3:0]`` (the strobed 16-byte slots),
-  ``writeback_count[2:0]``, ``writeback_error`` (ring stopped),
-  ``writeback_line[511:0]`` (slot ``s`` in bits ``128 s + 127 : 128 s``). The
+  ``writeback_count[2:0]``, ``writeback_error`` (ring stopped, or a write
+  error during its drain), ``writeback_line[511:0]`` (slot ``s`` in bits ``128 s + 127 : 128 s``). The
   issuer gives the entry the number of write addresses issued so far as its
   sequence number, and sends it once that many write responses have returned.
   To the slices: ``writeback_issued[7:0]`` (entries accepted) and
@@ -208,7 +208,8 @@ Slice to issuer, descriptor reads
 
 Issuer to slices, write errors
   ``write_error_valid`` (pulse) and ``write_error_ring[8:0]``. The slice of that
-  ring stops it; the issuer itself marks the ring's writebacks still in its
+  ring stops it if it is Enabled, and flags the later writebacks of a ring that
+  it is draining; the issuer itself marks the ring's writebacks still in its
   queue.
 
 Events
