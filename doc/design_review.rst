@@ -3,9 +3,10 @@ Isopod-RSS design review
 
 The plan was reviewed against the block's requirements by reviewers who had no
 part in it and worked only from the requirements and the plan. A second reading
-added the cases SR1 to SR4. Each row gives the failing case, its severity, the
-fix now in *Isopod-RSS specification* or *Isopod-RSS interface*, and the test or
-run in this repository that covers it. Bench runs are named by their plusarg
+added the cases SR1 to SR4, and V1 came from a mutant survivor of sign-off
+(run 15). Each row gives the failing case, its severity, the fix now in
+*Isopod-RSS specification* or *Isopod-RSS interface*, and the test or run in
+this repository that covers it. Bench runs are named by their plusarg
 (``+test=NAME``). A row whose test or run does not exist yet is marked open.
 
 .. list-table::
@@ -90,5 +91,10 @@ run in this repository that covers it. Bench runs are named by their plusarg
    * - SR4
      - AXI error responses counted as success, so frames went to addresses from failed reads and lost data was reported as good.
      - High
-     - A read error discards the line, stops the ring and sends event kind 1. A write error stops the ring, sends event kind 2, and sets the write-error bit in every completion of that ring's writebacks that leave after it.
+     - A read error discards the line, stops the ring and sends event kind 1. A write error stops an Enabled ring (V1 gives the other states), sends event kind 2, and sets the write-error bit in every completion of that ring's writebacks that leave after it.
      - ``+test=errors``
+   * - V1
+     - For a write error on a Draining ring the interface disagreed with itself: Errors said that the error stops the ring, and Rings that the drain ends in Disabled with the disable's response. No bench phase sent a write error during a drain.
+     - Medium
+     - Errors gives one outcome for each ring state. An Enabled ring becomes Stopped, a Draining or Stopped ring keeps its state, and a Disabled ring cannot have a write outstanding. Every write error sends an event of kind 2, and the ring's later writebacks carry the write error bit. Rings refers to it.
+     - ``+test=errors``, phases "write errors on ring 226 while enabled and then while stopped" and "write error on ring 226 while it drains"
