@@ -120,3 +120,12 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 1,644
      - 0
      - 104,710 / 19,165 um2 placed
+   * - 15 write error on a draining ring
+     - 0ba6165
+     - Bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
