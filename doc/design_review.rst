@@ -4,7 +4,7 @@ Isopod-RSS design review
 The plan was reviewed against the block's requirements by reviewers who had no
 part in it and worked only from the requirements and the plan. A second reading
 added the cases SR1 to SR4, and V1 came from a mutant survivor of sign-off
-(run 15). Each row gives the failing case, its severity, the fix now in
+(run 13). Each row gives the failing case, its severity, the fix now in
 *Isopod-RSS specification* or *Isopod-RSS interface*, and the test or run in
 this repository that covers it. Bench runs are named by their plusarg
 (``+test=NAME``). A row whose test or run does not exist yet is marked open.

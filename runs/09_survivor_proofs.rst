@@ -190,7 +190,7 @@ only an Enabled ring cannot be stated from the documents, for two reasons.
 Survivors stay counted as survivors in sign-off's figures. The sign-off
 command was not run for this record.
 
-Run 15 adds bench phases that answer writes of ring 226 with an error while it
+Run 13 adds bench phases that answer writes of ring 226 with an error while it
 is Enabled, Stopped and Draining, and the interface now gives the outcome for
 each state. Survivor 106 still survives them, because nothing at the ports can
 read the state during a drain.

@@ -120,8 +120,17 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 1,644
      - 0
      - 104,710 / 19,165 um2 placed
-   * - 15 write error on a draining ring
-     - 0ba6165
+   * - 12 staging banks paired by slice
+     - 715b829
+     - GDS
+     - +19.3
+     - 0
+     - +6.6 (FF)
+     - 416 (adjusted capacity; detailed route clean)
+     - 0
+     - 104,744 cells after synthesis
+   * - 13 write error on a draining ring
+     - ce2d960
      - Bench and mutants
      - -
      - -

@@ -1,4 +1,4 @@
-Run 15: write error on a draining ring
+Run 13: write error on a draining ring
 ======================================
 
 Survivor 106 of the sign-off draw stops ring 98 of slice 1 (ring 226) on a
@@ -37,7 +37,8 @@ phases:
   read or write of the ring in the 250 cycles after the response, with a frame
   sent to it.
 
-The bench, coverage and mutant runs were made on commit 0ba6165 with 4 jobs.
+The bench, coverage and mutant runs were made on the RTL and bench of commit
+ce2d960, with 4 jobs.
 Every run passed, and the mutant figures did not move:
 
 .. code-block:: text
@@ -69,7 +70,7 @@ applied to every ring, all twelve runs of the new bench pass.
 
    * - Figure
      - Commit 3b4d601
-     - Commit 0ba6165
+     - Commit ce2d960
    * - Bench runs passing, bench check time
      - 12 of 12, 266 s
      - 12 of 12, 237 s
