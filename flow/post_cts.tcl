@@ -61,7 +61,13 @@ foreach entry $::macro_clock_pins {
     $iterm connect $net
     continue
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] "macro_clock_buffer_$index"]
+  # Copy the leaf's size, but no smaller than BUFx6f: a BUFx4 copy left a
+  # staging macro 15 ps behind the other SRAMs, past the skew aim
+  set master [$best getMaster]
+  if {[string match BUFx4_* [$master getName]] || [string match BUFx2_* [$master getName]] || [string match BUFx3_* [$master getName]]} {
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  }
+  set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$index"]
   set output [odb::dbNet_create $block "macro_clock_$index"]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
