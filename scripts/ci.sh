@@ -1,25 +1,35 @@
 #!/usr/bin/env bash
-# Landing checks, in order
+# Landing checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
 config=signoff/isopod_rss.toml
 jobs=${JOBS:-8}
-mkdir -p build/signoff
+logs=build/ci
+mkdir -p build/signoff "$logs"
+rm -f "$logs"/*.log "$logs"/*.count
+
+# Progress lines go to the console at once, and to the lane's log
+exec 3>&1
+lane=ci
+passed=0
+failed=0
+note() {
+  echo "$*"
+  echo "[$lane] $*" >&3
+}
 
 # Run one step and count it
 step() {
   local name=$1
   shift
-  echo "== $name ($(date +%T))"
+  note "== $name ($(date +%T))"
   if "$@"; then
-    echo "-- $name passed ($(date +%T))"
+    note "-- $name passed ($(date +%T))"
     passed=$((passed + 1))
     return 0
   fi
-  echo "-- $name FAILED ($(date +%T))"
+  note "-- $name FAILED ($(date +%T))"
   failed=$((failed + 1))
   return 1
 }
@@ -34,21 +44,75 @@ verdict() {
 }
 
 # Specification side
-step "lock, design and bench" verdict build/signoff/ci_bench --only lock,design,bench
-step "mutants" verdict build/signoff/ci_mutants --only mutants
-step "reference model" python3 -m pytest -q model
+bench_lane() {
+  step "lock, design and bench" verdict build/signoff/ci_bench --only lock,design,bench
+  step "reference model" python3 -m pytest -q model
+}
+
+mutants_lane() {
+  step "mutants" verdict build/signoff/ci_mutants --only mutants
+}
 
 # Implementation side
-if step "synthesis" make synth; then
-  if step "placement" make place early-def; then
-    step "early sign-off" verdict build/signoff/ci_early --early build/flow/results/early.def
-    step "floorplan and scan targets" make check-floorplan
-    if step "clock tree and routing" make route; then
-      step "flow results against pending" scripts/check_flow.py
-      step "equivalence" make equivalence
-    fi
+layout_lane() {
+  step "synthesis" make synth || return
+  step "placement" make place early-def || return
+  step "floorplan and scan targets" make check-floorplan
+
+  # The early sign-off reads early.def while the router works on from the
+  # placed database, so it starts only after check-floorplan has copied the
+  # DEF for the last time.
+  ( step "early sign-off" verdict build/signoff/ci_early --early build/flow/results/early.def ) \
+    > "$logs/early.log" 2>&1 &
+  local early=$!
+
+  if step "clock tree and routing" make route; then
+    step "flow results against pending" scripts/check_flow.py
+    step "equivalence" make equivalence
   fi
-fi
+
+  if wait "$early"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  echo "== early sign-off log"
+  cat "$logs/early.log"
+}
+
+# Start each lane in the background with its own log and count
+declare -A lanes
+start_lane() {
+  local name=$1
+  (
+    lane=$name
+    "${name}_lane"
+    echo "$passed $failed" > "$logs/$name.count"
+  ) > "$logs/$name.log" 2>&1 &
+  lanes[$!]=$name
+  echo "[$name] started ($(date +%T)), log in $logs/$name.log"
+}
+
+start_lane bench
+start_lane mutants
+start_lane layout
+
+# Print each lane's log as it ends and add up its count
+while [ "${#lanes[@]}" -gt 0 ]; do
+  wait -n -p ended
+  name=${lanes[$ended]}
+  unset "lanes[$ended]"
+  echo
+  echo "==== $name lane ended ($(date +%T))"
+  cat "$logs/$name.log"
+  if read -r lane_passed lane_failed 2>/dev/null < "$logs/$name.count"; then
+    passed=$((passed + lane_passed))
+    failed=$((failed + lane_failed))
+  else
+    echo "-- $name lane ended without a count"
+    failed=$((failed + 1))
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
