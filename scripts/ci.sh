@@ -84,13 +84,13 @@ layout_lane() {
 declare -A lanes
 start_lane() {
   local name=$1
+  echo "[$name] started ($(date +%T)), log in $logs/$name.log"
   (
     lane=$name
     "${name}_lane"
     echo "$passed $failed" > "$logs/$name.count"
   ) > "$logs/$name.log" 2>&1 &
   lanes[$!]=$name
-  echo "[$name] started ($(date +%T)), log in $logs/$name.log"
 }
 
 start_lane bench
