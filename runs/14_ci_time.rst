@@ -59,8 +59,7 @@ end, and the run passes only when the counts add up to no failure. A lane that
 ends without writing its counts (a crash or a kill) counts as a failure. The
 steps, their commands, inputs and pass criteria, and ``JOBS`` and
 ``NUM_CORES`` are unchanged, so every sign-off run still gets ``-j 8`` and the
-layout 8 threads. ``NUM_CORES`` stays at 8 because the layout may depend on
-the thread count. Side by side, the lanes ask for 16 to 22 threads for a few
+layout 8 threads. Side by side, the lanes ask for 16 to 22 threads for a few
 minutes (8 mutant runs, 8 layout threads and the six timing runs of the early
 sign-off), and fewer at other times. Fewer sign-off jobs would lengthen the
 mutants step, which sets the time.
@@ -68,37 +67,40 @@ mutants step, which sets the time.
 Results
 -------
 
-=============================  =======  ===========  ===========  ===========
-Step                           Lane     Before (s)   After (s)    4 jobs (s)
-=============================  =======  ===========  ===========  ===========
-lock, design and bench         bench    261          246          224
-reference model                bench    2            2            3 (failed)
-mutants                        mutants  819          934          1244
-synthesis                      layout   62           70           69
-placement                      layout   193          187          233
-floorplan and scan targets     layout   8            6            8
-early sign-off                 layout   529          678          867 (failed)
-clock tree and routing         layout   210          416          488
-flow results against pending   layout   1            0            1
-equivalence                    layout   76           65           83
-**.ci/run, total**                      **2162**     **942**      **1245**
-Load, min / mean / max                  2 / 9 / 14   9 / 18 / 27  9 / 21 / 29
-=============================  =======  ===========  ===========  ===========
+=============================  =======  ===========  ===========  ===========  ============
+Step                           Lane     Before (s)   After (s)    4 jobs (s)   4 jobs,
+                                                                               broken (s)
+=============================  =======  ===========  ===========  ===========  ============
+lock, design and bench         bench    261          246          219          224
+reference model                bench    2            2            2            3 (failed)
+mutants                        mutants  819          934          1070         1244
+synthesis                      layout   62           70           56           69
+placement                      layout   193          187          201          233
+floorplan and scan targets     layout   8            6            5            8
+early sign-off                 layout   529          678          699          867 (failed)
+clock tree and routing         layout   210          416          304          488
+flow results against pending   layout   1            0            0            1
+equivalence                    layout   76           65           62           83
+**.ci/run, total**                      **2162**     **942**      **1071**     **1245**
+Load, min / mean / max                  2 / 9 / 14   9 / 18 / 27  9 / 15 / 19  9 / 21 / 29
+=============================  =======  ===========  ===========  ===========  ============
 
 Before is commit 3b4d601 and After is commit 2aa0e33, both at the defaults.
-The 4 jobs column is ``JOBS=4 NUM_CORES=4`` on commit 519e255, which only
-prints each lane's start line earlier, in a scratch copy with two inputs
-broken on purpose (below). Its two failed steps did their full work. The total
-fell from 36 to 15.7 minutes at the defaults, and to 20.8 minutes at 4 jobs. The mutants lane and the layout lane now
-end within seconds of each other, so the mutants step and the early sign-off
+The two 4 jobs columns are ``JOBS=4 NUM_CORES=4`` on commit 519e255, which
+only prints each lane's start line earlier, the last of them in a scratch copy
+with two inputs broken on purpose (below), whose failed steps did their full
+work. The total fell from 36 to 15.7 minutes at the defaults, and to 17.9
+minutes at 4 jobs. The mutants lane and the layout lane now end within
+seconds of each other, so the mutants step and the early sign-off
 set the time. A step takes longer beside the others than alone (routing 416 s
 against 210 s) because the lanes share the cores with each other and with the
 other jobs, which doubled the load.
 
 Before and After gave the same layout (the same sha256 of ``5_route.def`` and
 of the synthesized netlist) and the same verdict for each of the 52 rows of
-``mutants.csv``. All three runs left the same five survivors (7, 29, 97, 102,
-106), so the mutant proofs, which stop after about a minute, did not change a
+``mutants.csv``, and so did the clean run at 4 jobs, so the layout is the
+same at 4 and 8 threads. All four runs left the same five survivors (7, 29,
+97, 102, 106), so the mutant proofs, which stop after about a minute, did not change a
 verdict under the heavier load.
 
 A failure in one lane fails the run. In a scratch copy, not committed, the
@@ -126,5 +128,4 @@ Not checked
 
 Every time here was taken while other jobs loaded the machine, so the figures
 carry their noise, and a step beside the other lanes took up to twice its time
-alone. No run was made on an idle machine, and none at ``JOBS=4 NUM_CORES=4``
-with every input intact.
+alone. No run was made on an idle machine, and each setting was run once.
