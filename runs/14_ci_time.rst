@@ -1,4 +1,4 @@
-Run 16: CI time
+Run 14: CI time
 ===============
 
 CI (``.ci/run``, which calls ``make ci``) runs ten steps on a clean checkout,
@@ -85,7 +85,7 @@ equivalence                    layout   76           65           62           8
 Load, min / mean / max                  2 / 9 / 14   9 / 18 / 27  9 / 15 / 19  9 / 21 / 29
 =============================  =======  ===========  ===========  ===========  ============
 
-Before is commit 3b4d601 and After is commit 2aa0e33, both at the defaults.
+Before is commit 3b4d601 and After is commit bebcbbe, both at the defaults.
 The two 4 jobs columns are ``JOBS=4 NUM_CORES=4`` on commit 519e255, which
 only prints each lane's start line earlier, the last of them in a scratch copy
 with two inputs broken on purpose (below), whose failed steps did their full

@@ -139,7 +139,7 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - -
      - -
    * - 14 CI time
-     - 2aa0e33
+     - bebcbbe
      - CI from a fresh clone, 10 of 10 steps passed in 942 s (was 2162 s)
      - +32.9 (after global route)
      - -
