@@ -86,7 +86,7 @@ Load, min / mean / max                  2 / 9 / 14   9 / 18 / 27  9 / 15 / 19  9
 =============================  =======  ===========  ===========  ===========  ============
 
 Before is commit 3b4d601 and After is commit bebcbbe, both at the defaults.
-The two 4 jobs columns are ``JOBS=4 NUM_CORES=4`` on commit 519e255, which
+The two 4 jobs columns are ``JOBS=4 NUM_CORES=4`` on commit a6ccf54, which
 only prints each lane's start line earlier, the last of them in a scratch copy
 with two inputs broken on purpose (below), whose failed steps did their full
 work. The total fell from 36 to 15.7 minutes at the defaults, and to 17.9
