@@ -89,7 +89,7 @@ runs east to the write issuer, a quarter of it from each channel. The write
 data of a slice likewise ends in one channel. With the banks of one half side
 by side, as in the first layouts, all 1,024 read bits of the row ran east
 over the macros on M6 to the queue, and global routing left 1,170 tracks of
-overflow over the row's east half. With the pairing the row keeps 82 (run 12).
+overflow over the row's east half. With the pairing the row keeps 116 (run 12).
 
 The indirection macro stands 12 um from the west edge of the core, so
 that the clock root and the receive registers have room between it and the
@@ -242,14 +242,14 @@ the 5% derates, setup at SS, hold at FF where both corners are loaded):
 =========================  ==========  ========  ==========  ==========================
 Stage                      Setup (ps)  TNS (ps)  Hold (ps)   Notes
 =========================  ==========  ========  ==========  ==========================
-Placement, after repair    +45.0       0         not timed   ideal clock
-Clock tree, after repair   +23.1       0         +15.0       8,345 hold buffers
-Global route, after repair +17.2       0         +15.0       3,361 more hold buffers
-Finish (extracted)         +20.4       0         +8.5        no slew or load misses
+Placement, after repair    +50.2       0         not timed   ideal clock
+Clock tree, after repair   +11.6       0         +15.0       8,448 hold buffers
+Global route, after repair +23.2       0         +15.0       3,703 more hold buffers
+Finish (extracted)         +32.0       0         +5.3        no slew or load misses
 =========================  ==========  ========  ==========  ==========================
 
-Global routing left an overflow of 341 tracks over the adjusted capacity
-(236 on M6), most of it at the top of slice 2's completion channel, and the
+Global routing left an overflow of 469 tracks over the adjusted capacity
+(331 on M6), most of it at the top of slice 2's completion channel, and the
 detailed router closed with no violations. Run 12 records the attempts that
 led to this floorplan and what the overflow left has as its cause.
 

@@ -188,12 +188,26 @@ a column of the band for them, which no attempt tried.
 The kept layout
 ---------------
 
-Sign-off's electrical check refused the attempt 1 layout: the input buffers of
+Three faults of the attempt 1 layout were fixed at their cause before it was
+kept, each by rebuilding from the stage it changed.
+
+Sign-off's electrical check refused the layout: the input buffers of
 ``rx_tdata[501]`` and ``rx_tdata[505]`` were gone, removed by setup repair
-after placement as it rebuilt their loads. The placement repair step now
-marks the buffers on port nets do-not-touch before it runs (commit f377afe),
-which changed the repairs from placement on. That layout, built by the main
-build at 8 threads, is the one kept:
+after placement as it rebuilt their loads. The placement repair step then
+marked the buffers on port nets do-not-touch before it ran (commit f377afe).
+
+That layout met timing (+37.1 / +9.1 ps after finishing, 392 tracks of
+overflow), but the clock report gave 48.0 ps of skew over all sinks at SS,
+past the aim of 45 ps. Staging bank 6's clock pin was reached at 374.6 ps,
+15 ps after every other SRAM, because its own clock buffer copied the BUFx4
+of the leaf it was hung from. The SRAM clock buffers are now BUFx6f or
+larger (commit 2695598). That layout gave 341 tracks, +20.4 / +8.5 ps and
+34.0 ps of skew, but sign-off still found ``rx_tdata[501]`` without a
+buffer: timing-driven global placement had turned its buffer into an
+inverter pair, which repair removed. The placement repair step now inserts a
+buffer on every input left without one, 25 of them, before marking them
+(commit 032cadb). That layout, built by the main build at 8 threads, is the
+one kept:
 
 .. list-table::
    :header-rows: 1
@@ -201,26 +215,30 @@ build at 8 threads, is the one kept:
    * - Figure
      - Kept layout
    * - Overflow by layer (tracks)
-     - M2 37, M3 20, M4 29, M5 18, M6 275, M7 13; total 392
+     - M2 29, M3 26, M4 41, M5 23, M6 331, M7 19; total 469
    * - Overflow by place (tracks)
-     - south row 100, middle band 62, north row 230
+     - south row 116, middle band 55, north row 298
    * - WNS / TNS at global route before repair (ps)
-     - -122.3 / -2,130 (86 endpoints, output ports of the write data)
+     - -66.9 / -1,796 (82 endpoints, the issuer's write data)
    * - Setup / TNS / hold after finishing (ps)
-     - +37.1 / 0 / +9.1
-   * - Insertion at SS, max (ps)
+     - +32.0 / 0 / +5.3
+   * - Insertion at SS, max (ps), and skew over all sinks at SS (ps)
      - KEPT_INSERTION
    * - Wire (mm), router violations
-     - 1,818, 0
+     - 1,821, 0
+
+The overflow moves by about 100 tracks between these rebuilds of one
+floorplan (341 to 469), with the placement's small changes, so the
+attempts' figures above are good to that much.
 
 What remains
 ------------
 
-The kept floorplan leaves 392 tracks, and the detailed router closed with no
-violations. By place: 230 in the north row, most at the top of slice 2's
+The kept floorplan leaves 469 tracks, and the detailed router closed with no
+violations. By place: 298 in the north row, most at the top of slice 2's
 completion channel, where registers of slices 0 and 1 and the crossing
-wires of slices 2 and 3 meet; 62 in the middle band at x 130 um and x 210
-um; 100 in the south row beside the write issuer's pins. Picture:
+wires of slices 2 and 3 meet; 55 in the middle band at x 130 um and x 210
+um; 116 in the south row beside the write issuer's pins. Picture:
 ``doc/congestion.png``. The cause of the north row's share is the placement
 of the slices' logic, which no floorplan change here fixed without pressing
 the shared units.

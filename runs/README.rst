@@ -121,12 +121,12 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 0
      - 104,710 / 19,165 um2 placed
    * - 12 staging banks paired by slice
-     - 715b829
+     - 032cadb
      - GDS
-     - +19.3
+     - +32.0
      - 0
-     - +6.6 (FF)
-     - 416 (adjusted capacity; detailed route clean)
+     - +5.3 (FF)
+     - 469 (adjusted capacity; detailed route clean)
      - 0
      - 104,744 cells after synthesis
    * - 13 write error on a draining ring
