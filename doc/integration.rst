@@ -7,9 +7,9 @@ Isopod-RSS is placed in the network controller as one hard macro,
 place the block and to join its pins, supplies, clock, reset and scan to the
 controller. What the ports do is given in *Isopod-RSS interface*.
 
-The figures come from sign-off run 08 on commit e8f4fdb, which judged the
-layout of run 06, unless a table names another run. Positions are in um from
-the southwest corner of the die.
+The figures come from sign-off's runs on the run 12 layout, recorded in run
+12, unless a table or a sentence names another run. Sign-off run 08 judged
+the run 06 layout. Positions are in um from the southwest corner of the die.
 
 Outline
 -------
@@ -19,19 +19,19 @@ less 1.08 um on every side, and is derived in the specification
 (Specification, section Outline).
 
 =========================  ==========================================
-Figure (run 08)            Value
+Figure (run 12)            Value
 =========================  ==========================================
 Die                        368.28 x 246.24 um, 90,685.3 um2
 Core                       366.12 x 244.08 um from (1.08, 1.08)
 Core area                  89,362.6 um2
-Utilization of the core    64.6%, routed
+Utilization of the core    64.9%, routed
 =========================  ==========================================
 
 Pins
 ----
 
 The block has 2,049 signal pins and two supply pins, ``VDD`` and ``VSS``, as
-the DEF of the run 06 layout places them. Every signal pin is a rectangle
+the DEF of the run 12 layout places them. Every signal pin is a rectangle
 0.024 um wide that reaches 0.084 um into the die. Pins on the west and east
 edges are on M4, and pins on the north and south edges are on M5. The pin
 script also allows M6 and M7, but the layout put no pin on them.
@@ -80,7 +80,7 @@ script also allows M6 and M7, but the layout put no pin on them.
      - 152
      - North
      - M5
-     - x = 48.78 to 122.70
+     - x = 48.30 to 122.03
    * - Scan
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 34
@@ -97,8 +97,8 @@ Routing layers
 
 Signals inside the block route on M2 to M7. M1 carries the cells' own shapes
 and the rails. The power grid uses M1, M2 and M5 to M9, and its M8 and M9
-straps are the supply pins. Run 08 found no net above M7 and no signal wire on
-M8 or M9.
+straps are the supply pins. The DEF of the run 12 layout holds no signal wire
+or via above M7.
 
 ==========  =================================================  ===============================
 Layer       In the block                                       Over the block at integration
@@ -138,8 +138,8 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - 337.5 / 351.8 / 368.5
      - 216.3 / 229.6 / 243.9
 
-The run 10 tree is the one handed off. Its skew over all sinks is 32.8 ps at SS
-and 26.9 ps at FF, and the latest sink lies 24.2 ps under the 380 ps limit.
+In the run 10 tree the skew over all sinks is 32.8 ps at SS and 26.9 ps at
+FF, and the latest sink lies 24.2 ps under the 380 ps limit.
 
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
@@ -245,7 +245,7 @@ stay plain flops. The scan flops are cut into 16 strips of equal count from
 west to east. Chain i runs from ``scan_in[i]`` north through the west half of
 strip i and back south through its east half to ``scan_out[i]``, so both of its
 pins lie on the south edge below its strip. The chains as traced from the
-netlist of the run 06 layout:
+netlist of the run 12 layout:
 
 =====  ===================  ====================  =======  ==========================
 Chain  ``scan_in`` x (um)   ``scan_out`` x (um)   Flops    ``scan_out`` after a load
@@ -288,9 +288,10 @@ mode (run 08). ``scan_en`` is timed only in that mode, so a change of
 ``scan_en`` within a functional cycle of a capture edge is not covered by
 sign-off.
 
-The shift of all 16 chains was simulated on the netlist of this layout in run
-07 (``make scan-sim``). The equivalence check of run 08 compared the netlist
-only with ``scan_en`` and ``scan_mode`` at 0, and left ``scan_out`` out.
+The shift of all 16 chains was simulated on the netlist of the run 12 layout
+(``make scan-sim``), and every chain passed. The equivalence check was last
+run in run 08, on the run 06 layout. It compared the netlist only with
+``scan_en`` and ``scan_mode`` at 0, and left ``scan_out`` out.
 
 Power
 -----
@@ -386,31 +387,35 @@ What rests on estimates
 Open items
 ----------
 
-These are the open items of the project's status as they stand after run 08.
+These are the open items of the project's status as they stand after run 13.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Run
-   * - A second draw of 185 DRC windows on the same layout also passed.
-     - Run 08
-   * - DRC ran on 185 of 925 windows and left the markers of 16 rules
-       unjudged, LVS traced metal and vias only, and timing, power and IR drop
-       through the macros rest on their typical views (see above).
-     - Run 08
+   * - A second draw of 185 DRC windows on the run 06 layout also passed.
+     - Run 08 (run 06 layout)
+   * - DRC ran on 185 of 925 windows of the run 06 layout and left the
+       markers of 16 rules unjudged, and LVS traced metal and vias only.
+       Timing, power and IR drop through the macros rest on their typical
+       views (see above).
+     - Run 08 (run 06 layout)
    * - Five mutants survive (extractor VLAN bound, slice 0 ``ring_back``
        reset value, two staging read details, a write error on a slice-1 ring
        that is not Enabled). Each is argued to change no port behaviour, and
-       sign-off counts them as survivors.
-     - Run 07
+       sign-off counts them as survivors. The interface now gives one outcome
+       of a write error for each ring state. Survivor 106, the write error,
+       still survives the errors run's new phases on a draining ring.
+     - Runs 07 and 13
    * - The clock tree is one balanced tree with the SRAM clock pins on the
-       register tree, not the planned hand-built trunk and H-tree. It meets
-       both targets, with 9.3 ps to spare on insertion delay at SS.
+       register tree, not the planned hand-built trunk and H-tree. In run 06
+       it met both targets, with 9.3 ps to spare on insertion delay at SS.
      - Run 06
-   * - Global routing reports 1,164 tracks over its adjusted capacity, mostly
-       on M6 over the staging row, although detailed routing is clean.
-     - Run 06
+   * - Global routing reports 469 tracks over its adjusted capacity (331 on
+       M6), most of them in the north row at the top of slice 2's completion
+       channel, although detailed routing is clean.
+     - Run 12
    * - With write responses delayed 300 cycles the bench measures 83 frames
        per 1,000 cycles. Plan the controller's write response time with this
        in mind (Specification, section Write issuer).
