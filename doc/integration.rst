@@ -134,9 +134,9 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - 323.0 / 334.7 / 355.8
      - 206.6 / 218.6 / 233.6
    * - 23,835 register clock pins
-     - Sign-off run 08 (run 06 layout)
-     - 337.5 / 351.8 / 368.5
-     - 216.3 / 229.6 / 243.9
+     - Sign-off, run 12 layout
+     - 317.5 / 330.4 / 347.8
+     - 209.4 / 219.2 / 236.9
 
 In the run 10 tree the skew over all sinks is 32.8 ps at SS and 26.9 ps at
 FF, and the latest sink lies 24.2 ps under the 380 ps limit.
@@ -144,8 +144,8 @@ FF, and the latest sink lies 24.2 ps under the 380 ps limit.
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
 register whose clock arrives nearest the mean at every corner
-(``-reference_pin``). In run 08 that was
-``g_slice[2].u_slice.response_data[38]``, at 351.7 ps at SS. Balance the
+(``-reference_pin``). In run 12 that was
+``g_slice[3].u_slice.ring_last[177]``, at 330.4 ps at SS. Balance the
 controller's clock spine so that the partner registers of every port are
 clocked at the block's mean arrival. The spine must therefore reach the
 ``clk`` pin earlier than those registers by the mean insertion delay at each
@@ -229,13 +229,13 @@ in flight, and responses to them must not arrive after it.
 
 The constraints bound the path from the pin into the synchronizer at 952 ps
 without clock latency, and drop its hold check. The release passed with
-466.5 ps of recovery slack at SS (run 08), and the crossing check found the two
+516.9 ps of recovery slack at SS (run 12), and the crossing check found the two
 reset crossings into the synchronizer.
 
 With ``scan_mode`` high the synchronizer is bypassed, and ``rst_n`` reaches the
 reset logic directly. Set ``scan_mode`` before a test and hold it through the
 test. In functional use it is 0. In the shift mode ``rst_n`` is timed like every
-other input, and its removal slack was at least 130.0 ps, at FF (run 08).
+other input, and its removal slack was at least 112.0 ps, at FF (run 12).
 
 Scan
 ----
@@ -283,8 +283,8 @@ inversions from the netlist.
 gate. ``scan_mode`` only selects the reset bypass. In functional use both are
 held at 0, and ``scan_out`` follows the last flop of each chain, so those pins
 toggle. The shift mode is timed at a 10 ns period with both at 1, and passed
-with 1,081 ps of setup slack at SS and the same hold slack as the functional
-mode (run 08). ``scan_en`` is timed only in that mode, so a change of
+with 1,189 ps of setup slack at SS and the same hold slack as the functional
+mode (run 12). ``scan_en`` is timed only in that mode, so a change of
 ``scan_en`` within a functional cycle of a capture edge is not covered by
 sign-off.
 
@@ -360,29 +360,31 @@ What rests on estimates
    :header-rows: 1
 
    * - Figure or check
-     - What it rests on (run 08)
+     - What it rests on
    * - Timing through the SRAM macros
      - Typical views only, derated by 10% in the constraints. The worst setup
-       path at SS (+42.0 ps) starts at a pointer-file output.
+       path at SS (+33.1 ps, run 12) starts at a pointer-file output.
    * - Power and IR drop of the SRAM macros
      - What their typical Liberty states, plus the fixed estimates per macro
    * - Switching activity
      - A simulation without cell delays, so glitch power is left out
    * - DRC
-     - The kit's deck on 185 of the die's 925 windows. It did not judge
-       120,846 markers in 16 rules that stock blocks break too. A second draw
+     - The kit's deck on 185 of the die's 925 windows (run 08, run 06
+       layout). It did not judge 120,846 markers in 16 rules that stock
+       blocks break too. A second draw
        of another 185 windows (seed 2) passed, with 119,047 such markers in
        17 rules. The macros are black boxes, taken as their LEF pins.
    * - LVS
      - The kit has no LVS deck. The GDS's metal and vias were traced to the
-       cells' pins, and no device was extracted.
+       cells' pins, and no device was extracted (run 08, run 06 layout).
    * - Antenna
      - Not checked, because the kit has no antenna rules
    * - Parasitics
      - One set of RC rules serves the slow and the fast corner
    * - Clock crossings
-     - Searched in the functional mode only. The path of ``rst_n`` through the
-       bypass in the shift mode is listed with a reason and not verified.
+     - Searched in the functional mode only (run 08). The path of ``rst_n``
+       through the bypass in the shift mode is listed with a reason and not
+       verified.
 
 Open items
 ----------
@@ -459,7 +461,7 @@ every interface, and ``integration_figures.tsv`` every port. A port with no
 arc to ``clk`` in mode ``func`` (scan enables held by case analysis, inputs that
 the block does not read, outputs that it ties) has no figure.
 
-The port slacks of sign-off run 08 (run 06 layout) in functional mode are:
+The port slacks of sign-off on the run 12 layout in functional mode are:
 
 .. list-table::
    :header-rows: 1
@@ -470,57 +472,57 @@ The port slacks of sign-off run 08 (run 06 layout) in functional mode are:
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - Receive stream, inputs
-     - +61.4
-     - +41.6
-     - +267.4
-     - +8.2
+     - +56.1
+     - +28.4
+     - +266.0
+     - +7.7
    * - Receive stream, output
-     - +128.5
-     - +316.8
-     - +294.3
-     - +172.0
+     - +155.4
+     - +291.8
+     - +325.2
+     - +151.7
    * - AXI4 write channels, inputs
-     - +62.0
-     - +69.5
-     - +201.2
-     - +23.1
+     - +64.4
+     - +79.9
+     - +200.9
+     - +27.5
    * - AXI4 write channels, outputs
-     - +95.6
-     - +127.5
-     - +224.4
-     - +53.4
+     - +63.8
+     - +136.1
+     - +208.8
+     - +63.8
    * - AXI4 read channels, inputs
-     - +79.0
-     - +44.6
-     - +219.2
-     - +13.7
+     - +99.6
+     - +63.4
+     - +215.4
+     - +17.5
    * - AXI4 read channels, outputs
-     - +96.9
-     - +162.1
-     - +233.6
-     - +78.7
+     - +90.3
+     - +150.7
+     - +218.9
+     - +68.4
    * - Configuration, responses and events, inputs
-     - +66.3
-     - +54.7
-     - +255.1
-     - +12.6
+     - +95.8
+     - +35.8
+     - +253.7
+     - +10.2
    * - Configuration, responses and events, outputs
-     - +110.6
-     - +156.8
-     - +270.0
-     - +76.7
+     - +95.7
+     - +142.2
+     - +239.4
+     - +65.2
    * - Scan, inputs
-     - +241.9
-     - +47.2
-     - +396.9
-     - +18.0
+     - +225.3
+     - +50.7
+     - +393.0
+     - +17.8
    * - Scan, outputs
-     - +337.0
-     - +106.0
-     - +439.6
-     - +48.3
+     - +309.0
+     - +103.3
+     - +432.5
+     - +47.5
 
-The worst input setup paths end at the clock-gate enable of the write-data
-register (``m_axi_wready``), at the clock-gate enable of the read-address
-register (``m_axi_arready``) and at the byte count of the last beat
-(``rx_tkeep``), not at a plain port register.
+At SS the worst input setup paths end at the valid flags of the write-data
+register (``m_axi_wready``) and of the read-address register
+(``m_axi_arready``) and at the byte count of the last beat (``rx_tkeep``), not
+at a plain port register.
