@@ -223,7 +223,7 @@ one kept:
    * - Setup / TNS / hold after finishing (ps)
      - +32.0 / 0 / +5.3
    * - Insertion at SS, max (ps), and skew over all sinks at SS (ps)
-     - KEPT_INSERTION
+     - 358.3 (margin 21.7 to 380), skew 36.8 at SS and 28.3 at FF
    * - Wire (mm), router violations
      - 1,821, 0
 
@@ -248,8 +248,14 @@ refuses the run 10 placement and a placement with banks 1 and 4 swapped
 (``tests/cases/staging_banks_unpaired.sed``, run by ``make check-cases``).
 
 Sign-off's slack and electrical checks on the kept layout
-(``signoff run --only slack,electrical``):
+(``signoff run --only slack,electrical``) passed, with setup +33.1 ps at SS
+and hold +2.6 ps at FF:
 
 .. code-block:: text
 
-   SIGNOFF_SLACK_LINES
+   PASS  electrical   13 of 13 items passed, 944 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        45 of 45 items passed, 951 s
+           note: paths that touch fakeram_256x128, fakeram_256x64, fakeregfile_128x64 are estimates: the timing views are typical only
+   figures: period_ns=0.952 setup_slack_ns=0.033061 hold_slack_ns=0.002637
+   SIGNOFF PARTIAL isopod_rss (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
