@@ -130,16 +130,17 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - 23,872 flop and SRAM clock pins
-     - Run 10 layout, hand-off clock report on sign-off's parasitics (no derates)
-     - 323.0 / 334.7 / 355.8
-     - 206.6 / 218.6 / 233.6
+     - Run 12 layout, hand-off clock report on sign-off's parasitics (no derates)
+     - 322.5 / 337.0 / 361.2
+     - 212.3 / 222.8 / 241.4
    * - 23,835 register clock pins
      - Sign-off, run 12 layout
      - 317.5 / 330.4 / 347.8
      - 209.4 / 219.2 / 236.9
 
-In the run 10 tree the skew over all sinks is 32.8 ps at SS and 26.9 ps at
-FF, and the latest sink lies 24.2 ps under the 380 ps limit.
+In the run 12 tree the skew over all sinks is 38.7 ps at SS and 29.1 ps at
+FF, and the latest sink, a ring configuration macro's clock pin, lies 18.8 ps
+under the 380 ps limit.
 
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
@@ -289,9 +290,9 @@ mode (run 12). ``scan_en`` is timed only in that mode, so a change of
 sign-off.
 
 The shift of all 16 chains was simulated on the netlist of the run 12 layout
-(``make scan-sim``), and every chain passed. The equivalence check was last
-run in run 08, on the run 06 layout. It compared the netlist only with
-``scan_en`` and ``scan_mode`` at 0, and left ``scan_out`` out.
+(``make scan-sim``), and every chain passed. Sign-off's equivalence check
+compares the netlist only with ``scan_en`` and ``scan_mode`` at 0, and leaves
+``scan_out`` out.
 
 Power
 -----
@@ -311,19 +312,19 @@ VDD    M8     10      y = 8.28 to 235.08      x = 1.08 to 367.20
 VSS    M8     10      y = 5.08 to 231.88      x = 1.08 to 367.20
 =====  =====  ======  ======================  =====================
 
-Run 08 measured 226.6 mW on the workload run (``+test=workload``) in
-functional mode at TT, with ``clk`` at 952 ps. The activity comes from a
-simulation without cell delays, so glitch power is left out. Leakage is
-4.4 mW of the total.
+Sign-off measured 227.1 mW on the run 12 layout, on the workload run
+(``+test=workload``) in functional mode at TT, with ``clk`` at 952 ps. The
+activity comes from a simulation without cell delays, so glitch power is left
+out. Leakage is 4.4 mW of the total.
 
 =====================  ==========
-Part (run 08)          Power (mW)
+Part (run 12)          Power (mW)
 =====================  ==========
-SRAM macros            197.6
-Sequential cells       15.1
-Clock tree             9.2
-Combinational cells    4.6
-Total                  226.6
+SRAM macros            197.3
+Sequential cells       15.2
+Clock tree             9.9
+Combinational cells    4.7
+Total                  227.1
 =====================  ==========
 
 The macros' figure is the sum of two parts. Sign-off adds a fixed estimate per
@@ -331,12 +332,12 @@ macro, set in its limits (``power.macro_mw``), to what the macros' typical
 Liberty states for the same run.
 
 ======================  =====  ==================  ===============  ========================
-Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 08 (mW)
+Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 12 (mW)
 ======================  =====  ==================  ===============  ========================
-``fakeram_256x128``     24     3.0 mW              72.0             71.7
+``fakeram_256x128``     24     3.0 mW              72.0             71.3
 ``fakeram_256x64``      5      2.0 mW              10.0             14.8
 ``fakeregfile_128x64``  4      1.5 mW              6.0              23.1
-All                     33                         88.0             109.6
+All                     33                         88.0             109.3
 ======================  =====  ==================  ===============  ========================
 
 Static IR drop adds level by level. The chip's own drop from its supply down
@@ -344,13 +345,13 @@ to the block's pins comes on top of the block's share below, so the chip's
 budget must leave that share to the block. Sign-off held each net at its ideal
 voltage over the whole length of its 15 M9 pin straps, took no source on M8,
 and loaded the grid with each instance's power from the workload run (227 mW
-at 0.7 V). The block's limit is 3% per rail.
+at 0.7 V, run 12). The block's limit is 3% per rail.
 
 =====  =========  ==============  ===============================================
-Rail   Drop (mV)  Share of 0.7 V  Worst place (run 08)
+Rail   Drop (mV)  Share of 0.7 V  Worst place (run 12)
 =====  =========  ==============  ===============================================
 VDD    15.6       2.23%           Slice 0's pointer file, at (50.836, 143.832)
-VSS    16.1       2.31%           Slice 0's pointer file, at (50.836, 144.216)
+VSS    16.2       2.31%           Slice 0's pointer file, at (50.836, 144.216)
 =====  =========  ==============  ===============================================
 
 What rests on estimates
@@ -369,20 +370,20 @@ What rests on estimates
    * - Switching activity
      - A simulation without cell delays, so glitch power is left out
    * - DRC
-     - The kit's deck on 185 of the die's 925 windows (run 08, run 06
-       layout). It did not judge 120,846 markers in 16 rules that stock
-       blocks break too. A second draw
-       of another 185 windows (seed 2) passed, with 119,047 such markers in
-       17 rules. The macros are black boxes, taken as their LEF pins.
+     - The kit's deck on a draw of 185 of the die's 925 windows in each
+       sign-off run. Markers in the 17 rules that stock blocks break too are
+       not judged. The release run (run 16) and further draws (run 15) give
+       the windows and markers of the run 12 layout. The macros are black
+       boxes, taken as their LEF pins.
    * - LVS
-     - The kit has no LVS deck. The GDS's metal and vias were traced to the
-       cells' pins, and no device was extracted (run 08, run 06 layout).
+     - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to
+       the cells' pins and extracts no device.
    * - Antenna
      - Not checked, because the kit has no antenna rules
    * - Parasitics
      - One set of RC rules serves the slow and the fast corner
    * - Clock crossings
-     - Searched in the functional mode only (run 08). The path of ``rst_n``
+     - Searched in the functional mode only (run 12). The path of ``rst_n``
        through the bypass in the shift mode is listed with a reason and not
        verified.
 
@@ -396,13 +397,10 @@ These are the open items of the project's status as they stand after run 13.
 
    * - Item
      - Run
-   * - A second draw of 185 DRC windows on the run 06 layout also passed.
-     - Run 08 (run 06 layout)
-   * - DRC ran on 185 of 925 windows of the run 06 layout and left the
-       markers of 16 rules unjudged, and LVS traced metal and vias only.
-       Timing, power and IR drop through the macros rest on their typical
-       views (see above).
-     - Run 08 (run 06 layout)
+   * - DRC runs on a draw of 185 of 925 windows and leaves the markers of 17
+       rules unjudged, and LVS traces metal and vias only. Timing, power and
+       IR drop through the macros rest on their typical views (see above).
+     - Runs 15 and 16
    * - Five mutants survive (extractor VLAN bound, slice 0 ``ring_back``
        reset value, two staging read details, a write error on a slice-1 ring
        that is not Enabled). Each is argued to change no port behaviour, and
@@ -411,9 +409,10 @@ These are the open items of the project's status as they stand after run 13.
        still survives the errors run's new phases on a draining ring.
      - Runs 07 and 13
    * - The clock tree is one balanced tree with the SRAM clock pins on the
-       register tree, not the planned hand-built trunk and H-tree. In run 06
-       it met both targets, with 9.3 ps to spare on insertion delay at SS.
-     - Run 06
+       register tree, not the planned hand-built trunk and H-tree. On the
+       run 12 layout it meets both targets, with 18.8 ps to spare on insertion
+       delay at SS, 0.2 ps short of the aim of 19 ps.
+     - Run 12
    * - Global routing reports 469 tracks over its adjusted capacity (331 on
        M6), most of them in the north row at the top of slice 2's completion
        channel, although detailed routing is clean.
@@ -434,24 +433,24 @@ Figures from the views
 SS, FF and TT (Liberty), the netlists, the sign-off parasitics and constraints,
 and the clock report into ``build/handoff/``. Read with a generated top in the
 timer, with an ideal clock at ``clk``, zero input slew and the functional
-constraints' loads, the views of the run 10 layout give a die of 368.28 x
+constraints' loads, the views of the run 12 layout give a die of 368.28 x
 246.24 um with 2,051 pins and these figures:
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          FF          TT
 =====================================  ==========  ==========  ==========
-Clock latency, early / late (ps)       290.1 /     192.4 /     227.3 /
-                                       335.4       225.2       263.3
-Receive stream inputs, worst setup /   161.2 /     57.3 /      88.8 /
-hold requirement (ps)                  254.0       174.9       200.6
-AXI4 write data outputs, clock to      446.7 to    273.4 to    335.2 to
-output (ps)                            596.6       366.6       441.6
-AXI4 read address outputs, clock to    461.4 to    296.4 to    354.8 to
-output (ps)                            602.0       376.0       456.0
-Configuration response outputs,        463.1 to    282.0 to    346.3 to
-clock to output (ps)                   607.9       383.5       461.5
-Events outputs, clock to output (ps)   509.3 to    315.1 to    385.5 to
-                                       638.9       392.4       478.4
+Clock latency, early / late (ps)       293.7 /     198.6 /     233.0 /
+                                       342.4       233.8       269.3
+Receive stream inputs, worst setup /   144.2 /     46.7 /      78.7 /
+hold requirement (ps)                  271.3       189.5       217.9
+AXI4 write data outputs, clock to      456.8 to    285.0 to    347.9 to
+output (ps)                            641.2       399.7       478.5
+AXI4 read address outputs, clock to    473.1 to    290.0 to    355.5 to
+output (ps)                            615.8       390.1       467.8
+Configuration response outputs,        464.2 to    286.4 to    349.3 to
+clock to output (ps)                   652.2       413.2       497.5
+Events outputs, clock to output (ps)   546.1 to    343.4 to    418.1 to
+                                       637.2       376.1       468.5
 =====================================  ==========  ==========  ==========
 
 The model's latency is the tree's own from an ideal pin with the constraints'
