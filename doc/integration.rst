@@ -150,13 +150,12 @@ register whose clock arrives nearest the mean at every corner
 controller's clock spine so that the partner registers of every port are
 clocked at the block's mean arrival. The spine must therefore reach the
 ``clk`` pin earlier than those registers by the mean insertion delay at each
-corner. The 2,121 registers at the block's ports lie within 14.8 ps of the
-mean at SS (run 08 on the run 06 layout, limit 47.6 ps; sign-off's clocks
-check judges it on every run).
+corner. The 2,118 registers at the block's ports lie within 13.0 ps of the
+mean at SS (run 16, limit 47.6 ps).
 
 The constraints drive ``clk`` from a ``BUFx4_ASAP7_75t_L`` and set no
 transition limit on the clock path. Inside the block the worst clock slew is
-32.0 ps at TT (run 08 on the run 06 layout, limit 60 ps).
+32.8 ps at TT (run 16, limit 60 ps).
 
 Port budgets
 ------------
