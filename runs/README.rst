@@ -147,3 +147,21 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 1,644
      - 0
      - 104,744 cells after synthesis
+   * - 15 DRC draws
+     - ed03765
+     - Sign-off drc, three draws
+     - -
+     - -
+     - -
+     - -
+     - 0 (353 of 925 windows)
+     - -
+   * - 16 release 1.1, clean clone
+     - d983204 (layout of run 12)
+     - Sign-off, SIGNOFF FAIL on the record only
+     - +33.1
+     - 0
+     - +2.6 (FF)
+     - 469
+     - 0
+     - 104,711 / 19,261 um2 placed
