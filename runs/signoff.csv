@@ -18,4 +18,4 @@ isopod_rss,power_mw,226.635
 isopod_rss,setup_slack_ns,0.042046
 isopod_rss,synth_cells,104711
 isopod_rss,timed_endpoints,103736
-isopod_rss,wire_length_um,1.58579e+06
+isopod_rss,wire_length_um,1.5317e+06
