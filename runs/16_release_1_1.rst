@@ -58,10 +58,11 @@ command took 91 minutes.
 Every check passed but the record: the wire length of the run 12 layout,
 1.532 m, is 3.4% under the 1.586 m recorded in ``runs/signoff.csv`` from the
 run 07 layout, beyond the record's 2%. The record was not renewed when run 12
-changed the floorplan. It is renewed from sign-off's routing check on the
-identical layout (``--only routing --record``), which was running when this
-record was written. Release 1.1 therefore stands at SIGNOFF FAIL on this one
-item, with every judged figure within its limit.
+changed the floorplan. It was renewed afterwards from sign-off's routing
+check on the identical layout (``--only routing --record``, 1.5317e+06 um,
+commit 4b8cd12), whose whole sign-off was not run again. The other figures of
+this run lie within the record's bounds. Release 1.1 therefore stands at
+SIGNOFF FAIL on this one item, with every judged figure within its limit.
 
 .. list-table::
    :header-rows: 1
