@@ -23,7 +23,9 @@ counts the windows that the draws cover together:
    release_run16                pass          182   182        0   116706
    drc12_seed2                  pass          183   100        0   113454
    drc12_seed3                  pass          180    71        0   116370
-   covered 353 of 925 windows (38.2%)
+   drc12_seed4                  pass          183    36        0   117720
+   drc12_seed5                  pass          179    22        0   114681
+   covered 411 of 925 windows (44.4%)
 
 Every draw passed, with no marker outside the 17 rules that stock blocks
 break too, so there was no marker to fix. Seeds 2 and 3 took 93 to 95 minutes at
@@ -31,11 +33,13 @@ break too, so there was no marker to fix. Seeds 2 and 3 took 93 to 95 minutes at
 of a fifth would (seeds 2 and 3 share 73 windows, where about 36 would be
 expected), so the covered share grows slowly with each draw.
 
-The three draws cover 353 of the 925 windows, 38% of the die, not most of it.
-Draws with seeds 4 and 5 were started later and had not ended when this
-record was written. Two earlier starts of seeds 4 and 5, and one of seeds 2
-and 3 on an earlier rebuild of the layout, were stopped: the first for
-memory beside the release run, the second because the layout changed.
+The five draws cover 411 of the 925 windows, 44% of the die, not most of it.
+Each new draw added fewer new windows (182, 100, 71, 36, 22), so the draws
+appear to come from a subset of about 420 windows. The macros take 42% of the
+die, so windows that hold no standard cell may be left out of every draw;
+that was not confirmed. Seeds 4 and 5 ran at 2 jobs and took 98 and 104
+minutes. Earlier starts of seeds 2 to 5 were stopped, for memory beside the
+release run or because the layout changed.
 
 A window is located from the middle of its clip's layer extents, because a
 clip keeps whole shapes that cross its edge. In a test of the script on two

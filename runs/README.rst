@@ -149,12 +149,12 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 104,744 cells after synthesis
    * - 15 DRC draws
      - ed03765
-     - Sign-off drc, three draws
+     - Sign-off drc, five draws
      - -
      - -
      - -
      - -
-     - 0 (353 of 925 windows)
+     - 0 (411 of 925 windows)
      - -
    * - 16 release 1.1, clean clone
      - d983204 (layout of run 12)
