@@ -114,5 +114,24 @@ SLVT cells. The scan shift passed all 16 chains, and the four-state run found
 no control output unknown after reset, on the RTL and on the final netlist.
 These ended before this record was written.
 
-``make handoff`` started in the clone after the sign-off, at 02:21, and had
-not ended when this record was written.
+``make handoff`` ran in the clone after the sign-off and passed in 42
+minutes, 34 of them in sign-off's own parasitics run of the layout. It wrote
+the GDS, the LEF abstract (2,049 signal pins and two supply pins; its check
+passed), Liberty of mode ``func`` at SS, FF and TT, the netlists, the SPEF
+and constraints, and the clock report. The clock report on sign-off's
+parasitics, without derates:
+
+.. code-block:: text
+
+   func   SS     all        23872    322.5    337.0    361.2     18.8     38.7     21.3         0
+   func   FF     all        23872    212.3    222.8    241.4    138.6     29.1     30.9         0
+   worst insertion delay               361.2 ps   limit 380 ps, margin 18.8 ps (func SS fakeram_256x64)
+   worst skew within a group            38.7 ps   limit 60 ps, margin 21.3 ps (func SS all)
+   hold buffers (HB*, hold*) of area    4.39%   limit below 7%
+   SLVT cells of 134226                 6.55%   limit 32%
+
+Both clock targets are met. The insertion margin of 18.8 ps is 0.2 ps short
+of the aim of 19 ps (run 10 had 24.2 ps). The clock report and the figures a
+top reads from the views (``integration_figures.txt``) equal those of the
+main build's ``make handoff`` of the same layout, which
+*Isopod-RSS integration* quotes.
