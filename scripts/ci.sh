@@ -66,7 +66,7 @@ layout_lane() {
     > "$logs/early.log" 2>&1 &
   local early=$!
 
-  if step "clock tree and routing" make route; then
+  if step "clock tree, routing and finish" make final; then
     step "flow results against pending" scripts/check_flow.py
     step "equivalence" make equivalence
   fi
