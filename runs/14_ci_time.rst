@@ -129,3 +129,13 @@ Not checked
 Every time here was taken while other jobs loaded the machine, so the figures
 carry their noise, and a step beside the other lanes took up to twice its time
 alone. No run was made on an idle machine, and each setting was run once.
+
+Later change
+------------
+
+On the run 12 layout the flow check failed in CI: CI stopped at routing, so
+the check read the global-route estimate after hold repair (-45.3 ps of setup
+at 4 endpoints), while the extracted finished layout reads +32.0 ps and
+sign-off +33.1 ps. The layout lane now builds the finished layout (``make
+final``, about a minute and a half more), and the check reads its extracted
+timing.
