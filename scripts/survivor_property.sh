@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # Prove a property of a unit with SymbiYosys
-# Usage: scripts/survivor_property.sh NAME SBYFILE EXPECT [SEDFILE RTLFILE]
-# EXPECT is pass, or fail for a run on a broken copy of the RTL
+# Usage: scripts/survivor_property.sh NAME SBYFILE EXPECT [SEDFILE FILE]
+# EXPECT is pass, or fail for a run on a broken copy of FILE, which is a
+# file of rtl/ or a checks file of tests/proofs/
 set -uo pipefail
 cd "$(dirname "$0")/.."
 name=$1
 sby_file=$2
 expect=$3
 sed_file=${4:-}
-rtl_file=${5:-}
+broken_file=${5:-}
 seconds=${PROOF_SECONDS:-600}
 work=$(realpath -m build/survivors/$name)
 rm -rf "$work" && mkdir -p "$work"
@@ -22,12 +23,16 @@ cp -r rtl "$work/rtl"
 cp -r tests/proofs "$work/proofs"
 cp "$sby_file" "$work/"
 if [ -n "$sed_file" ]; then
-  sed -i -f "$sed_file" "$work/rtl/$rtl_file"
-  if cmp -s "rtl/$rtl_file" "$work/rtl/$rtl_file"; then
+  case $broken_file in
+    *_checks.sv) original=tests/proofs/$broken_file; copy=$work/proofs/$broken_file ;;
+    *) original=rtl/$broken_file; copy=$work/rtl/$broken_file ;;
+  esac
+  sed -i -f "$sed_file" "$copy"
+  if cmp -s "$original" "$copy"; then
     echo "$name: FAIL (the edit did not apply)"
     exit 1
   fi
-  diff "rtl/$rtl_file" "$work/rtl/$rtl_file" | sed "s/^/$name: /"
+  diff "$original" "$copy" | sed "s/^/$name: /"
 fi
 
 # Run the proof. Yosys's abc can hang with a long TMPDIR.
