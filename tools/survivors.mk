@@ -7,17 +7,24 @@ SURVIVOR_WALL_S ?= 900
         survivor-slice-reset survivor-slice-reset-bad survivor-slice-reset-bad-age \
         survivor-slice-reset-bad-completion survivor-staging-landing survivor-staging-landing-bad \
         survivor-staging-landing-bad-last survivor-staging-read survivor-staging-read-bad \
-        survivor-staging-read-bad-head
+        survivor-staging-read-bad-head \
+        survivor-slice-drain survivor-slice-drain-bad survivor-slice-drain-bad-hold \
+        survivor-slice-drain-bad-flag survivor-slice-mutant-model survivor-slice-mutant-model-bad \
+        survivor-config-request survivor-config-request-bad
 
 # Prove the extractor with mutant 7 equal to the original extractor, and
 # see the same job refuse a mutation that changes the hash input. Prove the
-# properties of the slice and the staging buffer that cover mutants 29, 97
-# and 102, and see each refused on a broken copy.
+# properties of the slice, the staging buffer and the configuration unit
+# that cover mutants 29, 97, 102 and 106, and see each refused on a broken
+# copy or without one of its assumptions.
 survivor-proofs: survivor-extract survivor-extract-bad \
                  survivor-slice-reset survivor-slice-reset-bad survivor-slice-reset-bad-age \
                  survivor-slice-reset-bad-completion survivor-staging-landing survivor-staging-landing-bad \
                  survivor-staging-landing-bad-last survivor-staging-read survivor-staging-read-bad \
-                 survivor-staging-read-bad-head
+                 survivor-staging-read-bad-head \
+                 survivor-slice-drain survivor-slice-drain-bad survivor-slice-drain-bad-hold \
+                 survivor-slice-drain-bad-flag survivor-slice-mutant-model survivor-slice-mutant-model-bad \
+                 survivor-config-request survivor-config-request-bad
 
 survivor-extract:
 	@$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/survivors.mk PROJECT_ROOT=$(PROJECT_ROOT) \
@@ -59,6 +66,33 @@ survivor-staging-read-bad:
 
 survivor-staging-read-bad-head:
 	@$(SURVIVOR_PROPERTY) bad_staging_head tests/proofs/staging_read.sby fail tests/cases/staging_skip_entry.sed rss_staging.sv
+
+# The broken copies of the drain proof fail only after an enable and a
+# disable, deeper than pdr reaches in the time limit, so they take the
+# bounded search of the same checks.
+survivor-slice-drain:
+	@$(SURVIVOR_PROPERTY) survivor_106 tests/proofs/slice_drain_error.sby pass
+
+survivor-slice-drain-bad:
+	@$(SURVIVOR_PROPERTY) bad_drain_disabled tests/proofs/slice_drain_error.sby fail tests/cases/drain_error_on_disabled.sed slice_drain_error_checks.sv
+
+survivor-slice-drain-bad-hold:
+	@$(SURVIVOR_PROPERTY) bad_drain_hold tests/proofs/slice_drain_error_trace.sby fail tests/cases/drain_request_unheld.sed slice_drain_error_checks.sv
+
+survivor-slice-drain-bad-flag:
+	@$(SURVIVOR_PROPERTY) bad_drain_flag tests/proofs/slice_drain_error_trace.sby fail tests/cases/slice_drain_flag_kept.sed rss_slice.sv
+
+survivor-slice-mutant-model:
+	@$(SURVIVOR_PROPERTY) survivor_106_model tests/proofs/slice_mutant_model.sby pass tests/cases/survivor_106.sed rss_slice.sv
+
+survivor-slice-mutant-model-bad:
+	@$(SURVIVOR_PROPERTY) bad_mutant_model tests/proofs/slice_mutant_model.sby fail
+
+survivor-config-request:
+	@$(SURVIVOR_PROPERTY) config_request tests/proofs/config_request.sby pass
+
+survivor-config-request-bad:
+	@$(SURVIVOR_PROPERTY) bad_config_port tests/proofs/config_request.sby fail tests/cases/config_port_open.sed rss_config.sv
 
 # Reference of the original unit from gatesyn ref; the mutated unit elaborated
 # to Yosys gates, since the checker takes no word cells in the candidate.
