@@ -97,4 +97,4 @@ this repository that covers it. Bench runs are named by their plusarg
      - For a write error on a Draining ring the interface disagreed with itself: Errors said that the error stops the ring, and Rings that the drain ends in Disabled with the disable's response. No bench phase sent a write error during a drain.
      - Medium
      - Errors gives one outcome for each ring state. An Enabled ring becomes Stopped, a Draining or Stopped ring keeps its state, and a Disabled ring cannot have a write outstanding. Every write error sends an event of kind 2, and the ring's later writebacks carry the write error bit. Rings refers to it.
-     - ``+test=errors``, phases "write errors on ring 226 while enabled and then while stopped" and "write error on ring 226 while it drains"
+     - ``+test=errors``, phases "write errors on ring 226 while enabled and then while stopped" and "write error on ring 226 while it drains", and ``make survivor-proofs``, target ``survivor-slice-drain``, which proves that survivor 106 changes no slice output when no write error reaches a Disabled ring (run 18)

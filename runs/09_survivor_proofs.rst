@@ -34,9 +34,10 @@ the unit's outputs. Survivor 106 stays open. All of it runs with
      - Property proved (ABC ``pdr``), for ``stage_data`` while
        ``stage_valid`` is high
    * - 106, write error on ring 98 of slice 1
-     - Not run
-     -
-     - Open
+     - ``survivor-slice-drain`` (run 18)
+     - 0, 34 s
+     - Property proved (ABC ``pdr``), assuming that no write error reaches a
+       Disabled ring and that a request stays on the bus until it is taken
 
 Every target reports PASS only on the answer it expects. A property run
 passes only on SymbiYosys's "DONE (PASS, rc=0)" and a broken copy only on
@@ -186,6 +187,12 @@ only an Enabled ring cannot be stated from the documents, for two reasons.
   drain is that request, but this is not proved. The state is also read by ``writeback_error``, which the original takes from
   ``drain_stopped`` instead. A proof that the two agree for every writeback of
   the drain, across the issue and stage pipeline, was not built.
+
+Run 18 builds that proof. It keeps the mutant's state of the ring beside
+the original slice and shows that every read of it agrees, assuming that no
+write error reaches a Disabled ring and that a request stays on the bus until
+the slice takes it. The second assumption is proved of the configuration
+unit.
 
 Survivors stay counted as survivors in sign-off's figures. The sign-off
 command was not run for this record.
