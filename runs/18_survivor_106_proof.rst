@@ -5,7 +5,7 @@ Survivor 106 stops ring 98 of slice 1 (ring 226) on a write error in any
 state, where the slice stops only an Enabled ring. An Enabled ring stops in
 both units and a Stopped ring stays Stopped in both, so the two can part only
 on a Disabled or a Draining ring. This run proves that neither case reaches an
-output of the slice in legal use. Every target was run on commit 8ede72b, and
+output of the slice in legal use. Every target was run on commit 1ff197d, and
 ``make survivor-proofs`` passed all 20 targets, the 12 of run 09 and 8 new
 ones, with exit 0 in 319 s.
 

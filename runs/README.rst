@@ -166,7 +166,7 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 0
      - 104,711 / 19,261 um2 placed
    * - 18 survivor 106 proof
-     - 8ede72b
+     - 1ff197d
      - Unit proof of survivor 106, 20 of 20 survivor targets passed
      - -
      - -
