@@ -154,7 +154,7 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - -
      - -
      - -
-     - 0 (411 of 925 windows)
+     - 0 (447 of 925 windows)
      - -
    * - 16 release 1.1, clean clone
      - d983204 (layout of run 12)
