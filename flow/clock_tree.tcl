@@ -31,10 +31,6 @@ foreach inst [$block getInsts] {
 }
 puts "Swapped $gates clock gates to SLVT"
 
-# Estimate clock wires on M5, where the tree is routed, rather than by the
-# platform's value, which is nearly three times its resistance
-set_wire_rc -clock -layer M5
-
 # Build one tree from the clock pin, gated branches balanced against the
 # rest, with SLVT buffers to keep the far corner under the insertion limit
 set ::env(CTS_ARGS) [list -buf_list $::env(CLOCK_BUFFER_CELLS) -max_skew $::env(CLOCK_MAX_SKEW) -apply_ndr none]

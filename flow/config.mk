@@ -64,6 +64,9 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 export SUPPLY_PITCH_UM     = 25.2
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 
+# Wire figures for every stage's estimates
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Placement
 export PLACE_DENSITY       = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
