@@ -80,6 +80,10 @@ foreach entry $::macro_clock_pins {
 detailed_placement
 puts "Joined [llength $::macro_clock_pins] SRAM clock pins to the register tree, $index through buffers of their own"
 
+# Order the scan chains by clock leaf
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
+detailed_placement
+
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
