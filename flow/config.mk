@@ -79,13 +79,14 @@ export CLOCK_BUFFER_CELLS  = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_
 export CLOCK_MAX_SKEW      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN   = 15
-export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 10
+export SETUP_SLACK_MARGIN  = 40
 
 # Routing
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export CLOCK_TRUNK_LAYERS  = M6-M7
 
 # Finish

@@ -21,3 +21,7 @@ foreach net [[ord::get_db_block] getNets] {
   incr trunk_nets
 }
 puts "Routing $trunk_nets upper clock nets on $::env(CLOCK_TRUNK_LAYERS) at twice the spacing"
+
+# Ask 8 ps more hold at the SRAM clock pins while repairing, as after the tree
+set ::macro_clock_sinks [get_pins {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
+set_clock_uncertainty -hold 18 $::macro_clock_sinks

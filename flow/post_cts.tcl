@@ -89,9 +89,16 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 estimate_parasitics -placement
 
+# Ask 8 ps more hold at the SRAM clock pins while repairing, because the
+# estimates read the wires into the macros' data pins up to 14 ps faster than
+# they are extracted (Specification, Clock, reset and test)
+set ::macro_clock_sinks [get_pins {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
+set_clock_uncertainty -hold 18 $::macro_clock_sinks
+
 # Free the kit's hold buffers for hold repair only
 unset_dont_use [get_lib_cells HB*]
 repair_timing_helper
+unset_clock_uncertainty -hold $::macro_clock_sinks
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
