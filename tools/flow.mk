@@ -6,6 +6,11 @@ FLOW_BUILD    ?= $(PROJECT_ROOT)/build/flow
 FLOW_CONFIG   := $(PROJECT_ROOT)/flow/config.mk
 DESIGN_JSON   ?= $(PROJECT_ROOT)/design.json
 NUM_CORES     ?= 8
+
+# A layout repeats exactly only at one thread count, and placements at other
+# counts differ (run 19), so every stage runs at the count that built the
+# layout of record, whatever NUM_CORES says
+LAYOUT_THREADS := 6
 SYNTHESIS     ?= gatesyn
 LAYOUT_TOOL   ?= /usr/local/bin/laypnr
 
@@ -20,16 +25,16 @@ FLOW_SDC      := $(PROJECT_ROOT)/constraints/isopod_rss_flow.sdc
 # so make is told never to rebuild it.
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) BUILD_DIR=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
-	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 RTL_FILES = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); r = os.path.dirname(os.path.abspath(sys.argv[1])); print(" ".join(os.path.join(r, f) for f in d["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(FLOW_SDC)
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,pins.tcl macros.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
-PLACE_INPUTS     = $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/place_repair.tcl
-CTS_INPUTS       = $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/post_cts.tcl
-ROUTE_INPUTS     = $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/global_route.tcl
+PLACE_INPUTS     = $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/layer_rc.tcl $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/place_repair.tcl
+CTS_INPUTS       = $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/scan_order.tcl $(PROJECT_ROOT)/flow/post_cts.tcl
+ROUTE_INPUTS     = $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/global_route.tcl $(PROJECT_ROOT)/flow/post_global_route.tcl
 FINAL_INPUTS     = $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/final_report.tcl
 
 # Run a stage when the content of its inputs or of the stage before it has
@@ -55,13 +60,13 @@ DEF_SOURCE=$(FLOW_RESULTS)/$(1).odb DEF_TARGET=$(FLOW_RESULTS)/$(1).def \
 	$(LAYOUT_TOOL) -exit -no_splash $(PROJECT_ROOT)/flow/save_def.tcl > $(FLOW_BUILD)/logs/$(1)_def.log 2>&1
 endef
 
-.PHONY: synth floorplan place cts route final eco picture congestion-picture early-def check-floorplan timing-report
+.PHONY: synth floorplan place cts route final eco picture congestion-picture early-def check-floorplan timing-report correlation
 
 synth:
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),\
 	  mkdir -p $(FLOW_RESULTS) $(FLOW_BUILD)/synth_stages && \
 	  FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) $(PROJECT_ROOT)/tools/synth.tcl $(DESIGN_JSON) $(FLOW_SDC) \
-	    $(SYNTH_NETLIST) $(FLOW_REPORTS) $(FLOW_BUILD)/synth_stages $(NUM_CORES) > $(FLOW_BUILD)/logs/synth.log 2>&1 && \
+	    $(SYNTH_NETLIST) $(FLOW_REPORTS) $(FLOW_BUILD)/synth_stages $(LAYOUT_THREADS) > $(FLOW_BUILD)/logs/synth.log 2>&1 && \
 	  cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
 	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && \
 	  cat $(FLOW_REPORTS)/synth_cells.txt)
@@ -124,3 +129,26 @@ timing-report:
 congestion-picture:
 	FLOW_HOME=$(FLOW_HOME) $(PICTURE_PYTHON) $(PROJECT_ROOT)/flow/congestion_picture.py $(FLOW_RESULTS)/5_route.def \
 	  $(FLOW_REPORTS)/asap7/isopod_rss/base/congestion.rpt $(PROJECT_ROOT)/doc/congestion.png 1000 > $(FLOW_BUILD)/logs/congestion_picture.log 2>&1
+
+# Compare the flow's estimates at each stage with sign-off's extraction and
+# figures, on the worst endpoints of a sign-off run on this layout
+CORRELATION_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/slack
+CORRELATION_DIR     := $(FLOW_REPORTS)/correlation
+CORRELATION_RUN = REPORT_FUNCTIONAL=1 REPORT_ENDPOINTS=$(CORRELATION_DIR)/endpoints.txt \
+	REPORT_STAGE=$(1) REPORT_PARASITICS=$(2) REPORT_FILE=$(CORRELATION_DIR)/$(3)_$(4).tsv \
+	$(ORFS) CORNERS=$(4) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/correlation.tcl RUN_LOG_NAME_STEM=correlation_$(3)_$(4) \
+	> $(CORRELATION_DIR)/$(3)_$(4).log 2>&1 || { tail -5 $(CORRELATION_DIR)/$(3)_$(4).log; exit 1; }
+correlation:
+	@mkdir -p $(CORRELATION_DIR)
+	python3 $(PROJECT_ROOT)/scripts/correlation.py endpoints $(CORRELATION_SIGNOFF) $(CORRELATION_DIR)/endpoints.txt
+	@for corner in slow fast; do \
+	  echo "correlation: stages at the $$corner corner"; \
+	  $(call CORRELATION_RUN,3_place,placement,place,$$corner); \
+	  $(call CORRELATION_RUN,4_cts,placement,cts,$$corner); \
+	  $(call CORRELATION_RUN,5_1_grt,global_routing,grt,$$corner); \
+	  $(call CORRELATION_RUN,6_final,$(FLOW_RESULTS)/6_final.spef,final,$$corner); \
+	done
+	@$(call CORRELATION_RUN,6_final,$(CORRELATION_SIGNOFF)/parasitics/SS.spef,spef,slow)
+	@$(call CORRELATION_RUN,6_final,$(CORRELATION_SIGNOFF)/parasitics/FF.spef,spef,fast)
+	python3 $(PROJECT_ROOT)/scripts/correlation.py table $(CORRELATION_SIGNOFF) $(CORRELATION_DIR)/endpoints.txt \
+	  $(CORRELATION_DIR) $(CORRELATION_DIR)/table.txt
