@@ -6,11 +6,6 @@ FLOW_BUILD    ?= $(PROJECT_ROOT)/build/flow
 FLOW_CONFIG   := $(PROJECT_ROOT)/flow/config.mk
 DESIGN_JSON   ?= $(PROJECT_ROOT)/design.json
 NUM_CORES     ?= 8
-
-# A layout repeats exactly only at one thread count, and placements at other
-# counts differ (run 19), so every stage runs at the count that built the
-# layout of record, whatever NUM_CORES says
-LAYOUT_THREADS := 6
 SYNTHESIS     ?= gatesyn
 LAYOUT_TOOL   ?= /usr/local/bin/laypnr
 
@@ -25,7 +20,7 @@ FLOW_SDC      := $(PROJECT_ROOT)/constraints/isopod_rss_flow.sdc
 # so make is told never to rebuild it.
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) BUILD_DIR=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) \
-	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 RTL_FILES = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); r = os.path.dirname(os.path.abspath(sys.argv[1])); print(" ".join(os.path.join(r, f) for f in d["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -66,7 +61,7 @@ synth:
 	$(call flow_stage,synth,,$(SYNTH_INPUTS),\
 	  mkdir -p $(FLOW_RESULTS) $(FLOW_BUILD)/synth_stages && \
 	  FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) $(PROJECT_ROOT)/tools/synth.tcl $(DESIGN_JSON) $(FLOW_SDC) \
-	    $(SYNTH_NETLIST) $(FLOW_REPORTS) $(FLOW_BUILD)/synth_stages $(LAYOUT_THREADS) > $(FLOW_BUILD)/logs/synth.log 2>&1 && \
+	    $(SYNTH_NETLIST) $(FLOW_REPORTS) $(FLOW_BUILD)/synth_stages $(NUM_CORES) > $(FLOW_BUILD)/logs/synth.log 2>&1 && \
 	  cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
 	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && \
 	  cat $(FLOW_REPORTS)/synth_cells.txt)
