@@ -80,7 +80,7 @@ export CLOCK_MAX_SKEW      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 10
-export SETUP_SLACK_MARGIN  = 40
+export SETUP_SLACK_MARGIN  = 0
 
 # Routing
 export MIN_ROUTING_LAYER   = M2

@@ -25,3 +25,6 @@ puts "Routing $trunk_nets upper clock nets on $::env(CLOCK_TRUNK_LAYERS) at twic
 # Ask 8 ps more hold at the SRAM clock pins while repairing, as after the tree
 set ::macro_clock_sinks [get_pins {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
 set_clock_uncertainty -hold 18 $::macro_clock_sinks
+
+# Repair setup to 40 ps, as after the tree
+set ::env(SETUP_SLACK_MARGIN) 40

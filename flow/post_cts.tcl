@@ -97,6 +97,10 @@ set_clock_uncertainty -hold 18 $::macro_clock_sinks
 
 # Free the kit's hold buffers for hold repair only
 unset_dont_use [get_lib_cells HB*]
+
+# Repair setup to 40 ps from here on. The floorplan's repair, which sees no
+# wires, keeps the flow's margin of 0.
+set ::env(SETUP_SLACK_MARGIN) 40
 repair_timing_helper
 unset_clock_uncertainty -hold $::macro_clock_sinks
 detailed_placement
