@@ -171,6 +171,16 @@ are cut into 16 strips of equal count from west to east. Chain i runs from
 its east half to ``scan_out[i]``, so each chain starts and ends beside its
 pins. The SDFH cells have only QN, so every stage of a chain inverts.
 
+Once the clock tree stands, ``flow/scan_order.tcl`` stitches the chains again
+by clock leaf, before hold repair. A link between flops under one leaf net
+needs almost no hold margin, and a link between two leaves needs margin
+against their skew. The flops are grouped by the net on their clock pin, the
+16 chains are filled from west to east with whole leaves (a leaf is split only
+where a chain reaches its length, which stays that of the first stitch), and
+each chain runs north through the west half of its leaves and back south
+through the east half, nearest flop first within a leaf. Each chain keeps its
+pins, and buffers that the old links left without a load are removed.
+
 Clock tree
 ----------
 
@@ -187,9 +197,9 @@ the southwest corner to every flop, clock gate and SRAM clock pin:
    gates against the ungated ones. Its buffers are SLVT (``CLOCK_BUFFER_CELLS``),
    because with LVT buffers the far corner was reached only after about
    420 ps and with RVT buffers after about 530 ps (estimated before
-   routing). Clock wires are estimated with the resistance of M5, on which the
-   tree is routed, and not with the platform's value, which is nearly three
-   times that.
+   routing). Clock wires are estimated with the figures fitted over the extracted
+   clock nets (``flow/layer_rc.tcl``), and not with the platform's value,
+   which is about twice their resistance.
 #. Each SRAM clock pin then gets a buffer of its own beside the pin, of the
    same cell as the leaf buffers, fed from the net above one of the eight
    nearest leaves of its own branch (the one fed earliest). The SRAM is so
@@ -236,22 +246,31 @@ exceeds the rest. In the current layout no edge lacks real tracks, and the
 detailed router closes without violations, which took the macros on the
 track grid and the gaps between back-to-back macros (see Rows).
 
-Run 12, the layout of the current floorplan, gave these figures (slack with
-the 5% derates, setup at SS, hold at FF where both corners are loaded):
+Every stage estimates wires with the resistance and capacitance per layer
+that sign-off's extraction gives (``flow/layer_rc.tcl``, fitted over the
+extracted nets of the run 12 layout), so that the global-route estimate lies
+within 10 ps of sign-off on 99 of sign-off's 100 worst setup endpoints and 88
+of its 100 worst hold endpoints (run 19). The repair margins that follow from
+the gap left are derived in the specification (Specification, section Repair
+margins).
 
-=========================  ==========  ========  ==========  ==========================
-Stage                      Setup (ps)  TNS (ps)  Hold (ps)   Notes
-=========================  ==========  ========  ==========  ==========================
-Placement, after repair    +50.2       0         not timed   ideal clock
-Clock tree, after repair   +11.6       0         +15.0       8,448 hold buffers
-Global route, after repair +23.2       0         +15.0       3,703 more hold buffers
-Finish (extracted)         +32.0       0         +5.3        no slew or load misses
-=========================  ==========  ========  ==========  ==========================
+Run 19, the layout of the current flow, gave these figures (slack with the 5%
+derates, setup at SS, hold at FF where both corners are loaded):
 
-Global routing left an overflow of 469 tracks over the adjusted capacity
-(331 on M6), most of it at the top of slice 2's completion channel, and the
-detailed router closed with no violations. Run 12 records the attempts that
-led to this floorplan and what the overflow left has as its cause.
+==========================  ==========  ========  ==========  ==========================
+Stage                       Setup (ps)  TNS (ps)  Hold (ps)   Notes
+==========================  ==========  ========  ==========  ==========================
+Placement, after repair     +28.2       0         not timed   ideal clock
+Clock tree, after repair    +41.8       0         +10.0       3,731 hold buffers
+Global route, after repair  +27.5       0         +10.2       1,886 more hold buffers
+Finish (extracted)          +38.8       0         +9.5        no slew or load misses
+==========================  ==========  ========  ==========  ==========================
+
+Global routing left an overflow of 461 tracks over the adjusted capacity
+(396 on M6) and 387 after the repairs, against 469 and 427 in run 12. The
+north row keeps 204 of the 461, at the top of the completion channels, and
+the south row 202, beside the write issuer's data registers and the AXI write
+pins. The detailed router closed with no violations.
 
 The ``eco`` target takes the finished layout, times it on extracted wires at
 both corners and, where setup, hold, slew or capacitance fails, repairs it,

@@ -242,11 +242,13 @@ Scan
 ----
 
 The block contains 23,833 scan flops in 16 chains. The two synchronizer stages
-stay plain flops. The scan flops are cut into 16 strips of equal count from
-west to east. Chain i runs from ``scan_in[i]`` north through the west half of
-strip i and back south through its east half to ``scan_out[i]``, so both of its
-pins lie on the south edge below its strip. The chains as traced from the
-netlist of the run 12 layout:
+stay plain flops. The chains are ordered by clock leaf once the clock tree
+stands: the 16 chains take whole leaves from west to east, and chain i runs
+from ``scan_in[i]`` north through the west half of its leaves and back south
+through the east half to ``scan_out[i]``, so that consecutive flops share a
+leaf wherever they can (1,332 leaf changes over the 16 chains). Both pins of a
+chain lie on the south edge below its part of the die. The chains as traced
+from the netlist of the run 19 layout:
 
 =====  ===================  ====================  =======  ==========================
 Chain  ``scan_in`` x (um)   ``scan_out`` x (um)   Flops    ``scan_out`` after a load

@@ -410,6 +410,43 @@ machines, handshake registers, ring states and written flags. Data registers
 have no reset, because the kit's scan flops have no reset pin and a gate on
 every data flop would cost about 14,000 cells.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs hold after the tree and again at global route, where the
+wires are still estimated. Its margin above the 10 ps of hold uncertainty is
+derived from how far the global-route estimate reads hold above sign-off's
+extracted figure at FF. On sign-off's 100 worst hold endpoints of the layout
+of run 19, attempt B (built with the flat 15 ps margin), the estimate read:
+
+==========================  =====  ========  =========  ===========
+Endpoints                   Count  Mean gap  Deviation  Largest gap
+==========================  =====  ========  =========  ===========
+Registers and ports         83     +1.7 ps   2.2 ps     +10.4 ps
+SRAM data and address pins  17     +11.2 ps  2.6 ps     +14.4 ps
+==========================  =====  ========  =========  ===========
+
+The SRAM pins read high because the estimated wires into the macros' pins
+carry about a third more capacitance than the routed ones (34.7 fF against
+26.9 fF on the worst of them). Each margin starts from the mean gap, two
+deviations and 3 ps kept in hand:
+
+- Registers and ports: 1.7 + 4.4 + 3 = 9.1 ps, rounded up to 10 ps
+  (``HOLD_SLACK_MARGIN``).
+- SRAM pins: 11.2 + 5.2 + 3 = 19.4 ps. The flow asks for 18 ps, 3.6 ps over
+  the largest gap seen, by raising the hold uncertainty at the SRAM clock
+  pins to 18 ps while it repairs and taking it back before the finished
+  layout is timed. 20 ps added 300 hold buffers and left sign-off's hold at
+  +7.7 ps against +8.7 ps (run 19, attempts C and D).
+
+An endpoint that still misses hold after routing is repaired on extracted
+wires by the ``eco`` target (Floorplan guide, section Routing), not by a
+larger margin everywhere.
+
+Setup is repaired to 40 ps after the tree and at global route. The estimate
+read setup at most 6.5 ps above sign-off on sign-off's 100 worst setup
+endpoints, so a 40 ps repair keeps more than 33 ps at SS.
+
 Outline
 -------
 

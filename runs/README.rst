@@ -174,3 +174,12 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - -
      - -
      - -
+   * - 19 estimates, scan order, margins
+     - 5ec674d
+     - GDS, sign-off slack check
+     - +42.2 (sign-off), +38.8 (flow)
+     - 0
+     - +8.7 (FF, sign-off)
+     - 461 (387 after repair)
+     - 0
+     - 125,882 / 18,697 um2 placed
