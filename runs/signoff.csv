@@ -6,16 +6,16 @@ isopod_rss,bench_frames_per_kcycle,799
 isopod_rss,bench_frames_per_kcycle_slow_b,83
 isopod_rss,bench_workload_end_ns,21846
 isopod_rss,bench_workload_start_ns,16969
-isopod_rss,cell_area_um2,19010.7
+isopod_rss,cell_area_um2,18697.4
 isopod_rss,core_area_um2,89362.6
 isopod_rss,die_area_um2,90685.3
 isopod_rss,excepted_endpoints,6
 isopod_rss,exceptions,6
-isopod_rss,hold_slack_ns,0.007494
+isopod_rss,hold_slack_ns,0.008707
 isopod_rss,max_delays_ns,0.952
 isopod_rss,period_ns,0.952
-isopod_rss,power_mw,226.635
-isopod_rss,setup_slack_ns,0.042046
+isopod_rss,power_mw,226.53
+isopod_rss,setup_slack_ns,0.042199
 isopod_rss,synth_cells,104711
 isopod_rss,timed_endpoints,103736
-isopod_rss,wire_length_um,1.5317e+06
+isopod_rss,wire_length_um,1.50162e+06
