@@ -116,6 +116,33 @@ and the cause of their longer estimated wires was not traced further. The
 flow's extraction still reads setup up to 16.3 ps below sign-off's on a few
 endpoints, which was not traced either.
 
+On the kept layout (attempt C, margins of the specification) against the
+sign-off run that renewed the record, the estimate stays within 10 ps on 96
+setup and 94 hold endpoints. The clock at global route still reads 26 ps
+late at the latest sink, which was not traced:
+
+.. code-block:: text
+
+   setup at SS on sign-off's 100 worst endpoints (ps)
+   stage                          worst  mean gap   least    most  within 10  latest sink  earliest
+   placement, ideal clock          47.2     +39.0   -19.1  +166.5         46            -         -
+   placement, after the tree       48.8     +11.6   -12.5   +40.4         45        376.8     365.9
+   global route                    43.4      -3.6   -22.7    +7.7         96        392.8     357.7
+   flow's extraction               38.8      -4.7   -13.5    +0.3         98        362.7     335.5
+   sign-off's extraction           42.0      -1.4   -11.0    +0.7         99        367.1     338.7
+   sign-off                        42.2                                             343.4     316.6
+   latest sink g_slice[0].u_slice.line_slot[178]$_DFFE_PP_/CLK, earliest u_staging.pending_data[304]$_DFF_P_/CLK
+
+   hold at FF on sign-off's 100 worst endpoints (ps)
+   stage                          worst  mean gap   least    most  within 10  latest sink  earliest
+   placement, ideal clock           2.9     +18.1    -9.1  +238.8         29            -         -
+   placement, after the tree       10.6      +3.3    -2.3   +23.3         89        254.8     240.8
+   global route                    10.2      +1.2    -1.3   +13.8         94        266.5     230.6
+   flow's extraction                9.5      +0.5    -0.4    +2.6        100        244.9     220.8
+   sign-off's extraction            7.6      -0.0    -1.1    +0.0        100        249.3     222.1
+   sign-off                         8.7                                             234.0     208.5
+   latest sink g_slice[0].u_slice.line_slot[178]$_DFFE_PP_/CLK, earliest u_issuer.queue_line[4][24]$_DFF_P_/CLK
+
 Scan order
 ----------
 
