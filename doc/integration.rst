@@ -7,9 +7,9 @@ Isopod-RSS is placed in the network controller as one hard macro,
 place the block and to join its pins, supplies, clock, reset and scan to the
 controller. What the ports do is given in *Isopod-RSS interface*.
 
-The figures come from sign-off's runs on the run 12 layout, recorded in run
-12, unless a table or a sentence names another run. Sign-off run 08 judged
-the run 06 layout. Positions are in um from the southwest corner of the die.
+The figures come from sign-off's runs on the run 19 layout, recorded in run
+19 and in the release run of release 1.2 (run 20), unless a table or a
+sentence names another run. Positions are in um from the southwest corner of the die.
 
 Outline
 -------
@@ -19,19 +19,19 @@ less 1.08 um on every side, and is derived in the specification
 (Specification, section Outline).
 
 =========================  ==========================================
-Figure (run 12)            Value
+Figure (run 19)            Value
 =========================  ==========================================
 Die                        368.28 x 246.24 um, 90,685.3 um2
 Core                       366.12 x 244.08 um from (1.08, 1.08)
 Core area                  89,362.6 um2
-Utilization of the core    64.9%, routed
+Utilization of the core    64.3%, routed
 =========================  ==========================================
 
 Pins
 ----
 
 The block has 2,049 signal pins and two supply pins, ``VDD`` and ``VSS``, as
-the DEF of the run 12 layout places them. Every signal pin is a rectangle
+the DEF of the run 19 layout places them. Every signal pin is a rectangle
 0.024 um wide that reaches 0.084 um into the die. Pins on the west and east
 edges are on M4, and pins on the north and south edges are on M5. The pin
 script also allows M6 and M7, but the layout put no pin on them.
@@ -97,7 +97,7 @@ Routing layers
 
 Signals inside the block route on M2 to M7. M1 carries the cells' own shapes
 and the rails. The power grid uses M1, M2 and M5 to M9, and its M8 and M9
-straps are the supply pins. The DEF of the run 12 layout holds no signal wire
+straps are the supply pins. The DEF of the run 19 layout holds no signal wire
 or via above M7.
 
 ==========  =================================================  ===============================
@@ -130,23 +130,23 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - 23,872 flop and SRAM clock pins
-     - Run 12 layout, hand-off clock report on sign-off's parasitics (no derates)
-     - 322.5 / 337.0 / 361.2
-     - 212.3 / 222.8 / 241.4
+     - Run 19 layout, hand-off clock report on sign-off's parasitics (no derates)
+     - 322.4 / 335.0 / 356.5
+     - 211.5 / 224.7 / 238.1
    * - 23,835 register clock pins
-     - Sign-off, run 12 layout
-     - 317.5 / 330.4 / 347.8
-     - 209.4 / 219.2 / 236.9
+     - Sign-off, run 19 layout
+     - 316.6 / 328.4 / 343.4
+     - 208.5 / 221.0 / 234.0
 
-In the run 12 tree the skew over all sinks is 38.7 ps at SS and 29.1 ps at
-FF, and the latest sink, a ring configuration macro's clock pin, lies 18.8 ps
+In the run 19 tree the skew over all sinks is 34.0 ps at SS and 26.6 ps at
+FF, and the latest sink, a ring configuration macro's clock pin, lies 23.5 ps
 under the 380 ps limit.
 
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
 register whose clock arrives nearest the mean at every corner
-(``-reference_pin``). In run 12 that was
-``g_slice[3].u_slice.ring_last[177]``, at 330.4 ps at SS. Balance the
+(``-reference_pin``). In run 19 that was
+``u_issuer.queue_address[7][59]``, at 328.3 ps at SS. Balance the
 controller's clock spine so that the partner registers of every port are
 clocked at the block's mean arrival. The spine must therefore reach the
 ``clk`` pin earlier than those registers by the mean insertion delay at each
@@ -230,13 +230,13 @@ in flight, and responses to them must not arrive after it.
 
 The constraints bound the path from the pin into the synchronizer at 952 ps
 without clock latency, and drop its hold check. The release passed with
-516.9 ps of recovery slack at SS (run 12), and the crossing check found the two
+438.6 ps of recovery slack at SS (run 19), and the crossing check found the two
 reset crossings into the synchronizer.
 
 With ``scan_mode`` high the synchronizer is bypassed, and ``rst_n`` reaches the
 reset logic directly. Set ``scan_mode`` before a test and hold it through the
 test. In functional use it is 0. In the shift mode ``rst_n`` is timed like every
-other input, and its removal slack was at least 112.0 ps, at FF (run 12).
+other input, and its removal slack was at least 126.2 ps, at FF (run 19).
 
 Scan
 ----
@@ -286,12 +286,12 @@ inversions from the netlist.
 gate. ``scan_mode`` only selects the reset bypass. In functional use both are
 held at 0, and ``scan_out`` follows the last flop of each chain, so those pins
 toggle. The shift mode is timed at a 10 ns period with both at 1, and passed
-with 1,189 ps of setup slack at SS and the same hold slack as the functional
-mode (run 12). ``scan_en`` is timed only in that mode, so a change of
+with 1,126.7 ps of setup slack at SS and the same hold slack as the functional
+mode (run 19). ``scan_en`` is timed only in that mode, so a change of
 ``scan_en`` within a functional cycle of a capture edge is not covered by
 sign-off.
 
-The shift of all 16 chains was simulated on the netlist of the run 12 layout
+The shift of all 16 chains was simulated on the netlist of the run 19 layout
 (``make scan-sim``), and every chain passed. Sign-off's equivalence check
 compares the netlist only with ``scan_en`` and ``scan_mode`` at 0, and leaves
 ``scan_out`` out.
@@ -314,19 +314,20 @@ VDD    M8     10      y = 8.28 to 235.08      x = 1.08 to 367.20
 VSS    M8     10      y = 5.08 to 231.88      x = 1.08 to 367.20
 =====  =====  ======  ======================  =====================
 
-Sign-off measured 227.1 mW on the run 12 layout, on the workload run
+Sign-off measured 226.5 mW on the run 19 layout, on the workload run
 (``+test=workload``) in functional mode at TT, with ``clk`` at 952 ps. The
 activity comes from a simulation without cell delays, so glitch power is left
-out. Leakage is 4.4 mW of the total.
+out. Leakage is 4.5 mW of the total. The logic apart from the macros takes
+29.2 mW, against 29.8 mW on the run 12 layout.
 
 =====================  ==========
-Part (run 12)          Power (mW)
+Part (run 19)          Power (mW)
 =====================  ==========
 SRAM macros            197.3
-Sequential cells       15.2
-Clock tree             9.9
-Combinational cells    4.7
-Total                  227.1
+Sequential cells       15.3
+Clock tree             9.4
+Combinational cells    4.5
+Total                  226.5
 =====================  ==========
 
 The macros' figure is the sum of two parts. Sign-off adds a fixed estimate per
@@ -334,7 +335,7 @@ macro, set in its limits (``power.macro_mw``), to what the macros' typical
 Liberty states for the same run.
 
 ======================  =====  ==================  ===============  ========================
-Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 12 (mW)
+Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 19 (mW)
 ======================  =====  ==================  ===============  ========================
 ``fakeram_256x128``     24     3.0 mW              72.0             71.3
 ``fakeram_256x64``      5      2.0 mW              10.0             14.8
@@ -366,7 +367,7 @@ What rests on estimates
      - What it rests on
    * - Timing through the SRAM macros
      - Typical views only, derated by 10% in the constraints. The worst setup
-       path at SS (+33.1 ps, run 12) starts at a pointer-file output.
+       path at SS (+42.2 ps, run 19) starts at a pointer-file output.
    * - Power and IR drop of the SRAM macros
      - What their typical Liberty states, plus the fixed estimates per macro
    * - Switching activity
@@ -392,7 +393,7 @@ What rests on estimates
 Open items
 ----------
 
-These are the open items of the project's status as they stand after run 13.
+These are the open items of the project's status as they stand after run 19.
 
 .. list-table::
    :header-rows: 1
@@ -400,25 +401,26 @@ These are the open items of the project's status as they stand after run 13.
    * - Item
      - Run
    * - DRC runs on a draw of 185 of 925 windows and leaves the markers of 17
-       rules unjudged, and LVS traces metal and vias only. Timing, power and
-       IR drop through the macros rest on their typical views (see above).
-     - Runs 15 and 16
+       rules unjudged. On the run 12 layout five draws judged 408 of the 642
+       windows that hold standard cells and few of those over the macros.
+       LVS traces metal and vias only. Timing, power and IR drop through the
+       macros rest on their typical views (see above).
+     - Runs 15 and 20
    * - Five mutants survive (extractor VLAN bound, slice 0 ``ring_back``
        reset value, two staging read details, a write error on a slice-1 ring
-       that is not Enabled). Each is argued to change no port behaviour, and
-       sign-off counts them as survivors. The interface now gives one outcome
-       of a write error for each ring state. Survivor 106, the write error,
-       still survives the errors run's new phases on a draining ring.
-     - Runs 07 and 13
+       that is not Enabled). Proofs show that each changes no output of its
+       unit, the last under the assumption that no write error reaches a
+       Disabled ring, and sign-off counts them as survivors.
+     - Runs 09 and 18
    * - The clock tree is one balanced tree with the SRAM clock pins on the
        register tree, not the planned hand-built trunk and H-tree. On the
-       run 12 layout it meets both targets, with 18.8 ps to spare on insertion
-       delay at SS, 0.2 ps short of the aim of 19 ps.
-     - Run 12
-   * - Global routing reports 469 tracks over its adjusted capacity (331 on
-       M6), most of them in the north row at the top of slice 2's completion
-       channel, although detailed routing is clean.
-     - Run 12
+       run 19 layout it meets both targets, with 23.5 ps to spare on insertion
+       delay at SS.
+     - Run 19
+   * - Global routing reports 461 tracks over its adjusted capacity (396 on
+       M6), in the north row at the top of the completion channels and in the
+       south row beside the write issuer, although detailed routing is clean.
+     - Run 19
    * - With write responses delayed 300 cycles the bench measures 83 frames
        per 1,000 cycles. Plan the controller's write response time with this
        in mind (Specification, section Write issuer).
@@ -435,24 +437,24 @@ Figures from the views
 SS, FF and TT (Liberty), the netlists, the sign-off parasitics and constraints,
 and the clock report into ``build/handoff/``. Read with a generated top in the
 timer, with an ideal clock at ``clk``, zero input slew and the functional
-constraints' loads, the views of the run 12 layout give a die of 368.28 x
+constraints' loads, the views of the run 19 layout give a die of 368.28 x
 246.24 um with 2,051 pins and these figures:
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          FF          TT
 =====================================  ==========  ==========  ==========
-Clock latency, early / late (ps)       293.7 /     198.6 /     233.0 /
-                                       342.4       233.8       269.3
-Receive stream inputs, worst setup /   144.2 /     46.7 /      78.7 /
-hold requirement (ps)                  271.3       189.5       217.9
-AXI4 write data outputs, clock to      456.8 to    285.0 to    347.9 to
-output (ps)                            641.2       399.7       478.5
-AXI4 read address outputs, clock to    473.1 to    290.0 to    355.5 to
-output (ps)                            615.8       390.1       467.8
-Configuration response outputs,        464.2 to    286.4 to    349.3 to
-clock to output (ps)                   652.2       413.2       497.5
-Events outputs, clock to output (ps)   546.1 to    343.4 to    418.1 to
-                                       637.2       376.1       468.5
+Clock latency, early / late (ps)       303.0 /     201.8 /     236.8 /
+                                       349.0       234.5       274.0
+Receive stream inputs, worst setup /   118.4 /     34.0 /      63.2 /
+hold requirement (ps)                  268.2       192.2       214.2
+AXI4 write data outputs, clock to      463.5 to    290.8 to    354.6 to
+output (ps)                            596.0       386.5       457.7
+AXI4 read address outputs, clock to    491.0 to    307.9 to    373.2 to
+output (ps)                            590.9       371.7       447.2
+Configuration response outputs,        483.3 to    299.2 to    364.1 to
+clock to output (ps)                   607.3       389.2       465.6
+Events outputs, clock to output (ps)   509.9 to    312.3 to    382.7 to
+                                       614.1       374.5       455.7
 =====================================  ==========  ==========  ==========
 
 The model's latency is the tree's own from an ideal pin with the constraints'
@@ -462,7 +464,7 @@ every interface, and ``integration_figures.tsv`` every port. A port with no
 arc to ``clk`` in mode ``func`` (scan enables held by case analysis, inputs that
 the block does not read, outputs that it ties) has no figure.
 
-The port slacks of sign-off on the run 12 layout in functional mode are:
+The port slacks of sign-off on the run 19 layout in functional mode are:
 
 .. list-table::
    :header-rows: 1
@@ -473,57 +475,55 @@ The port slacks of sign-off on the run 12 layout in functional mode are:
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - Receive stream, inputs
-     - +56.1
-     - +28.4
-     - +266.0
-     - +7.7
+     - +78.9
+     - +52.4
+     - +276.9
+     - +8.7
    * - Receive stream, output
-     - +155.4
-     - +291.8
-     - +325.2
-     - +151.7
+     - +210.9
+     - +212.9
+     - +343.3
+     - +114.2
    * - AXI4 write channels, inputs
-     - +64.4
-     - +79.9
-     - +200.9
-     - +27.5
+     - +80.2
+     - +67.0
+     - +198.7
+     - +22.2
    * - AXI4 write channels, outputs
-     - +63.8
-     - +136.1
-     - +208.8
-     - +63.8
+     - +119.4
+     - +131.2
+     - +227.8
+     - +63.1
    * - AXI4 read channels, inputs
-     - +99.6
-     - +63.4
-     - +215.4
-     - +17.5
+     - +117.3
+     - +62.6
+     - +234.6
+     - +19.7
    * - AXI4 read channels, outputs
-     - +90.3
-     - +150.7
-     - +218.9
-     - +68.4
+     - +125.3
+     - +157.2
+     - +243.3
+     - +79.1
    * - Configuration, responses and events, inputs
-     - +95.8
-     - +35.8
-     - +253.7
-     - +10.2
+     - +59.4
+     - +60.3
+     - +240.7
+     - +18.4
    * - Configuration, responses and events, outputs
-     - +95.7
-     - +142.2
-     - +239.4
-     - +65.2
+     - +145.7
+     - +149.8
+     - +270.1
+     - +71.1
    * - Scan, inputs
-     - +225.3
-     - +50.7
-     - +393.0
-     - +17.8
+     - +228.7
+     - +72.3
+     - +381.7
+     - +20.0
    * - Scan, outputs
-     - +309.0
-     - +103.3
-     - +432.5
-     - +47.5
+     - +300.6
+     - +81.9
+     - +424.2
+     - +37.2
 
-At SS the worst input setup paths end at the valid flags of the write-data
-register (``m_axi_wready``) and of the read-address register
-(``m_axi_arready``) and at the byte count of the last beat (``rx_tkeep``), not
-at a plain port register.
+At SS the worst input setup paths end at the response data register, which
+loads under ``rsp_tready`` (+59.4 ps), not at a plain port register.
