@@ -165,6 +165,15 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 469
      - 0
      - 104,711 / 19,261 um2 placed
+   * - 17 release 1.1.1, clean clone
+     - 0ac9518 (layout of run 12)
+     - Sign-off, SIGNOFF PASS
+     - +33.1
+     - 0
+     - +2.6 (FF)
+     - 469
+     - 0
+     - 104,711 / 19,261 um2 placed
    * - 18 survivor 106 proof
      - 1ff197d
      - Unit proof of survivor 106, 20 of 20 survivor targets passed
