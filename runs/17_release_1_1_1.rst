@@ -14,16 +14,16 @@ the locked files beside it (``signoff lock`` then compares the testbench too).
 Times and verdict
 -----------------
 
-=====================  ==============================================
-Step                   Time
-=====================  ==============================================
-Flow, synthesis to GDS 502 s (synthesis 62, floorplan 34, placement
-                       107, tree 78, routing 137, finish 84)
-Sign-off               about 104 minutes
-Project checks         about 12 minutes
-``make signoff``       7,520 s in all, exit 0
-``make handoff``       2,029 s, exit 0
-=====================  ==============================================
+========================  ==============================================
+Step                      Time
+========================  ==============================================
+Flow, synthesis to GDS    502 s (synthesis 62, floorplan 34, placement
+                          107, tree 78, routing 137, finish 84)
+Sign-off                  about 104 minutes
+Project checks            about 12 minutes
+``make signoff``          7,520 s in all, exit 0
+``make handoff``          2,029 s, exit 0
+========================  ==============================================
 
 The layout came out as that of run 12 (``6_final.def`` sha256 0915a44b...).
 The sign-off's last lines:
