@@ -1,5 +1,5 @@
 Run 19: estimates from extraction, scan order by clock leaf, derived margins
-===========================================================================
+============================================================================
 
 The run 12 layout held 4.39% of its cell area in hold buffers, two thirds of
 them on scan links, and its repair stages worked from estimates that were off
@@ -251,20 +251,20 @@ on it (commit 96c26af). ``make path-report`` on that run counts 881 hold
 buffers on scan links, 3,915 on functional paths and 857 behind input ports,
 5,653 in all and 2.37% of the cell area.
 
-=============================  ==================  ==================
-Figure                         Run 12 layout       Run 19 layout
-=============================  ==================  ==================
-Cells placed, cell area        134,226, 19,261 um2 125,882, 18,697 um2
-Hold buffers, share            12,202, 4.39%       5,653, 2.37%
-Scan-link hold buffers         8,735               881
-Setup at SS, hold at FF        +33.1 ps, +2.6 ps   +42.2 ps, +8.7 ps
-Insertion, skew at SS          361.2 ps, 38.7 ps   356.5 ps, 34.0 ps
-SLVT share of cells            6.55%               8.70%
-Power on the workload run      227.1 mW            226.5 mW
-Of it, logic apart from macros 29.8 mW             29.2 mW
-Overflow, after repair         469, 427 tracks     461, 387 tracks
-Wire length                    1.532 m             1.502 m
-=============================  ==================  ==================
+================================  =====================  =====================
+Figure                            Run 12 layout          Run 19 layout
+================================  =====================  =====================
+Cells placed, cell area           134,226, 19,261 um2    125,882, 18,697 um2
+Hold buffers, share               12,202, 4.39%          5,653, 2.37%
+Scan-link hold buffers            8,735                  881
+Setup at SS, hold at FF           +33.1 ps, +2.6 ps      +42.2 ps, +8.7 ps
+Insertion, skew at SS             361.2 ps, 38.7 ps      356.5 ps, 34.0 ps
+SLVT share of cells               6.55%                  8.70%
+Power on the workload run         227.1 mW               226.5 mW
+Of it, logic apart from macros    29.8 mW                29.2 mW
+Overflow, after repair            469, 427 tracks        461, 387 tracks
+Wire length                       1.532 m                1.502 m
+================================  =====================  =====================
 
 What was not run: A was not finished (its counts were enough), E had no
 sign-off run, and no attempt needed the ``eco`` stage, because no endpoint
