@@ -218,24 +218,23 @@ difference. Kept as fixed cells under a tree built for the whole clock, the
 trunk and H-tree put the insertion delay at 546 to 573 ps. Neither met the
 targets, so the tree is now the builder's, with the SRAMs on it as above.
 
-The hand-off clock report (``make clock-report``) times the routed tree on
-its extracted wires without derates. In functional mode it gives these
-figures:
+The hand-off clock report times the routed tree on sign-off's extracted
+wires without derates. On the run 19 layout, in functional mode, it gives
+these figures:
 
 ==========================  ================  =========  ================  =========
 Sinks                       SS latency (ps)   SS skew    FF latency (ps)   FF skew
 ==========================  ================  =========  ================  =========
-Flops (23,691)              317.9 to 349.2    31.3       201.1 to 230.5    29.5
-256x128 SRAMs (24)          326.9 to 346.2    19.4       215.1 to 227.0    11.9
-256x64 SRAMs (5)            330.9 to 340.7    9.9        220.2 to 224.0    3.8
-Pointer file clocks (8)     332.9 to 342.2    9.3        219.3 to 224.9    5.6
-All flops and SRAMs         317.9 to 349.2    31.3       201.1 to 230.5    29.5
+Flops (23,835)              322.4 to 349.4    27.0       211.5 to 237.4    25.9
+256x128 SRAMs (24)          336.5 to 353.7    17.1       228.6 to 237.3    8.7
+256x64 SRAMs (5)            337.7 to 356.5    18.8       227.4 to 238.1    10.8
+Pointer file clocks (8)     335.6 to 350.7    15.1       227.7 to 236.4    8.7
+All flops and SRAMs         322.4 to 356.5    34.0       211.5 to 238.1    26.6
 ==========================  ================  =========  ================  =========
 
-Both corners meet the limits of 380 ps and 60 ps, and the skew is close to
-the 30 ps that the tree is designed for. The tree builder's own estimate was
-12 ps, and routing adds the rest. With a skew limit of 30 ps the skew after
-routing was about 40% larger, measured the same way.
+Both corners meet the limits of 380 ps and 60 ps. The latest sink, a 256x64
+ring configuration macro, lies 23.5 ps under the insertion limit. The tree
+builder's own skew estimate was about 12 ps, and routing adds the rest.
 
 Routing
 -------
