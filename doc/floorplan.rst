@@ -233,8 +233,7 @@ All flops and SRAMs         322.4 to 356.5    34.0       211.5 to 238.1    26.6
 ==========================  ================  =========  ================  =========
 
 Both corners meet the limits of 380 ps and 60 ps. The latest sink, a 256x64
-ring configuration macro, lies 23.5 ps under the insertion limit. The tree
-builder's own skew estimate was about 12 ps, and routing adds the rest.
+ring configuration macro, lies 23.5 ps under the insertion limit.
 
 Routing
 -------
