@@ -91,7 +91,7 @@ estimate_parasitics -placement
 
 # Ask 8 ps more hold at the SRAM clock pins while repairing, because the
 # estimates read the wires into the macros' data pins up to 14 ps faster than
-# they are extracted (Specification, Clock, reset and test)
+# they are extracted (Specification, section Repair margins)
 set ::macro_clock_sinks [get_pins {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
 set_clock_uncertainty -hold 18 $::macro_clock_sinks
 
