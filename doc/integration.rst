@@ -150,12 +150,12 @@ register whose clock arrives nearest the mean at every corner
 controller's clock spine so that the partner registers of every port are
 clocked at the block's mean arrival. The spine must therefore reach the
 ``clk`` pin earlier than those registers by the mean insertion delay at each
-corner. The 2,118 registers at the block's ports lie within 13.0 ps of the
-mean at SS (run 16, limit 47.6 ps).
+corner. The 2,123 registers at the block's ports lie within 11.3 ps of the
+mean at SS (run 20, limit 47.6 ps).
 
 The constraints drive ``clk`` from a ``BUFx4_ASAP7_75t_L`` and set no
 transition limit on the clock path. Inside the block the worst clock slew is
-32.8 ps at TT (run 16, limit 60 ps).
+37.6 ps at TT (run 20, limit 60 ps).
 
 Port budgets
 ------------
@@ -347,11 +347,11 @@ Static IR drop adds level by level. The chip's own drop from its supply down
 to the block's pins comes on top of the block's share below, so the chip's
 budget must leave that share to the block. Sign-off held each net at its ideal
 voltage over the whole length of its 15 M9 pin straps, took no source on M8,
-and loaded the grid with each instance's power from the workload run (227 mW
-at 0.7 V, run 12). The block's limit is 3% per rail.
+and loaded the grid with each instance's power from the workload run (226.5 mW
+at 0.7 V, run 20). The block's limit is 3% per rail.
 
 =====  =========  ==============  ===============================================
-Rail   Drop (mV)  Share of 0.7 V  Worst place (run 12)
+Rail   Drop (mV)  Share of 0.7 V  Worst place (run 20)
 =====  =========  ==============  ===============================================
 VDD    15.6       2.23%           Slice 0's pointer file, at (50.836, 143.832)
 VSS    16.2       2.31%           Slice 0's pointer file, at (50.836, 144.216)
@@ -375,8 +375,10 @@ What rests on estimates
    * - DRC
      - The kit's deck on a draw of 185 of the die's 925 windows in each
        sign-off run. Markers in the 17 rules that stock blocks break too are
-       not judged. The release run (run 16) and further draws (run 15) give
-       the windows and markers of the run 12 layout. The macros are black
+       not judged. The release run of release 1.2 (run 20) judged a draw of
+       the run 19 layout, and five draws of the run 12 layout judged 447
+       windows (run 15). None found a marker outside the stock rules. The
+       macros are black
        boxes, taken as their LEF pins.
    * - LVS
      - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to
@@ -386,7 +388,7 @@ What rests on estimates
    * - Parasitics
      - One set of RC rules serves the slow and the fast corner
    * - Clock crossings
-     - Searched in the functional mode only (run 12). The path of ``rst_n``
+     - Searched in the functional mode only (run 20). The path of ``rst_n``
        through the bypass in the shift mode is listed with a reason and not
        verified.
 
