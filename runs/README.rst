@@ -192,3 +192,12 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 461 (387 after repair)
      - 0
      - 125,882 / 18,697 um2 placed
+   * - 20 release 1.2, clean clone
+     - a6d6a48 (layout of run 19)
+     - Sign-off, SIGNOFF PASS
+     - +42.2
+     - 0
+     - +8.7 (FF)
+     - 461
+     - 0
+     - 104,711 / 18,697 um2 placed
