@@ -201,3 +201,161 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 461
      - 0
      - 104,711 / 18,697 um2 placed
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - What changed
+     - Sign-off
+   * - 1.0
+     - d505a76
+     - The run 10 layout, clock gates in SLVT
+     - SIGNOFF PASS in both modes from a clean clone (run 11)
+   * - 1.1
+     - d983204
+     - The run 12 layout (staging banks paired by slice, port buffers kept,
+       SRAM clock buffers at BUFx6f or larger), one outcome of a write error
+       per ring state with its bench phases (run 13), CI in lanes (run 14),
+       ``make handoff`` and the integration guide on the run 12 layout
+     - SIGNOFF FAIL on the record only (wire length 3.4% under the stale
+       record), 28 passed with the lock applied (run 16)
+   * - 1.1.1
+     - 0ac9518
+     - The record only, renewed from the run 12 layout (commit 4b8cd12),
+       with documents and CI after it
+     - SIGNOFF PASS in both modes from a clean clone with the locked files,
+       29 passed, project checks passed, ``make handoff`` built (run 17)
+   * - 1.2
+     - a6d6a48
+     - The run 19 layout: wire estimates from the kit's extraction, scan
+       chains ordered by clock leaf, repair margins derived in the
+       specification. Hold buffers 4.39% to 2.37% of cell area (scan links
+       8,735 to 881), setup +33.1 to +42.2 ps, hold +2.6 to +8.7 ps,
+       insertion 361.2 to 356.5 ps, skew 38.7 to 34.0 ps, overflow 469 to
+       461, cell area 19,261 to 18,697 um2, power 227.1 to 226.5 mW. The
+       record renewed, the survivor 106 proof, the DRC windows classed
+     - SIGNOFF PASS in both modes from a clean clone with the locked files,
+       29 passed, project checks passed, ``make handoff`` built (run 20)
+
+Release 1.2 is commit a6d6a48, the run 19 layout. The frozen RTL is
+synthesized, placed, routed with no router violations and streamed to GDS.
+Every stage takes its wire estimates from the kit's extraction, the scan
+chains are ordered by clock leaf once the tree stands, and the repair margins
+are derived from the estimates' measured gap to sign-off (Specification,
+section Repair margins). On this layout sign-off's timing check gives +42.2 ps
+of setup at SS and +8.7 ps of hold at FF. The clock report on sign-off's
+parasitics gives 356.5 ps of insertion and 34.0 ps of skew at SS, and hold
+buffers take 2.37% of the cell area, against 4.39% before. The record was
+renewed from sign-off's placement, routing, power and slack checks on this
+layout (run 19). The whole sign-off of commit a6d6a48 from a clean clone with
+the locked files beside it gave SIGNOFF PASS in both modes, with 29 checks and
+the project checks passed, and ``make handoff`` built its views from the clone
+(run 20).
+
+Release 1.1.1 is commit 0ac9518, the run 12 layout with the renewed record.
+Its whole sign-off from a clean clone with the locked files beside it gave
+SIGNOFF PASS in both modes, 29 checks passed and the project checks passed,
+and ``make handoff`` built its views (run 17).
+
+Release 1.0 has no ``make handoff``, and its views were built later from the
+same layout. Releases 1.1, 1.1.1 and 1.2 hold it. Release 1.1.1 signs off the
+same layout as 1.1 and has the same figures (run 17), and stays buildable from
+its commit. Release 1.2 rebuilt the run 19 layout exactly from its commit
+(``6_final.def`` sha256 6ae64549...) and signed it off (run 20). Every release
+leaves open the global-route overflow, the survivors' status as given under
+Open items, and what rests on estimates.
+
+History of fixes
+----------------
+
+Between release 1.1 and release 1.2 these were fixed:
+
+- The record holds the run 19 layout.
+- Release 1.1.1 signed off the run 12 layout with the renewed record (run 17).
+- Survivor 106 has a proof (run 18).
+- The DRC draws are placed on their windows by matching and classed by what
+  the windows hold (run 15).
+- The flow's estimates follow the kit's extraction and its margins are
+  derived, the scan chains follow the clock leaves, and the insertion delay
+  leaves 23.5 ps to its limit, more than the aim of 19 ps (run 19).
+
+Open items
+----------
+
+These items are open at release 1.2.
+
+- Global routing reports 461 tracks over its adjusted capacity on the run 19
+  layout (396 on M6), and 387 after the repairs, against 469 and 427 in
+  run 12. The goal of no overflow is not met. Of the 461, 204 lie in the
+  north row at the top of the completion channels and 202 in the south row
+  beside the write issuer's data registers and the AXI write pins
+  (``doc/congestion.png``). Detailed routing is clean. When the floorplan
+  stage's repair took the 40 ps setup margin as well, the placer put those
+  registers along the south pin channel, and the south row rose to 431 tracks
+  (run 19, attempt E). What holds them there was not traced.
+- The global-route estimate reads hold at the SRAM pins 11 ps high on average,
+  because estimated wires into the macro pins carry about a third more
+  capacitance than routed ones, so the flow asks 8 ps more hold there while it
+  repairs. It also puts the latest clock sink 26 ps late. Neither cause was
+  traced further (run 19).
+- Sign-off's DRC runs the kit's deck on a draw of 185 of the die's 925
+  windows and does not judge the markers in 17 rules that stock blocks break
+  too. On the run 12 layout the release draw and the four draws of run 15
+  judged 447 windows (48%) and found no marker outside the stock rules. They
+  reached 408 of the 642 windows that hold standard cells, but only 26 of the
+  152 with routing only and 13 of the 131 inside a macro, because the draws
+  favour windows with dense signal wiring (run 15). The other 478 windows, at
+  the die's edges, over the macros and in the logic beside them, were not
+  judged. Sign-off's LVS traces metal and vias to the cells' pins only,
+  because the kit has no LVS deck. Timing, power and IR drop through the
+  macros rest on their typical views.
+- Five mutants of the sign-off draw survive. ``make survivor-proofs`` proves
+  the extractor's (VLAN bound) equal to the original unit, and proves
+  properties of the original slice and staging buffer under which the slice-0
+  ``ring_back`` reset value and the two staging read details change no output
+  (the extra staging read only ``stage_data`` while ``stage_valid`` is low),
+  run 09. Survivor 106 (a write error turns a Draining ring Stopped) is proved
+  to change no output of the slice, assuming that no write error reaches a
+  Disabled ring and that a request stays on the bus until the slice takes it.
+  The second assumption is proved of the configuration unit. The first is
+  stated on the slice alone, and no proof covers the write issuer's delivery
+  of a ring's write errors before the slice writes Disabled (run 18). The
+  sign-off command counts all five as survivors.
+- The clock tree is one balanced tree with the SRAM clock pins moved onto the
+  register tree, not the plan's hand-built trunk and H-tree, which missed both
+  targets in trial (run 04).
+- With write responses delayed 300 cycles the bench measures 83 frames per
+  1,000 cycles (``frames_per_kcycle_slow_b``). The specification derives this
+  from the queue run's burst of 128 completed lines, which stalls the in-order
+  issuer. Spread completions are bounded at about 105.
+- The project's clock-pin slew check does not apply, because the constraints
+  set no transition limit on the clock path. Flat timing across a hierarchy
+  does not apply either, because the block is one level.
+
+Size
+----
+
+Synthesis gives 104,744 cells against the plan's estimate of about 80,000.
+The plan's sizing rule would take ``SLICES`` down to 2, but the 33 macros and
+the locked throughput goals are for 4 slices, so ``SLICES`` stays at 4, under
+the locked bar and the 110,000 cells that one sign-off level fits.
+
+CI times
+--------
+
+Times of ``make ci`` from a fresh clone:
+
+=======  =============================  =======  ===================  ==========================================
+Commit   Setting                        Minutes  Steps                Note
+=======  =============================  =======  ===================  ==========================================
+3b4d601  8 jobs, 8 threads              36       not recorded         Steps one after the other (run 14)
+bebcbbe  8 jobs, 8 threads              15.7     10 passed, 0 failed  Three lanes side by side (run 14)
+a6ccf54  4 jobs, 4 threads              17.9     10 passed, 0 failed  Three lanes (run 14)
+3d0a899  8 jobs, 8 threads              14       10 passed, 0 failed  The layout lane builds the finished layout
+47fa603  4 jobs, beside a hand-off run  16       10 passed, 0 failed  The flow of run 19
+=======  =============================  =======  ===================  ==========================================
