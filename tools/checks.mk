@@ -31,7 +31,7 @@ LAST_DATABASE   = $(firstword $(shell ls -t $(wildcard $(foreach stage,3_place 4
 CHECK_NETLIST  := $(CHECKS_BUILD)/netlist/isopod_rss.v
 CELL_MODELS    := $(CHECKS_BUILD)/cells
 
-.PHONY: check-netlist cell-models clock-report clock-path path-report scan-sim xprop xprop-rtl xprop-netlist equivalence check-flow check-cases
+.PHONY: check-netlist cell-models clock-report clock-path clock-slew clock-slew-cases path-report scan-sim xprop xprop-rtl xprop-netlist equivalence check-flow check-cases
 
 # Write the netlist of the last database without taps and fillers
 check-netlist:
@@ -67,6 +67,44 @@ PATH_SIGNOFF   ?= $(patsubst %/parasitics/SS.spef,%,$(firstword $(shell ls -t $(
 path-report:
 	@mkdir -p $(CHECKS_BUILD)/paths
 	FLOW_HOME=$(FLOW_HOME) PATH_SIGNOFF=$(PATH_SIGNOFF) openroad -exit -no_splash -threads 1 $(PROJECT_ROOT)/scripts/path_report.tcl
+
+# Hold the slew at every pin of the clock tree to the constraints' limit, on
+# the parasitics of the newest sign-off run, in both modes at every corner
+CLOCK_SLEW_DEF    ?= $(PROJECT_ROOT)/build/flow/results/6_final.def
+CLOCK_SLEW_SDC    ?= $(PROJECT_ROOT)/constraints
+CLOCK_SLEW_DIR    ?= $(CHECKS_BUILD)/clock
+CLOCK_SLEW_SCENES ?= func:SS func:TT func:FF shift:SS shift:TT shift:FF
+CLOCK_SLEW_JOBS   ?= 3
+clock-slew:
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	FLOW_HOME=$(FLOW_HOME) PATH_SIGNOFF=$(PATH_SIGNOFF) SLEW_DEF=$(CLOCK_SLEW_DEF) SLEW_SDC_DIR=$(CLOCK_SLEW_SDC) \
+	  SLEW_DIR=$(CLOCK_SLEW_DIR) SLEW_SCENES="$(CLOCK_SLEW_SCENES)" SLEW_JOBS=$(CLOCK_SLEW_JOBS) \
+	  openroad -exit -no_splash -threads 1 $(PROJECT_ROOT)/scripts/clock_slew.tcl
+
+# Run the slew check on constraints with the limit lowered under the tree's
+# slew and with the limit given twice; it must refuse both. Only the typical
+# corner of mode func is timed.
+CLOCK_SLEW_CASES ?= $(CHECKS_BUILD)/cases/slew
+clock-slew-cases:
+	@rm -rf $(CLOCK_SLEW_CASES)
+	@for case in clock_slew_lowered clock_slew_twice; do \
+	  mkdir -p $(CLOCK_SLEW_CASES)/$$case; \
+	  for mode in func shift; do \
+	    sed -f $(PROJECT_ROOT)/tests/cases/$$case.sed $(CLOCK_SLEW_SDC)/isopod_rss_$$mode.sdc \
+	      > $(CLOCK_SLEW_CASES)/$$case/isopod_rss_$$mode.sdc; \
+	    if cmp -s $(CLOCK_SLEW_SDC)/isopod_rss_$$mode.sdc $(CLOCK_SLEW_CASES)/$$case/isopod_rss_$$mode.sdc; \
+	    then echo "cases: $$case.sed did not apply"; exit 1; fi; \
+	  done; \
+	  echo "cases: clock slew on constraints with $$case.sed applied, log in $(CLOCK_SLEW_CASES)/$$case/run.log"; \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) clock-slew CLOCK_SLEW_SDC=$(CLOCK_SLEW_CASES)/$$case \
+	    CLOCK_SLEW_DIR=$(CLOCK_SLEW_CASES)/$$case/run CLOCK_SLEW_SCENES=func:TT > $(CLOCK_SLEW_CASES)/$$case/run.log 2>&1; \
+	  then echo "cases: clock slew passed $$case"; exit 1; fi; \
+	  grep "^slew: \(MISS\|FAIL\)" $(CLOCK_SLEW_CASES)/$$case/run.log; \
+	  case $$case in clock_slew_lowered) expected="slew: MISS";; *) expected="not exactly one";; esac; \
+	  grep -q "$$expected" $(CLOCK_SLEW_CASES)/$$case/run.log \
+	    || { echo "cases: clock slew failed $$case for another reason"; exit 1; }; \
+	done; \
+	echo "cases: clock slew refused both"
 
 # Break down the latency of the latest clock sinks at SS in mode func
 CLOCK_PATH_DEF ?= $(FLOW_RESULTS)/6_final.def
@@ -209,6 +247,9 @@ check-cases: check-netlist cell-models
 	if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) equivalence EQ_NETLIST=$(CASES_BUILD)/inverted_output.v \
 	  EQ_BUILD=$(shell realpath -m $(CASES_BUILD))/equivalence; \
 	then echo "cases: equivalence passed an inverted output"; else refused=$$((refused + 1)); fi; \
+	echo "cases: clock slew with the limit lowered and given twice"; \
+	if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) clock-slew-cases CLOCK_SLEW_CASES=$(CASES_BUILD)/slew; \
+	then refused=$$((refused + 1)); else echo "cases: the clock slew check passed a bad input"; fi; \
 	echo "cases: handoff abstract check and integration reading"; \
 	if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/handoff.mk handoff-cases HANDOFF_CASES=$(CASES_BUILD)/handoff; \
 	then refused=$$((refused + 1)); else echo "cases: a handoff check passed a bad input"; fi; \
@@ -219,5 +260,5 @@ check-cases: check-netlist cell-models
 	  if python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/config.mk $(CASES_BUILD)/$$case.def; \
 	  then echo "cases: floorplan check passed $$case"; else refused=$$((refused + 1)); fi; \
 	done; \
-	echo "cases: $$refused of 9 bad inputs refused"; \
-	[ $$refused -eq 9 ]
+	echo "cases: $$refused of 10 bad inputs refused"; \
+	[ $$refused -eq 10 ]
