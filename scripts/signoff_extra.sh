@@ -29,6 +29,7 @@ check() {
 
 check clock-report make --no-print-directory -f tools/checks.mk clock-report
 check path-report make --no-print-directory -f tools/checks.mk path-report
+check clock-slew make --no-print-directory -f tools/checks.mk clock-slew
 check scan-sim make --no-print-directory -f tools/checks.mk scan-sim
 check xprop make --no-print-directory -f tools/checks.mk xprop
 
