@@ -410,6 +410,84 @@ machines, handshake registers, ring states and written flags. Data registers
 have no reset, because the kit's scan flops have no reset pin and a gate on
 every data flop would cost about 14,000 cells.
 
+Clock transition limit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The transition at every pin of the clock tree, from ``clk`` through the tree
+buffers and clock gates to the clock pins of the flops and SRAMs, must stay at
+or under 60 ps at every corner. Each mode's constraints give it in one line,
+``set_max_transition 60 -clock_path [all_clocks]``, and ``make clock-slew``
+takes the limit from that line and holds every pin of the tree to it on
+sign-off's extracted wires.
+
+The limit follows from what the clock slew does to the cells that the tree
+drives. ``scripts/clock_slew_table.py --netlist build/flow/results/6_final.v``
+reads the kit's Liberty and prints the figures below for every flop type in
+the netlist, for the SRAMs and for the tree buffers. For
+``SDFHx1_ASAP7_75t_R``, which makes up 93% of the flops, at a data slew of
+20 ps and 2 fF on QN, the worse of rise and fall is (ps):
+
+======  ============  ======  ======  ======  ======  ======  ======  ==================
+Corner  Figure        10      20      40      60      80      100     Per 10 ps, 20 to 60
+======  ============  ======  ======  ======  ======  ======  ======  ==================
+SS      Clock to QN   87.2    90.7    97.6    103.0   108.4   112.2   +3.1
+SS      Setup of D    39.1    36.1    26.6    23.9    21.2    20.0    -3.1
+SS      Hold of D     -0.3    2.9     9.0     14.5    19.9    23.1    +2.9
+FF      Clock to QN   41.7    44.3    48.1    50.6    53.0    54.6    +1.6
+FF      Setup of D    19.6    17.1    15.6    13.8    12.0    11.6    -0.8
+FF      Hold of D     -0.9    1.3     5.3     8.7     12.1    13.4    +1.9
+FF      Hold of SI    4.3     7.0     8.1     10.4    12.6    14.3    +0.8
+======  ============  ======  ======  ======  ======  ======  ======  ==================
+
+The other flops in use (``SDFHx1`` to ``SDFHx4`` and ``DFFASRHQNx1`` in LVT,
+RVT and SLVT) move by about as much or less, their clock to QN by 1.2 to
+3.2 ps per 10 ps at SS. The SRAM views do not depend on the clock slew at
+all, and give 218 ps from clock to output and 50 ps of setup and hold at any
+slew. The tree buffers (``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``,
+SLVT) take 1.75 to 2.4 ps longer per 10 ps of input slew at SS, while their
+output slew rises by only 0.5 to 0.7 ps, so a slow input delays its own stage
+and not the stages after it.
+
+Where both flops of a path see the same slew, the later clock to QN and the
+shorter setup cancel at SS, and at FF the later output makes up all but 0.3 ps
+per 10 ps of the longer hold. A path loses only where the slews of its two
+flops differ. It loses 3.1 ps of setup at SS for every 10 ps by which the
+launching flop is slower, and 1.9 ps of hold at FF for every 10 ps by which the
+capturing flop is slower. The flow repairs setup and hold on the slews that it
+estimates, so the margins pay only for slew that the estimate misses. The
+tree builder's estimate put the worst register clock pin of release 1.2 at
+37.8 ps at SS, where sign-off's extraction gives 44.7 ps. The limit bounds how
+far any pin can drift.
+
+On the release 1.2 layout the median register clock pin sees 28.7 ps at SS and
+16.9 ps at FF, and the median tree cell input 29.3 ps at SS. A pin at the
+limit, beside a partner at the median, costs:
+
+=======================================  ==========  ==========  ==========  ==============================
+Pin at the limit                         50 ps       60 ps       70 ps       Room left by release 1.2
+=======================================  ==========  ==========  ==========  ==============================
+Launching flop, setup at SS              6.5         9.6         12.7        +42.2 ps setup slack, 40 ps
+                                                                             setup repair margin
+Capturing flop, hold at FF               6.1         8.0         9.8         +8.7 ps hold slack, 10 ps hold
+                                                                             repair margin
+Tree cell input, its stage's delay at    3.6 to 4.9  5.4 to 7.3  7.1 to 9.6  26.0 ps under the 60 ps skew
+SS                                                                           limit, 23.5 ps under the
+                                                                             380 ps insertion limit
+=======================================  ==========  ==========  ==========  ==============================
+
+Hold sets the limit. At 70 ps one late capturing pin would take nearly all of
+the 10 ps hold margin, and at 60 ps it leaves 2 ps. A tree stage at 60 ps
+takes about a quarter of what is left under the skew and insertion limits.
+The limit is therefore 60 ps. Sign-off's own clock check uses the same figure,
+but only at the register clock pins and at TT, where the slews are lower (the
+worst register pin of release 1.2 sees 37.6 ps at TT and 44.7 ps at SS).
+
+Release 1.2 meets the limit at every register and SRAM clock pin (44.7 ps and
+38.4 ps at SS at most), but not at 22 tree cell inputs. These sit at the far
+ends of six long upper nets of the tree, two of them in the staging buffer's
+gated branches, and reach 81.5 ps at SS. The six nets must be repaired before
+the constraints carry the line.
+
 Repair margins
 ~~~~~~~~~~~~~~
 
