@@ -5,6 +5,9 @@ create_clock -name clk -period 952 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Clock transition limit (Specification, section Clock transition limit)
+set_max_transition 60 -clock_path [all_clocks]
+
 # Hold scan_mode off, because it only selects the reset bypass, which is set
 # before a test and held through it. The bypass is timed in the shift mode.
 set_case_analysis 0 [get_ports scan_mode]

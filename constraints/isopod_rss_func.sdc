@@ -5,6 +5,9 @@ create_clock -name clk -period 952 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Clock transition limit (Specification, section Clock transition limit)
+set_max_transition 60 -clock_path [all_clocks]
+
 # Hold scan off in functional mode, so that only functional paths are timed.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]

@@ -5,6 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Clock transition limit (Specification, section Clock transition limit)
+set_max_transition 60 -clock_path [all_clocks]
+
 # Hold the scan flops' enables and the test mode on, so that only the shift
 # paths and the reset bypass are timed. The constant goes on the flops' SE
 # pins rather than the scan_en port, because a constant 1 on a clock gate's SE

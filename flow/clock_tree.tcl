@@ -33,4 +33,6 @@ puts "Swapped $gates clock gates to SLVT"
 
 # Build one tree from the clock pin, gated branches balanced against the
 # rest, with SLVT buffers to keep the far corner under the insertion limit
-set ::env(CTS_ARGS) [list -buf_list $::env(CLOCK_BUFFER_CELLS) -max_skew $::env(CLOCK_MAX_SKEW) -apply_ndr none]
+# Aim the leaves at 37.5 ps, the libraries' own pace. Left to the clock path's
+# transition limit the tree aims at about 46 ps there, and gets 22 ps later.
+set ::env(CTS_ARGS) [list -buf_list $::env(CLOCK_BUFFER_CELLS) -max_skew $::env(CLOCK_MAX_SKEW) -apply_ndr none -max_slew 37.5]

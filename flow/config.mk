@@ -75,7 +75,10 @@ export SCAN_CHAINS         = 16
 
 # Clock tree and repair
 export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/clock_tree.tcl
-export CLOCK_BUFFER_CELLS  = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# BUFx16f and BUFx24 let the trunk meet the clock path transition limit
+# without the two more levels, and 22 to 37 ps of insertion, that it took
+# with BUFx12f the largest (run 23)
+export CLOCK_BUFFER_CELLS  = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CLOCK_MAX_SKEW      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_SCRIPTS)/post_cts.tcl
