@@ -31,6 +31,17 @@ foreach inst [$block getInsts] {
 }
 puts "Swapped $gates clock gates to SLVT"
 
+# Free the spare flops for the tree builder, which stops at a dont_touch
+# sink, and keep them again after the tree (flow/post_cts.tcl)
+set ::spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend ::spare_flops [$inst getName]
+  }
+}
+puts "Freed [llength $::spare_flops] spare flops for the tree builder"
+
 # Build one tree from the clock pin, gated branches balanced against the
 # rest, with SLVT buffers to keep the far corner under the insertion limit
 # Aim the leaves at 37.5 ps, the libraries' own pace. Left to the clock path's

@@ -69,9 +69,18 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # Placement
 export PLACE_DENSITY       = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL     = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS         = 16
+
+# Spare cells (Specification, section Spare cells). The floorplan check reads
+# these lines too.
+export SPARE_DISTANCE_UM   = 40
+export SPARE_MARGIN_UM     = 4
+export SPARE_LEAST_MODULES = 2
+export SPARE_MASTER_SUFFIX = _ASAP7_75t_L
+export SPARE_MODULE        = inv:INVx2:2 buf:BUFx2:1 nand2:NAND2x1:2 nor2:NOR2x1:2 ao21:AO21x1:1 oa21:OA21x2:1 ao22:AO22x1:1 xor2:XOR2x1:1 dff:DFFHQNx1:1 tielo:TIELOx1:1
+export SPARE_REGIONS       = front:u_rx,u_extract,u_hash,u_indirection,u_dispatch,u_reset_sync staging:u_staging slice0:g_slice[0].u_slice slice1:g_slice[1].u_slice slice2:g_slice[2].u_slice slice3:g_slice[3].u_slice issuer:u_issuer config:u_config,u_events
 
 # Clock tree and repair
 export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/clock_tree.tcl

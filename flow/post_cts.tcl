@@ -1,9 +1,13 @@
 # Timing repair after the clock tree
 
+set block [ord::get_db_block]
+
+# Keep repair off the spare flops again, now that they hang on leaves
+foreach name $::spare_flops { [$block findInst $name] setDoNotTouch 1 }
+
 # Give each SRAM clock pin a buffer of its own beside the pin, driven by the
 # net above a nearby leaf buffer of its own tree, so that the SRAM is clocked
 # at the same level and time as the flops around it
-set block [ord::get_db_block]
 
 proc leaf_buffers {root} {
   set leaves {}
