@@ -43,6 +43,7 @@ def read_config(path):
 def read_lef_sizes(paths):
     sizes = {}
     pins = defaultdict(dict)
+    directions = defaultdict(dict)
     for path in paths:
         macro = None
         pin = None
@@ -56,11 +57,15 @@ def read_lef_sizes(paths):
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN" and macro:
                 pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[macro][pin] = words[1]
+            elif words[0] == "USE" and macro and pin and words[1] in ("CLOCK", "POWER", "GROUND"):
+                directions[macro][pin] = words[1]
             elif words[0] == "RECT" and macro and pin and pin not in pins[macro]:
                 pins[macro][pin] = tuple(float(value) for value in words[1:5])
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return sizes, pins
+    return sizes, pins, directions
 
 
 def read_def(path):
@@ -108,7 +113,8 @@ def read_def(path):
                 "location": (int(place.group(1)), int(place.group(2))) if place else None,
             }
         elif section == "NETS":
-            pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+            # Connections come before the first option, such as + ROUTED
+            pins = re.findall(r"\( (\S+) (\S+) \)", " ".join(words).split(" + ")[0])
             design["nets"][name] = [(instance.replace("\\", ""), pin) for instance, pin in pins]
     return design
 
@@ -139,14 +145,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
-    parser.add_argument("--floorplan", action="store_true", help="the DEF is from the floorplan, before stitching")
+    parser.add_argument("--floorplan", action="store_true", help="the DEF is from the floorplan, before stitching and spares")
     arguments = parser.parse_args()
 
     settings = read_config(arguments.config)
     lefs = [os.path.join(PLATFORM, "lef", name) for name in (
         "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", LARGE + ".lef", MEDIUM + ".lef", SMALL + ".lef")]
-    sizes, macro_pins = read_lef_sizes(lefs)
+    sizes, macro_pins, pin_directions = read_lef_sizes(lefs)
     print(f"Reading {arguments.def_file}")
     design = read_def(arguments.def_file)
     units = design["units"]
@@ -258,7 +264,7 @@ def main():
     chains = int(settings["SCAN_CHAINS"])
     scan_flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
     plain_flops = sorted(name for name, item in components.items()
-                         if item["master"].startswith("DFFHQN") or item["master"].startswith("DFFHQx"))
+                         if item["master"].startswith(("DFFHQN", "DFFHQx")) and not name.startswith("spare_"))
     check(not plain_flops, f"{len(scan_flops)} scan flops, no plain rising-edge flop" + (f", not {plain_flops[:3]}" if plain_flops else ""))
     synchronizer = [name for name in scan_flops if name.startswith("u_reset_sync.")]
     check(not synchronizer, "the reset synchronizer's stages stay out of the chains")
@@ -267,11 +273,149 @@ def main():
     else:
         trace_chains(design, chains, scan_flops)
 
+    if arguments.floorplan:
+        print("Checked before placement: spare cells not looked for")
+    else:
+        check_spares(design, settings, sizes, pin_directions)
+
     if failures:
         print(f"FLOORPLAN CHECK FAILED: {len(failures)} of its checks")
         return 1
     print("FLOORPLAN CHECK PASSED")
     return 0
+
+
+def check_spares(design, settings, sizes, pin_directions):
+    print("Spare cells")
+    units = design["units"]
+    components = design["components"]
+    distance = float(settings["SPARE_DISTANCE_UM"])
+    margin = float(settings["SPARE_MARGIN_UM"])
+    least = int(settings["SPARE_LEAST_MODULES"])
+    suffix = settings["SPARE_MASTER_SUFFIX"]
+    kinds = {}
+    for item in settings["SPARE_MODULE"].split():
+        kind, cell, count = item.split(":")
+        kinds[kind] = (cell + suffix, int(count))
+    regions = [item.split(":")[0] for item in settings["SPARE_REGIONS"].split()]
+
+    # Group the spare cells into modules by name
+    modules = defaultdict(list)
+    misnamed = []
+    for name, item in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"spare_([a-z0-9]+)_m(\d+)_([a-z0-9]+)_(\d+)", name)
+        if not match or match.group(1) not in regions or match.group(3) not in kinds:
+            misnamed.append(name)
+            continue
+        modules[(match.group(1), int(match.group(2)))].append((name, match.group(3), item))
+    cells = sum(len(members) for members in modules.values())
+    check(not misnamed, f"{cells} spare cells named spare_<region>_m<n>_<kind>_<n>" + (f", not {misnamed[:3]}" if misnamed else ""))
+    counts = {region: sum(1 for key in modules if key[0] == region) for region in regions}
+    print("  modules by region: " + ", ".join(f"{region} {count}" for region, count in counts.items()))
+    check(all(count >= least for count in counts.values()),
+          f"{len(modules)} spare modules, at least {least} in each of the {len(regions)} regions")
+
+    # Kinds, masters and counts of every module
+    per_module = sum(count for _, count in kinds.values())
+    incomplete = []
+    for key, members in sorted(modules.items()):
+        found = defaultdict(int)
+        for name, kind, item in members:
+            if item["master"] == kinds[kind][0]:
+                found[kind] += 1
+        if any(found[kind] != count for kind, (_, count) in kinds.items()) or len(members) != per_module:
+            incomplete.append(f"{key[0]}_m{key[1]}")
+    check(modules and not incomplete, f"every module holds its {per_module} cells: "
+          + " ".join(f"{count} {cell}" for cell, count in kinds.values()) + (f", not {incomplete[:3]}" if incomplete else ""))
+
+    # Tie net on every input, the flop's clock on the tree, outputs open
+    pins_of = defaultdict(dict)
+    nets_of = defaultdict(list)
+    buffer_input = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if instance.startswith("spare_"):
+                pins_of[instance][pin] = net
+            nets_of[net].append((instance, pin))
+            if pin == "Y" and components.get(instance, {}).get("master", "").startswith(("BUF", "INV")):
+                buffer_input[net] = instance
+    buffers = set(buffer_input.values())
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if pin == "A" and instance in buffers:
+                pins_of[instance]["A"] = net
+
+    def from_clock_port(net):
+        # Follow the clock back through the tree's buffers to the port
+        for _ in range(64):
+            if ("PIN", "clk") in nets_of.get(net, []):
+                return True
+            if net not in buffer_input:
+                return False
+            net = pins_of[buffer_input[net]].get("A")
+        return False
+
+    loose = []
+    for key, members in sorted(modules.items()):
+        ties = [name for name, kind, item in members if item["master"].startswith("TIELO")]
+        tie_net = pins_of[ties[0]].get("L") if len(ties) == 1 else None
+        if tie_net is None:
+            loose.append(f"{key[0]}_m{key[1]} tie")
+            continue
+        for name, kind, item in members:
+            for pin, direction in pin_directions.get(item["master"], {}).items():
+                net = pins_of[name].get(pin)
+                if direction == "INPUT" and net != tie_net:
+                    loose.append(f"{name}/{pin}")
+                elif direction == "OUTPUT" and name not in ties and net is not None:
+                    loose.append(f"{name}/{pin} driven out")
+                elif direction == "CLOCK" and not from_clock_port(net):
+                    loose.append(f"{name}/{pin} off the clock tree")
+        extra = [(instance, pin) for instance, pin in nets_of[tie_net] if not instance.startswith(f"spare_{key[0]}_m{key[1]}_")]
+        if extra:
+            loose.append(f"{tie_net} reaches {extra[0]}")
+    check(modules and not loose, "every spare input on its module's tie cell, flop clocks on the clock tree, outputs open"
+          + (f", not {loose[:3]}" if loose else ""))
+
+    # Spread: each module in one cluster, every standard cell within reach
+    centres = {}
+    scattered = []
+    for key, members in modules.items():
+        points = []
+        for name, kind, item in members:
+            if item["location"] is None:
+                continue
+            width, height = sizes[item["master"]]
+            points.append((item["location"][0] / units + width / 2, item["location"][1] / units + height / 2))
+        if len(points) != len(members):
+            scattered.append(f"{key[0]}_m{key[1]} unplaced")
+            continue
+        centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        spread = max(abs(x - centre[0]) + abs(y - centre[1]) for x, y in points)
+        if spread > margin:
+            scattered.append(f"{key[0]}_m{key[1]} {spread:.1f} um")
+        if key not in incomplete:
+            centres[key] = centre
+    check(modules and not scattered, f"every module's cells within {margin:g} um of its centre"
+          + (f", not {scattered[:3]}" if scattered else ""))
+    skipped = ("FILLER", "DECAP", "TAPCELL")
+    far = []
+    worst = 0.0
+    standard = 0
+    for name, item in components.items():
+        if name.startswith("spare_") or item["master"] not in sizes or item["master"].startswith(skipped) \
+                or item["master"].startswith("fake") or item["location"] is None:
+            continue
+        standard += 1
+        x, y = (value / units for value in item["location"])
+        gap = min((abs(x - cx) + abs(y - cy) for cx, cy in centres.values()), default=float("inf"))
+        worst = max(worst, gap)
+        if gap > distance:
+            far.append(name)
+    check(centres and not far, f"{standard} standard cells within {distance:g} um of a whole module (farthest {worst:.1f} um)"
+          + (f", not {len(far)} such as {far[:3]}" if far else ""))
 
 
 def trace_chains(design, chains, scan_flops):
