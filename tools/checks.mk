@@ -253,7 +253,7 @@ check-cases: check-netlist cell-models
 	echo "cases: handoff abstract check and integration reading"; \
 	if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/handoff.mk handoff-cases HANDOFF_CASES=$(CASES_BUILD)/handoff; \
 	then refused=$$((refused + 1)); else echo "cases: a handoff check passed a bad input"; fi; \
-	for case in staging_banks_unpaired moved_pin; do \
+	for case in staging_banks_unpaired moved_pin spares_issuer_moved; do \
 	  echo "cases: floorplan check on the placement with $$case.sed applied"; \
 	  sed -f $(PROJECT_ROOT)/tests/cases/$$case.sed $(FLOW_BUILD)/results/early.def > $(CASES_BUILD)/$$case.def; \
 	  if cmp -s $(FLOW_BUILD)/results/early.def $(CASES_BUILD)/$$case.def; then echo "cases: the edit did not apply"; exit 1; fi; \
