@@ -171,6 +171,10 @@ are cut into 16 strips of equal count from west to east. Chain i runs from
 its east half to ``scan_out[i]``, so each chain starts and ends beside its
 pins. The SDFH cells have only QN, so every stage of a chain inverts.
 
+Right after the stitch, ``flow/spare_cells.tcl`` places the spare modules
+(Specification, section Spare cells). Their flops are plain ``DFFHQNx1``
+cells and stay off the chains.
+
 Once the clock tree stands, ``flow/scan_order.tcl`` stitches the chains again
 by clock leaf, before hold repair. A link between flops under one leaf net
 needs almost no hold margin, and a link between two leaves needs margin
@@ -282,6 +286,11 @@ Checks
 ``scripts/check_floorplan.py`` reads a placed DEF and ``flow/config.mk`` and
 checks the utilization, the free space of at least 10 um in front of every
 macro's pins, the facing pairs and the slice order of the rows, the macro
-orientations, the pin edges, the routing layers and the 16 scan chains. It
-prints each check as it runs and exits with 1 on any miss. Give it
-``--floorplan`` for a DEF from before the stitching.
+orientations, the pin edges, the routing layers, the 16 scan chains and the
+spare cells. For the spares it counts the modules of each region, checks the
+cells and masters of every module, the tie net on every input, the clock of
+each spare flop and the open outputs, and holds every standard cell within
+``SPARE_DISTANCE_UM`` of a whole module. It reads the spare settings from
+``flow/config.mk``, as the flow does. It prints each check as it runs and
+exits with 1 on any miss. Give it ``--floorplan`` for a DEF from before the
+stitching and the spares.

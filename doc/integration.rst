@@ -242,7 +242,7 @@ Scan
 ----
 
 The block contains 23,833 scan flops in 16 chains. The two synchronizer stages
-stay plain flops. The chains are ordered by clock leaf once the clock tree
+stay plain flops, and so do the spare flops (see Spare cells). The chains are ordered by clock leaf once the clock tree
 stands: the 16 chains take whole leaves from west to east, and chain i runs
 from ``scan_in[i]`` north through the west half of its leaves and back south
 through the east half to ``scan_out[i]``, so that consecutive flops share a
@@ -295,6 +295,35 @@ The shift of all 16 chains was simulated on the netlist of the run 19 layout
 (``make scan-sim``), and every chain passed. Sign-off's equivalence check
 compares the netlist only with ``scan_en`` and ``scan_mode`` at 0, and leaves
 ``scan_out`` out.
+
+Spare cells
+-----------
+
+The layout carries spare gates for fixes made in metal and vias only. They
+are derived in the specification (Specification, section Spare cells). On
+the run 21 layout they are:
+
+=====================  ==================================================
+Figure (run 21)        Value
+=====================  ==================================================
+Modules                61, 13 cells each, 793 cells in all
+Cell area              83.6 um2 (1.371 um2 a module)
+Kinds in each module   2 ``INVx2``, 1 ``BUFx2``, 2 ``NAND2x1``,
+                       2 ``NOR2x1``, 1 ``AO21x1``, 1 ``OA21x2``,
+                       1 ``AO22x1``, 1 ``XOR2x1``, 1 ``DFFHQNx1``,
+                       1 ``TIELOx1``, all ``_ASAP7_75t_L``
+Names                  ``spare_<region>_m<n>_<kind>_<i>``, tie nets
+                       ``spare_<region>_m<n>_tie``
+Reach                  Every standard cell of the placed layout within
+                       40 um (Manhattan) of a whole module
+=====================  ==================================================
+
+Every input of a spare is tied low through its module's ``TIELOx1``, every
+output is open, and the spare flops are clocked from a leaf of the tree but
+are on no scan chain. The hand-off netlists contain every spare, so a
+netlist-level tool sees them as cells with tied inputs and open outputs.
+They are marked dont_touch in the layout database. A fix must clear that on
+the cells and tie nets that it changes.
 
 Power
 -----

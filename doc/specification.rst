@@ -12,7 +12,8 @@ each. The block holds 33 SRAM macros at ``SLICES = 4``.
 
 What the ports and registers show is given in *Isopod-RSS interface*. This
 guide gives the units, the pipeline, the memories, the ring slice's schedule,
-clocking, reset and scan, and derives the main sizes and margins.
+clocking, reset and scan, derives the main sizes and margins, and plans the
+spare cells.
 
 Units
 -----
@@ -562,3 +563,216 @@ The flow holds this outline from the freeze on (``flow/config.mk``); it still
 computes the derivation from each new netlist for comparison. The rows, macro
 places and pin channels inside it are in the floorplan guide (Floorplan,
 sections Core size and Rows).
+
+Spare cells
+-----------
+
+The layout carries spare gates, so that a fix found after the masks are made
+can be built by changing metal and vias only. A fix on this block is most
+likely a small change of control or a constant: a raised version in the
+identity word that the configuration unit returns as response data
+(``ID_VALUE``), a changed compare in a ring's state machine, or one more
+condition on a handshake. Synthesis has folded such constants into the logic
+around them, so a fix needs gates of its own: inverters and buffers for
+polarity and drive, NAND and NOR gates to gate a condition, AND-OR and OR-AND
+gates to add a term to a sum or a product (a version bit ANDed with its
+register select and ORed into a response data bit), a 2:1 multiplexer to
+choose a new value, an XOR to flip or compare a bit, and a flop for a new
+state bit. A constant 1 comes from an inverter on the tie net.
+
+Modules
+~~~~~~~
+
+The spares come in modules of 13 cells, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Name
+     - Use
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - ``inv``
+     - Polarity, the select of the multiplexer, a constant 1
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - ``buf``
+     - Drive and delay
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - ``nand2``
+     - Gating, AND and OR with inverted inputs
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - ``nor2``
+     - Gating, OR and AND with inverted inputs
+   * - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - ``ao21``
+     - A term ORed into a signal
+   * - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - ``oa21``
+     - A condition ANDed into a sum (the kit's smallest OA21 outside the
+       cells that ``DONT_USE_CELLS`` bars)
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - ``ao22``
+     - 2:1 multiplexer
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - ``xor2``
+     - Flip or compare
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - ``dff``
+     - New state bit, without scan
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ``tielo``
+     - Ties every input of the module
+
+The kit has no 2:1 multiplexer cell. An AO22 with one of the module's
+inverters on the select serves as one. A module takes 1.371 um2, or 5.08 um
+of row, laid out in two rows.
+
+Every spare is named ``spare_<region>_m<n>_<kind>_<i>``, such as
+``spare_slice2_m3_nand2_1``, and the module's tie net
+``spare_<region>_m<n>_tie``, so a script finds them all with ``spare_*``.
+Every input of a module, the flop's D included, is on the module's tie net,
+and every output is open. The flop's clock pin is on ``clk``, and the tree
+builder puts it on a leaf like any register. Every spare cell and tie net is
+marked dont_touch, so that repair neither resizes nor removes them. The flops
+are freed while the tree is built, because the tree builder cannot move the
+clock pin of a dont_touch register. A fix must clear dont_touch on the cells
+and tie nets that it changes.
+
+Spare flops are not on a scan chain. The chains are stitched before the
+spares are placed and take only scan flops. A spare flop holds a tied 0 and
+drives nothing, so a chain would gain nothing from it, and it would break the
+balanced lengths of 1,489 and 1,490 flops, so a fix that used it would also
+have to cut it out of its chain with metal. A flop that a fix takes into use
+is therefore not scanned.
+
+Distance
+~~~~~~~~
+
+Every standard cell has a whole module within ``D`` = 40 um, measured
+Manhattan from the cell's origin to the module's centre. A fix that puts a
+spare into a path adds about ``2D`` of wire, from the driving cell to the
+spare and back to the load, on M2 to M5, where the mean figures of
+``flow/layer_rc.tcl`` are ``r`` = 24.6 ohm/um and ``c`` = 152.7 aF/um. Each
+half is driven by an x1 gate. At SS the x1 spares (NAND2, NOR2, AO21, AO22,
+XOR2) add 5.0 ps/fF rising and 3.5 ps/fF falling, 4.25 kohm on average
+(``R``). Each half adds the driver's delay into the wire's capacitance and
+the wire's own delay, so the two halves add:
+
+``t(D) = 2 (R c D + r c D^2 / 2)``
+
+=========  ==============================  ====================
+``D``      Added delay, mean drive (ps)    Rising edges (ps)
+=========  ==============================  ====================
+20 um      27.4 (2.9%)                     32.2 (3.4%)
+30 um      42.3 (4.4%)                     49.4 (5.2%)
+40 um      57.9 (6.1%)                     67.4 (7.1%)
+50 um      74.2 (7.8%)                     86.1 (9.0%)
+=========  ==============================  ====================
+
+The delay grows with ``D``, and the number of modules with ``1 / D^2``. At
+40 um a spare at the very edge of its reach costs 6% of the 952 ps period,
+and a spare at the mean distance of the cells it covers (about ``2D / 3``)
+about 4%. 30 um would save 16 ps at the edge for about 1.8 times the modules.
+
+Spread
+~~~~~~
+
+The spares are placed right after global placement, after the scan chains
+are stitched (``flow/spare_cells.tcl``). Each region gets a first set of
+modules from its share of the standard-cell area. The set is the free core
+area (51,020 um2, the core less the macros) over the area that one module
+reaches (``2D^2``, 3,200 um2), 16 modules, shared out by area with at least 2
+in each region. The modules of a region are seeded by farthest point and
+settled by k-means on the region's cells, and each is moved onto the nearest
+of its cells that stands in a row segment at least a module long, because a
+module put into a sliver between macros is scattered by legalization.
+
+Modules are then added wherever a standard cell is still beyond 36 um of
+one, the farthest cell first, each on the cell within its reach that reaches
+most of the cells still uncovered, and given to the region that owns most of
+those cells. Last, modules whose every cell has another module within reach
+are dropped, fewest cells first, keeping 2 in each region. The 4 um between
+36 and 40 um is left for legalization and repair, which move cells after the
+spares are placed. Every step is deterministic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Cell area at placement, run 21 (um2)
+     - Share
+     - First set
+     - Modules
+   * - ``front``
+     - ``u_rx``, ``u_extract``, ``u_hash``, ``u_indirection``, ``u_dispatch``, ``u_reset_sync``
+     - 4,059.5
+     - 24.4%
+     - 4
+     - 13
+   * - ``staging``
+     - ``u_staging``
+     - 1,453.5
+     - 8.7%
+     - 2
+     - 6
+   * - ``slice0`` to ``slice3``
+     - ``g_slice[k].u_slice``
+     - 1,855.0 to 1,887.6
+     - 11.1% to 11.3%
+     - 2 each
+     - 8, 3, 4, 8
+   * - ``issuer``
+     - ``u_issuer``
+     - 2,791.1
+     - 16.8%
+     - 3
+     - 17
+   * - ``config``
+     - ``u_config``, ``u_events``
+     - 850.7
+     - 5.1%
+     - 2
+     - 2
+   * - All
+     -
+     - 16,637.9 (and 1,227.9 outside the units)
+     -
+     - 19
+     - 61
+
+The modules that are added go where cells are few and far apart: into the
+pin channels of the north and south rows, which are 84 um deep, and along the
+strips between the macro rows and the die's edges. The write issuer holds the
+most, because its cells spread thinly from the strip along the south edge
+through the middle band to the north row. The configuration unit's response
+data registers (``rsp_tdata`` and ``rsp_second``, where ``ID_VALUE`` is read)
+stand in the middle band under slice 1. In the run 21 layout they lie 2 to
+26 um from module ``slice1_m3`` and 37 to 50 um from the next, so a fix of
+the version byte has one whole module beside it and a second at about ``D``.
+
+Cost
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 21)
+     - Value
+   * - Modules, cells
+     - 61, 793 (61 flops)
+   * - Cell area
+     - 83.6 um2, 0.47% of the standard-cell area at placement
+   * - Utilization of the core (366.12 x 244.08 um, 89,362.6 um2)
+     - 0.094 percentage points
