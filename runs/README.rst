@@ -201,6 +201,15 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 461
      - 0
      - 104,711 / 18,697 um2 placed
+   * - 21 spare cells
+     - 8dfca88
+     - GDS, sign-off structure, equiv and slack checks
+     - +56.3 (sign-off), +41.3 (flow)
+     - 0
+     - +5.6 (FF, sign-off)
+     - 435 (336 after repair)
+     - 0
+     - 124,868 / 18,649 um2 placed, 793 of them spares
 
 Releases
 --------
