@@ -260,5 +260,5 @@ check-cases: check-netlist cell-models
 	  if python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/config.mk $(CASES_BUILD)/$$case.def; \
 	  then echo "cases: floorplan check passed $$case"; else refused=$$((refused + 1)); fi; \
 	done; \
-	echo "cases: $$refused of 10 bad inputs refused"; \
-	[ $$refused -eq 10 ]
+	echo "cases: $$refused of 11 bad inputs refused"; \
+	[ $$refused -eq 11 ]
