@@ -53,8 +53,10 @@ proc slow_clock_drivers {aim} {
 }
 
 # Step each slow driver up one size and return how many changed. A driver
-# that is already the largest gets a twin beside its farther loads, fed from
-# its own input, so that the loads keep the same depth in the tree.
+# that is already the largest gets a twin beside it, fed from its own input,
+# which takes the farther half of its loads, so that the loads keep the same
+# depth in the tree. A twin placed out among those loads left its own input
+# at 104 ps (run 23).
 set ::clock_twins 0
 proc grow_clock_drivers {slow} {
   set block [ord::get_db_block]
@@ -80,19 +82,13 @@ proc grow_clock_drivers {slow} {
     foreach iterm [[$output getNet] getITerms] {
       if {[$iterm isOutputSignal]} continue
       lassign [[$iterm getInst] getLocation] load_x load_y
-      lappend loads [list $iterm [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
+      lappend loads [list $iterm [expr {abs($load_x - $x) + abs($load_y - $y)}]]
     }
     if {[llength $loads] < 2} {
       puts "No twin for [$inst getName] ($master, [format %.1f $worst] ps): one load"
       continue
     }
     set far [lrange [lsort -real -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach load $far {
-      set sum_x [expr {$sum_x + [lindex $load 2]}]
-      set sum_y [expr {$sum_y + [lindex $load 3]}]
-    }
     while {[$block findInst "clock_twin_$::clock_twins"] ne "NULL"} { incr ::clock_twins }
     set twin [odb::dbInst_create $block [$inst getMaster] "clock_twin_$::clock_twins"]
     set twin_net [odb::dbNet_create $block "clock_twin_net_$::clock_twins"]
@@ -104,7 +100,7 @@ proc grow_clock_drivers {slow} {
       $iterm disconnect
       $iterm connect $twin_net
     }
-    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setLocation $x $y
     $twin setPlacementStatus PLACED
     puts "Twin of [$inst getName] ($master, [format %.1f $worst] ps) takes [llength $far] of its [llength $loads] loads"
     incr ::clock_twins
