@@ -202,7 +202,7 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 0
      - 104,711 / 18,697 um2 placed
    * - 21 spare cells
-     - 8dfca88
+     - b73e202
      - GDS, sign-off structure, equiv and slack checks
      - +56.3 (sign-off), +41.3 (flow)
      - 0
