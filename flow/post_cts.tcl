@@ -94,13 +94,13 @@ read_sdc $::env(LAYOUT_SDC_FILE)
 estimate_parasitics -placement
 
 # Size the tree's drivers to the clock path's transition limit, now that the
-# SRAM buffers load the nets above the leaves. Aim at 85% of it, because the
+# SRAM buffers load the nets above the leaves. Aim at 80% of it, because the
 # routed upper nets come out up to 30% slower than the placement's estimate.
 source $::env(FLOW_SCRIPTS)/clock_drivers.tcl
 for {set round 1} {$round <= 4} {incr round} {
-  set slow [slow_clock_drivers [expr {0.85 * $::clock_slew_limit}]]
+  set slow [slow_clock_drivers [expr {0.8 * $::clock_slew_limit}]]
   set grown [grow_clock_drivers $slow]
-  puts "Clock drivers over 85% of the $::clock_slew_limit ps limit: [llength $slow], $grown resized"
+  puts "Clock drivers over 80% of the $::clock_slew_limit ps limit: [llength $slow], $grown resized"
   if {$grown == 0} break
   detailed_placement
   estimate_parasitics -placement
