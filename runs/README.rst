@@ -210,6 +210,15 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 435 (336 after repair)
      - 0
      - 124,868 / 18,649 um2 placed, 793 of them spares
+   * - 23 clock transition
+     - 6aba6ca
+     - GDS, clock report and slew on the flow's extraction
+     - +35.1 (flow)
+     - 0
+     - +6.0 (flow, finish)
+     - 512
+     - 0
+     - 127,201 / 18,848 um2 placed, 871 of them spares
 
 Releases
 --------
