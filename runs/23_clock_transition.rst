@@ -38,6 +38,30 @@ slew by 2.8 ps at TT but not the worst pin. These figures were read from the
 two released layouts and their sign-off extraction; neither tree was rebuilt
 to confirm the cause.
 
+The check
+---------
+
+``make clock-slew`` (``scripts/clock_slew.tcl``, run by ``make signoff``
+after the sign-off command) reads the limit from the one
+``set_max_transition ... -clock_path [all_clocks]`` line of each mode's
+constraints, traces the tree from ``clk`` through buffers and gates to every
+register and SRAM clock pin, and reads the slew at every pin of it on the
+newest sign-off run's extraction, in modes func and shift at SS, TT and FF.
+It fails on a pin over the limit, on constraints with no such line or more
+than one, on a layout that is not the one that sign-off extracted, and on a
+missing file. ``make check-cases`` gives it constraints with the limit lowered
+to 30 ps and constraints with the line twice; on the release 1.2 run it
+refused both:
+
+.. code-block:: text
+
+   slew: MISS 189 register clock pins over 30 ps in func TT, worst 37.6 ps at g_slice[1].u_slice.fill_held_slot[66]$_DFF_P_/CLK
+   slew: MISS 286 tree cell inputs over 30 ps in func TT, worst 73.6 ps at clkbuf_2_4__f_u_staging__02145_/A
+   slew: MISS 34 tree cell outputs over 30 ps in func TT, worst 36.9 ps at clkbuf_0_g_slice_2__u_slice__02287_/Y
+   slew: FAIL 3 misses, report in .../clock_slew_lowered/run/slew.txt
+   slew: FAIL isopod_rss_func.sdc has 2 clock transition limits, not exactly one
+   cases: clock slew refused both
+
 Attempts
 --------
 
