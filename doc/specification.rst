@@ -483,11 +483,25 @@ The limit is therefore 60 ps. Sign-off's own clock check uses the same figure,
 but only at the register clock pins and at TT, where the slews are lower (the
 worst register pin of release 1.2 sees 37.6 ps at TT and 44.7 ps at SS).
 
-Release 1.2 meets the limit at every register and SRAM clock pin (44.7 ps and
-38.4 ps at SS at most), but not at 22 tree cell inputs. These sit at the far
-ends of six long upper nets of the tree, two of them in the staging buffer's
-gated branches, and reach 81.5 ps at SS. The six nets must be repaired before
-the constraints carry the line.
+Release 1.2 met the limit at every register and SRAM clock pin (44.7 ps and
+38.4 ps at SS at most), but not at 22 tree cell inputs at the far ends of six
+long upper nets of the tree, which reached 81.5 ps at SS. The flow now meets
+it in three steps (run 23):
+
+- The tree builder may use ``BUFx16f`` and ``BUFx24`` besides the four
+  smaller buffers, and its leaves keep the libraries' aim of 37.5 ps
+  (``-max_slew``). Left to the limit alone it aims the leaves at 46 ps and
+  adds two or three levels to keep the upper nets under 60 ps, 22 to 37 ps
+  later.
+- After the tree, and after the SRAM clock buffers load the nets above the
+  leaves, every driver of a clock net whose load reads over 48 ps (80% of the
+  limit) on the placement's estimate is stepped up one size, in up to four
+  rounds (``flow/clock_drivers.tcl``). A driver that is already the largest
+  gets a twin beside it that takes the farther half of its loads, so that no
+  sink changes depth. The margin covers the upper nets, which are routed on
+  M6 and M7 and come out up to 30% slower than estimated.
+- On the global routes, drivers of nets that read over the limit itself are
+  sized the same way, and the repairs run again.
 
 Repair margins
 ~~~~~~~~~~~~~~
