@@ -14,6 +14,9 @@ include tools/flow.mk
 include tools/handoff.mk
 -include model/model.mk
 
+# Version ECO of release 1.3: patched sources, its synthesis and its layout
+include eco/eco.mk
+
 # Run the checks that every landing runs
 ci:
 	scripts/ci.sh
