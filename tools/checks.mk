@@ -135,6 +135,7 @@ scan-sim: $(if $(filter $(CHECK_NETLIST),$(SCAN_NETLIST)),check-netlist) cell-mo
 # Run the four-state reset bench on the RTL and on the netlist
 XPROP_BUILD    ?= $(CHECKS_BUILD)/xprop
 XPROP_RTL      ?= $(addprefix $(PROJECT_ROOT)/,$(CHECK_RTL))
+XPROP_NETLIST  ?= $(CHECK_NETLIST)
 xprop: xprop-rtl xprop-netlist
 
 xprop-rtl: cell-models
@@ -146,11 +147,11 @@ xprop-rtl: cell-models
 	  --seed 1 > rtl.log 2>&1; status=$$?; grep -E "^xprop|passed|rror" rtl.log; \
 	if [ $$status -ne 0 ]; then echo "xprop: RTL FAIL"; exit 1; fi; echo "xprop: RTL PASS"
 
-xprop-netlist: check-netlist cell-models
+xprop-netlist: $(if $(filter $(CHECK_NETLIST),$(XPROP_NETLIST)),check-netlist) cell-models
 	@mkdir -p $(XPROP_BUILD)
-	@{ ls $(CELL_MODELS)/*.v; ls $(CHECK_MODELS); echo $(CHECK_NETLIST); \
+	@{ ls $(CELL_MODELS)/*.v; ls $(CHECK_MODELS); echo $(XPROP_NETLIST); \
 	   echo $(PROJECT_ROOT)/tests/xprop/isopod_rss_xprop_tb.sv; } > $(XPROP_BUILD)/netlist.f
-	@echo "xprop: netlist of $$(cat $(CHECKS_BUILD)/netlist/source.txt), log in $(XPROP_BUILD)/netlist.log"
+	@echo "xprop: netlist $(if $(filter $(CHECK_NETLIST),$(XPROP_NETLIST)),of $$(cat $(CHECKS_BUILD)/netlist/source.txt),$(XPROP_NETLIST)), log in $(XPROP_BUILD)/netlist.log"
 	@cd $(XPROP_BUILD) && $(SIMULATOR) sim -f netlist.f -nospecify --top isopod_rss_xprop_tb --threads $(CHECK_THREADS) \
 	  --seed 1 > netlist.log 2>&1; status=$$?; grep -E "^xprop|passed|rror" netlist.log; \
 	if [ $$status -ne 0 ]; then echo "xprop: netlist FAIL"; exit 1; fi; echo "xprop: netlist PASS"
@@ -161,14 +162,19 @@ xprop-netlist: check-netlist cell-models
 EQ_BUILD       ?= $(shell realpath -m $(CHECKS_BUILD))/equivalence
 EQ_NETLIST     ?= $(CHECK_NETLIST)
 EQ_WALL_S      ?= 3600
+# Another design description, such as the version ECO's, gives its own RTL;
+# its file paths count from the project root, as the sign-off command reads them
+EQ_DESIGN      ?= $(PROJECT_ROOT)/design.json
+EQ_STAGES      ?= $(FLOW_BUILD)/synth_stages
+EQ_RTL          = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQ_DESIGN))
 equivalence: $(if $(filter $(CHECK_NETLIST),$(EQ_NETLIST)),check-netlist)
 	@rm -rf $(EQ_BUILD) && mkdir -p $(EQ_BUILD)/in
-	@echo "equivalence: reference from the RTL"
+	@echo "equivalence: reference from the RTL of $(EQ_DESIGN)"
 	cd $(EQ_BUILD) && $(SYNTHESIS) ref --top isopod_rss $(addprefix --lib ,$(CHECK_SS_LIBS)) --remove-port scan_out \
-	  --findings in/ref.findings -o in/ref.v $(addprefix $(PROJECT_ROOT)/,$(CHECK_RTL)) > ref.log 2>&1 \
+	  --findings in/ref.findings -o in/ref.v $(addprefix $(PROJECT_ROOT)/,$(EQ_RTL)) > ref.log 2>&1 \
 	  || { tail -5 $(EQ_BUILD)/ref.log; exit 1; }
 	python3 $(PROJECT_ROOT)/scripts/drop_output.py $(EQ_NETLIST) scan_out $(EQ_BUILD)/in/netlist.v
-	cp -r $(FLOW_BUILD)/synth_stages $(EQ_BUILD)/in/stages
+	cp -r $(EQ_STAGES) $(EQ_BUILD)/in/stages
 	@# The reference reads x where the RTL indexes past a table's end
 	@# (ref.findings), so those bits are left free with golden_x: dont_care.
 	@# The reset is held for four cycles, as in the four-state bench, because
