@@ -197,7 +197,7 @@ equivalence: $(if $(filter $(CHECK_NETLIST),$(EQ_NETLIST)),check-netlist)
 	   echo "budget_wall_s: $(EQ_WALL_S)"; \
 	   echo "report_json: report.json"; \
 	   echo "log_file: eqcheck.log"; } > $(EQ_BUILD)/job.yaml
-	@echo "equivalence: proving $(notdir $(EQ_NETLIST)) ($$(cat $(CHECKS_BUILD)/netlist/source.txt 2>/dev/null)) against the RTL"
+	@echo "equivalence: proving $(if $(filter $(CHECK_NETLIST),$(EQ_NETLIST)),$(notdir $(EQ_NETLIST)) ($$(cat $(CHECKS_BUILD)/netlist/source.txt)),$(EQ_NETLIST)) against the RTL"
 	cd $(EQ_BUILD) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -E "Verdict|VERIFIED|exit" run.log | tail -3; \
 	if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi; echo "equivalence: PASS"

@@ -34,7 +34,7 @@ $(ECO_SYNTH): $(ECO_SOURCE)/design.json $(PROJECT_ROOT)/tools/synth.tcl $(FLOW_S
 # stream the GDS. The start layout is kept for the frozen check.
 version-eco: final
 	$(call flow_stage,version_eco,final,$(VERSION_ECO_INPUTS),\
-	  rm -rf $(VERSION_ECO) && mkdir -p $(VERSION_ECO) $(PROJECT_ROOT)/$(ECO_BUILD) && \
+	  rm -rf $(VERSION_ECO) && mkdir -p $(VERSION_ECO) $(FLOW_BUILD)/logs/asap7/isopod_rss/version_eco $(PROJECT_ROOT)/$(ECO_BUILD) && \
 	  cp $(FLOW_RESULTS)/6_final.def $(PROJECT_ROOT)/$(ECO_BUILD)/start.def && \
 	  $(call VERSION_ECO_RUN,version_eco) && \
 	  $(call VERSION_ECO_RUN,version_eco_route) && \
