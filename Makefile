@@ -16,6 +16,7 @@ include tools/handoff.mk
 
 # Version ECO of release 1.3: patched sources, its synthesis and its layout
 include eco/eco.mk
+include tools/eco.mk
 
 # Run the checks that every landing runs
 ci:
@@ -32,11 +33,14 @@ mutants:
 early: early-def
 	signoff run $(CONFIG) --early build/flow/results/early.def --out build/signoff/early -j $(JOBS)
 
-# Rebuild everything and run the whole sign-off and the project's own checks
-signoff: final
+# Rebuild everything, the version ECO included, and run the whole sign-off
+# and the project's own checks on the release layout and on the ECO's
+signoff: final eco-config-check eco-synth version-eco
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) || status=1; \
 	scripts/signoff_extra.sh || status=1; \
+	signoff run $(ECO_CONFIG) -j $(JOBS) || status=1; \
+	scripts/signoff_extra.sh $(ECO_CONFIG) || status=1; \
 	exit $$status
 
 clean:

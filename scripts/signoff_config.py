@@ -9,8 +9,8 @@ import tomllib
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config")
-    parser.add_argument("what", choices=["file", "mode-sdc"])
-    parser.add_argument("name", help="key under [files], or a mode's name")
+    parser.add_argument("what", choices=["file", "mode-sdc", "key"])
+    parser.add_argument("name", help="key under [files], a mode's name, or a top-level key")
     args = parser.parse_args()
 
     with open(args.config, "rb") as handle:
@@ -18,6 +18,9 @@ def main():
     if args.what == "file":
         value = config.get("files", {}).get(args.name)
         found = [value] if value else []
+    elif args.what == "key":
+        value = config.get(args.name)
+        found = [value] if isinstance(value, str) and value else []
     else:
         found = [sdc for mode in config.get("mode", []) if mode.get("name") == args.name for sdc in mode.get("sdc", [])]
     if not found:

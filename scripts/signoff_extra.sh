@@ -5,8 +5,29 @@ cd "$(dirname "$0")/.."
 
 # Equivalence with the RTL is left to the sign-off command, which proves the
 # final netlist against the synthesized one and against the RTL.
-mkdir -p build/checks
-summary=build/checks/signoff_extra.txt
+config=${1:-signoff/isopod_rss.toml}
+checks=build/checks
+
+# Point the checks at another configuration's layout, netlist, RTL and
+# sign-off run, such as the version ECO's. The main one keeps the newest
+# flow database and the flow's own parasitics for the clock report.
+if [ "$config" != signoff/isopod_rss.toml ]; then
+  name=$(python3 scripts/signoff_config.py "$config" key name) || exit 1
+  def=$(python3 scripts/signoff_config.py "$config" file def) || exit 1
+  def=$PWD/$def
+  design=$(python3 scripts/signoff_config.py "$config" key design) || exit 1
+  checks=build/checks/$name
+  rtl=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' "$design" "$PWD")
+  export CLOCK_DEF=$def CLOCK_SPEF_DIR=$PWD/build/signoff/$name/parasitics
+  export CLOCK_REPORT_DIR=$PWD/$checks/clock CLOCK_REPORT=$PWD/$checks/clock_report.txt
+  export PATH_DEF=$def PATH_SIGNOFF=$PWD/build/signoff/$name PATH_REPORT_DIR=$PWD/$checks/paths
+  export SCAN_NETLIST=${def%.def}.v SCAN_BUILD=$PWD/$checks/scan
+  export XPROP_NETLIST=${def%.def}.v XPROP_BUILD=$PWD/$checks/xprop XPROP_RTL=$rtl
+  echo "project checks on $config: $def"
+fi
+
+mkdir -p "$checks"
+summary=$checks/signoff_extra.txt
 : > "$summary"
 failed=0
 
@@ -14,7 +35,7 @@ failed=0
 check() {
   local name=$1
   shift
-  local log=build/checks/$name.log
+  local log=$checks/$name.log
   local start=$SECONDS
   echo "== $name ($(date +%T))"
   if "$@" > "$log" 2>&1; then
