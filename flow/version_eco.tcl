@@ -133,7 +133,9 @@ proc top_wire_level {net} {
   $walker begin $wire
   while {[$walker next $shape]} {
     if {[$shape isVia]} {
-      set layer [[$shape getTechVia] getTopLayer]
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set layer [$via getTopLayer]
     } else {
       set layer [$shape getTechLayer]
     }
@@ -376,8 +378,8 @@ foreach {name kind group pins} $gates {
 attach $target D $chosen(data_20)
 foreach {name kind group pins} $gates { $spare($name) setDoNotTouch 1 }
 
-# Strip the wires of every net whose pins changed: the router adds no
-# branch to a wire that it has not laid in this session
+# Strip the wires of every net whose pins changed. Kept wires were moved by
+# the router all the same, and on layers above the patch's.
 set eco_nets [lsort -unique $touched]
 set handle [open $::env(ECO_NETS) w]
 foreach net $eco_nets {
