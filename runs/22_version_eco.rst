@@ -96,3 +96,206 @@ Stated count (goal ``nets_rerouted``)              14
 The new wires are to stay on M1 to M4, so that V4 and every mask above it
 keep the release drawing, and the configuration holds them under ``layers``
 of ``[frozen]``.
+
+What was run
+------------
+
+The release 1.3 layout is the run 21 layout with spare cells, rebuilt here
+with ``make final NUM_CORES=4`` after the merge of its branch. The rebuild
+gave the same ``6_final.def`` as that branch's own build (sha256
+db9f16ba...). The steps of the ECO, in order:
+
+.. code-block:: text
+
+   make eco-source eco-synth NUM_CORES=4     patched copy, synthesis of its RTL
+   make version-eco NUM_CORES=4              the stage: rewire, route, splice, netlist, GDS
+   make -f tools/checks.mk equivalence EQ_NETLIST=build/flow/results/version_eco.v \
+     EQ_DESIGN=build/eco/src/design.json EQ_STAGES=build/eco/synth_stages
+   signoff run signoff/isopod_rss_eco.toml --only frozen,equiv,bench,gatesim,placement,goals \
+     --out build/signoff/eco_check -j 4
+   signoff run signoff/isopod_rss.toml --only slack --out build/signoff/isopod_rss -j 4
+   signoff run signoff/isopod_rss_eco.toml --only slack,routing,antenna \
+     --out build/signoff/isopod_rss_eco -j 4
+
+The stage took 71 s (``reports/runtimes.txt``): 6 s to find the sources and
+rewire the spares, 18 s to route, 11 s to splice and compare the DEF, 7 s for
+the netlist and 28 s for the GDS. Global routing of the 14 nets took 0.8 s and
+detailed routing 12.6 s, which left 3 violations after its first pass and none
+at the end. The edit session's choices:
+
+.. code-block:: text
+
+   Register u_config.rsp_second[20]$_DFFE_PP_, data u_config._3313_ from u_config._6026_
+   Hold enable net17071, shared by 59 of the other 63 bits
+   Gate index_4_2  NOR2x1   spare_config_m2_nor2_2, module 13.0 um from the index anchor
+   Gate index_0_1  NOR2x1   spare_config_m2_nor2_1, module 13.0 um from the index anchor
+   Gate id_select  AO22x1   spare_config_m2_ao22_1, module 13.0 um from the index anchor
+   Gate id_value   OA21x2   spare_slice1_m3_oa21_1, module 7.6 um from the register anchor
+   Gate data_20    AO21x1   spare_slice1_m3_ao21_1, module 7.6 um from the register anchor
+   Source finish, 5 nets:
+       net17071                      23 pins, wired up to level 7
+       net21838                      13 pins, wired up to level 4
+       net21839                      25 pins, wired up to level 7
+       net22599                      41 pins, wired up to level 7
+     * net22600                      21 pins, wired up to level 4
+   Patch: 14 nets change their pins
+
+The new wiring is 253 um: 44 um on M2, 112 on M3 and 96 on M4. The splice
+compares every net of the ECO's DEF with the start. Only the 14 nets of the
+plan differ, each on M1 to M4 and V1 to V3 (``reports/version_eco_layers.txt``):
+
+.. code-block:: text
+
+   nets rerouted: 14 of 14
+   layers changed: M1 M2 M3 M4 V1 V2 V3
+   other nets with changed wiring: 0
+
+Results
+-------
+
+The equivalence check proved the ECO's netlist equal to the patched RTL
+(exit 0), and the same netlist against the release RTL failed, as it must,
+with the counterexample on bit 20 of the response:
+
+.. code-block:: text
+
+   equivalence: reference from the RTL of build/eco/src/design.json
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+   equivalence: PASS
+
+   equivalence: reference from the RTL of /tmp/helper_eco/design.json
+   Found difference for PO: rsp_tdata[20] (index 0)
+   Verdict: NOT-EQUIVALENT (exit 1)
+   equivalence: FAIL (exit 1)
+
+The patched bench prints the ID that it reads. It read version 0x11 in every
+run that reads the ID, on the RTL and on both netlists, for example on the
+ECO's final netlist from all four starts:
+
+.. code-block:: text
+
+   gatesim/final/run.test=basic.ones.log:[basic] cycle 14: ID reads 0000000001141550, version 11
+   gatesim/final/run.test=basic.seed1.log:[basic] cycle 14: ID reads 0000000001141550, version 11
+   gatesim/final/run.test=basic.seed2.log:[basic] cycle 14: ID reads 0000000001141550, version 11
+   gatesim/final/run.test=basic.seed3.log:[basic] cycle 14: ID reads 0000000001141550, version 11
+
+The ECO's sign-off run of the frozen, logic and function checks:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 134 s
+   PASS  bench        15 of 15 items passed, 308 s
+   PASS  equiv        6 of 6 items passed, 376 s
+   PASS  frozen       19 of 19 items passed, 524 s
+   PASS  gatesim      24 of 24 items passed, 1217 s
+   PASS  goals        9 of 9 items passed, 0 s
+   figures: ... cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=14 ...
+
+``frozen`` found no change in ports, pins, pin order, outline, clock tree,
+placement and base layers, nor on V4 to V9, M5 to M9 and Pad. ``equiv``
+proved all 23,835 registers' next states of the ECO's netlist equal to the
+resynthesized RTL. The ECO's timing run passed ``slack`` and ``routing``
+(no router violation, no open or short); ``antenna`` is not applicable,
+because the kit has no antenna rules.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.3         Version ECO
+=====================================  ==================  ==================
+Setup at SS, mode func                 +56.3 ps            +56.3 ps
+Hold at FF, mode func                  +5.6 ps             +5.4 ps
+Setup at SS, mode shift                +1,098.4 ps         +1,098.2 ps
+Hold at FF, mode shift                 +5.6 ps             +5.4 ps
+Setup at SS into ``rsp_second[20]``    +188.6 ps           +118.1 ps
+Hold at FF into ``rsp_second[20]``     +49.6 ps            +68.3 ps
+Placed cells, cell area                124,868, 18,649 um2  124,868, 18,649 um2
+Cells added, removed, resized, moved   -                   0, 0, 0, 0
+Nets rerouted (frozen check)           -                   14, as stated
+Layers changed                         -                   M1 to M4, V1 to V3
+Wire length                            not run             1.4962 m, 253 um new
+=====================================  ==================  ==================
+
+The first four rows are sign-off's ``--only slack`` runs on each layout. The
+rows for ``rsp_second[20]`` come from OpenSTA on each layout with sign-off's
+own parasitics and the functional constraints. The worst path into the
+register starts at ``state[2]`` in both layouts. Its QN net now also runs
+about 37 um to the OA21 beside the register, so the flop's output is 21 ps
+slower and the inverter after it 7 ps. The old data mux drives a longer wire
+to the spare (10 ps), and the spare AO21 adds 29 ps. Every path that starts
+at ``state[2]`` is about 28 ps slower, and none of them is the worst at
+sign-off, whose setup slack stayed at +56.3 ps.
+The worst hold endpoint, ``u_config.beat_data[61]`` from ``cfg_tdata[61]``,
+lost 0.2 ps: its data arrival is the same within 0.01 ps, and its required
+time fell by 0.2 ps, as did that of the next endpoints. What moved the
+capture clock by that much was not traced.
+
+The project checks that ``make signoff`` now runs on the ECO
+(``scripts/signoff_extra.sh signoff/isopod_rss_eco.toml``) read the ECO's
+layout, netlist, patched RTL and sign-off run. The clock report on sign-off's
+parasitics gives the figures of run 21 unchanged (insertion 367.6 ps at SS and
+252.2 ps at FF, skew 41.0 ps and 35.5 ps), all 16 scan chains shifted, and no
+control output was unknown after reset on the patched RTL or on the ECO's
+netlist. The path report failed at first, because it looked up the layout's
+hash under ``6_final.def`` alone. It now takes the layout's own path and
+passed (hold buffers 2.08% of cell area, 2.18% with the other HB cells).
+
+Trials on a stand-in layout
+---------------------------
+
+The stage was built before release 1.3 had its spares, on the release 1.2
+layout in which a throwaway script, which is not part of the project, put one
+cell of each needed kind, tied like a spare module, in place of decap cells
+about 8 um from the register. Four ways were tried:
+
+1. The first recipe, with the nets that only gain a pin keeping their wires
+   and M4 as the top layer. The router laid anew every kept net with wire
+   above M4, and 12 nets changed on M1 to M7 and V1 to V6.
+2. The same with M7 as the top layer. The kept wires still moved, and new
+   nets took M5, so M5 to M7 changed again. Keeping wires gained nothing,
+   so every changed net is now stripped and routed whole.
+3. The plan's recipe from the QN values, every changed net stripped, M4 as
+   the top layer: 13 nets (one spare module) on M1 to M4 and V1 to V3.
+   Sign-off's frozen check passed with V4 and up held, and its goal for
+   ``nets_rerouted``, then still at 12, failed at 13.
+4. M3 as the top layer. Global routing stopped before routing anything:
+
+   .. code-block:: text
+
+      [ERROR GRT-0029] Pin g_slice\[0\].u_slice.g_cpl\[0\].u_ram.u_macro/rd_out[49] does not have geometries below the max routing layer (M3).
+
+   The SRAMs' pins are on M4, so M4 is the lowest top layer that the router
+   takes, and M4 stays out of the held masks.
+
+On that layout the structural search for the OR2 of the index registers'
+QN outputs also failed, because repair had turned that gate into a NAND2 of
+the positive values. The script has since looked for every index net by its
+function. On the stand-in, the equivalence check proved the patched netlist
+equal to the patched RTL.
+
+The checks of this run were each seen to refuse a bad input:
+``scripts/eco_config.py --check`` with ``patience`` changed in the main
+configuration (exit 1, with the diff), ``make eco-source`` with a patch whose
+context no longer matches (``Hunk #1 FAILED``, exit 2), the splice with one
+net of the patch left off its list (``wiring of nets outside the patch
+changed: u_config._3313_``, exit 1), and the equivalence check with the
+release RTL (above).
+
+What is open
+------------
+
+- No whole sign-off of the ECO ran. Besides the checks above, ``lock`` and
+  ``design`` passed on the ECO's configuration (``lock`` in a copy of the
+  project with the locked files beside it). Coverage, mutants, size, rtl,
+  structure, crossings, macros, grid, power, ir, drc, lvs, corners, clocks,
+  electrical, sdc, constrained, exceptions, rebuilt, levels, faults and
+  record did not run on it, and ``make signoff`` as a whole did not run.
+- The GDS of the ECO was streamed, but no DRC or LVS deck read it.
+- The record check of the ECO would compare with ``runs/signoff.csv``, which
+  holds the release figures; whether it keys them by the configuration's
+  name was not tried.
+- The patched unit bench of the configuration unit
+  (``tests/unit/rss_config_tb.sv``) was not run, because no target runs it.
+- The interface document gives the release's version 0x10. The ECO's version
+  is stated here and in the patches only.
+- The 0.2 ps of hold lost at ``beat_data[61]`` was not traced.
+- The search checks that the register holds while its enable is low, but
+  that refusal was not seen on a bad input.
