@@ -163,7 +163,7 @@ with the counterexample on bit 20 of the response:
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
    equivalence: PASS
 
-   equivalence: reference from the RTL of /tmp/helper_eco/design.json
+   equivalence: reference from the RTL of .../design.json
    Found difference for PO: rsp_tdata[20] (index 0)
    Verdict: NOT-EQUIVALENT (exit 1)
    equivalence: FAIL (exit 1)
