@@ -52,15 +52,15 @@ those four functions ran on M5 to M7, so rerouting them would have changed
 those masks. The plan therefore builds the selection from the registers' QN
 values, which nets on M4 or lower carry:
 
-=========  ======  ==================================================  ================================
-Gate       Spare   Inputs                                              Output
-=========  ======  ==================================================  ================================
-index_4_2  NOR2x1  QN of ``index[4]``, QN of ``index[2]``              index bits 4 and 2 high
-index_0_1  NOR2x1  QN of ``index[0]``, QN of ``index[1]``              index bits 0 and 1 high
-id_select  AO22x1  QN of ``index[4]`` and ``index[0]``, the two above  ``id_select``
-id_value   OA21x2  ``id_select``, the tie net (A2), QN of ``state[2]``  ``id_select`` outside ANSWER
-data_20    AO21x1  the hold enable, ``id_value``, the old data net     new data input of the register
-=========  ======  ==================================================  ================================
+=========  ======  =====================================================  ==============================
+Gate       Spare   Inputs                                                 Output
+=========  ======  =====================================================  ==============================
+index_4_2  NOR2x1  QN of ``index[4]``, QN of ``index[2]``                 index bits 4 and 2 high
+index_0_1  NOR2x1  QN of ``index[0]``, QN of ``index[1]``                 index bits 0 and 1 high
+id_select  AO22x1  QN of ``index[4]`` and ``index[0]``, the two above     ``id_select``
+id_value   OA21x2  ``id_select``, the tie net (A2), QN of ``state[2]``    ``id_select`` outside ANSWER
+data_20    AO21x1  the hold enable, ``id_value``, the old data net        new data input of the register
+=========  ======  =====================================================  ==============================
 
 A2 of the OA21 stays on its tie net, so that the OA21 serves as an AND. The
 first three gates come from the spare module nearest to the index registers,
@@ -81,17 +81,17 @@ the release 1.3 layout, which wrote nothing into the build, chose these:
 The patch changes the pins of these nets, each of which the stage routes
 again from scratch:
 
-=================================================  =====
-Net                                                Count
-=================================================  =====
-Tie nets of ``config_m2`` and ``slice1_m3``        2
-Nets of the QN of ``index[4]``, ``[2]``, ``[1]``, ``[0]``  4
-Net of the QN of ``state[2]``                      1
-Hold enable (one of its buffered nets)             1
-Old data net of ``rsp_second[20]``                 1
-New nets of the five spares                        5
-Stated count (goal ``nets_rerouted``)              14
-=================================================  =====
+===========================================================  =====
+Net                                                          Count
+===========================================================  =====
+Tie nets of ``config_m2`` and ``slice1_m3``                  2
+Nets of the QN of ``index[4]``, ``[2]``, ``[1]``, ``[0]``    4
+Net of the QN of ``state[2]``                                1
+Hold enable (one of its buffered nets)                       1
+Old data net of ``rsp_second[20]``                           1
+New nets of the five spares                                  5
+Stated count (goal ``nets_rerouted``)                        14
+===========================================================  =====
 
 The new wires are to stay on M1 to M4, so that V4 and every mask above it
 keep the release drawing, and the configuration holds them under ``layers``
@@ -198,21 +198,21 @@ resynthesized RTL. The ECO's timing run passed ``slack`` and ``routing``
 (no router violation, no open or short); ``antenna`` is not applicable,
 because the kit has no antenna rules.
 
-=====================================  ==================  ==================
-Figure                                 Release 1.3         Version ECO
-=====================================  ==================  ==================
-Setup at SS, mode func                 +56.3 ps            +56.3 ps
-Hold at FF, mode func                  +5.6 ps             +5.4 ps
-Setup at SS, mode shift                +1,098.4 ps         +1,098.2 ps
-Hold at FF, mode shift                 +5.6 ps             +5.4 ps
-Setup at SS into ``rsp_second[20]``    +188.6 ps           +118.1 ps
-Hold at FF into ``rsp_second[20]``     +49.6 ps            +68.3 ps
-Placed cells, cell area                124,868, 18,649 um2  124,868, 18,649 um2
-Cells added, removed, resized, moved   -                   0, 0, 0, 0
-Nets rerouted (frozen check)           -                   14, as stated
-Layers changed                         -                   M1 to M4, V1 to V3
-Wire length                            not run             1.4962 m, 253 um new
-=====================================  ==================  ==================
+=====================================  ====================  ====================
+Figure                                 Release 1.3           Version ECO
+=====================================  ====================  ====================
+Setup at SS, mode func                 +56.3 ps              +56.3 ps
+Hold at FF, mode func                  +5.6 ps               +5.4 ps
+Setup at SS, mode shift                +1,098.4 ps           +1,098.2 ps
+Hold at FF, mode shift                 +5.6 ps               +5.4 ps
+Setup at SS into ``rsp_second[20]``    +188.6 ps             +118.1 ps
+Hold at FF into ``rsp_second[20]``     +49.6 ps              +68.3 ps
+Placed cells, cell area                124,868, 18,649 um2   124,868, 18,649 um2
+Cells added, removed, resized, moved   -                     0, 0, 0, 0
+Nets rerouted (frozen check)           -                     14, as stated
+Layers changed                         -                     M1 to M4, V1 to V3
+Wire length                            not run               1.4962 m, 253 um new
+=====================================  ====================  ====================
 
 The first four rows are sign-off's ``--only slack`` runs on each layout. The
 rows for ``rsp_second[20]`` come from OpenSTA on each layout with sign-off's
