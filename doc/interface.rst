@@ -491,7 +491,8 @@ Registers
      - ``ID``
      - read
      - ``0x0000_0000_0104_1550`` at 4 slices
-     - Bits 15:0 0x1550, bits 19:16 ``SLICES``, bits 27:20 version 0x10
+     - Bits 15:0 0x1550, bits 19:16 ``SLICES``, bits 27:20 version (see
+       below)
    * - 0x0001
      - ``TIMEOUT``
      - read, write
@@ -542,6 +543,17 @@ Registers
      - read
      - 0
      - Bits 1:0 state (0 Disabled, 1 Enabled, 2 Draining, 3 Stopped), bits 4:2 completions waiting, bit 5 read in flight
+
+
+The version field of ``ID`` names the layout revision:
+
+=======  ===========================  ========================================================
+Version  ``ID`` at 4 slices           Revisions
+=======  ===========================  ========================================================
+0x10     ``0x0000_0000_0104_1550``    Releases 1.0, 1.1, 1.1.1, 1.2 and 1.3
+0x11     ``0x0000_0000_0114_1550``    Release 1.3.1, the metal revision of release 1.3 that
+                                      the version ECO builds (run 22)
+=======  ===========================  ========================================================
 
 Counters are 32 bits wide and wrap. A register write to a read-only address
 gets status 2. Head is the next descriptor to use, fetch the next to read,
