@@ -503,6 +503,11 @@ it in three steps (run 23):
 - On the global routes, drivers of nets that read over the limit itself are
   sized the same way, and the repairs run again.
 
+On the release 1.3 layout and sign-off's extraction, the worst pin of the
+tree, the input of one leaf buffer, reads 54.5 ps at SS, 52.0 ps at TT and
+52.8 ps at FF, and the worst register clock pin 42.7, 36.9 and 36.1 ps
+(run 24).
+
 Repair margins
 ~~~~~~~~~~~~~~
 
@@ -782,11 +787,15 @@ Cost
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 21)
-     - Value
+   * - Figure
+     - Run 21
+     - Release 1.3 (run 24)
    * - Modules, cells
      - 61, 793 (61 flops)
+     - 67, 871 (67 flops)
    * - Cell area
      - 83.6 um2, 0.47% of the standard-cell area at placement
+     - 91.9 um2, 0.49% of the routed standard-cell area (18,848.1 um2)
    * - Utilization of the core (366.12 x 244.08 um, 89,362.6 um2)
      - 0.094 percentage points
+     - 0.103 percentage points
