@@ -7,9 +7,11 @@ Isopod-RSS is placed in the network controller as one hard macro,
 place the block and to join its pins, supplies, clock, reset and scan to the
 controller. What the ports do is given in *Isopod-RSS interface*.
 
-The figures come from sign-off's runs on the run 19 layout, recorded in run
-19 and in the release run of release 1.2 (run 20), unless a table or a
-sentence names another run. Positions are in um from the southwest corner of the die.
+The figures come from the release run of release 1.3 (run 24) on the layout
+of run 23, which carries spare cells and a clock tree built to the clock
+transition limit. A table or a sentence that names another run takes the
+figure from that run. Positions are in um from the southwest corner of the
+die.
 
 Outline
 -------
@@ -19,19 +21,19 @@ less 1.08 um on every side, and is derived in the specification
 (Specification, section Outline).
 
 =========================  ==========================================
-Figure (run 19)            Value
+Figure (run 24)            Value
 =========================  ==========================================
 Die                        368.28 x 246.24 um, 90,685.3 um2
 Core                       366.12 x 244.08 um from (1.08, 1.08)
 Core area                  89,362.6 um2
-Utilization of the core    64.3%, routed
+Utilization of the core    64.4%, routed
 =========================  ==========================================
 
 Pins
 ----
 
 The block has 2,049 signal pins and two supply pins, ``VDD`` and ``VSS``, as
-the DEF of the run 19 layout places them. Every signal pin is a rectangle
+the DEF of the release 1.3 layout places them. Every signal pin is a rectangle
 0.024 um wide that reaches 0.084 um into the die. Pins on the west and east
 edges are on M4, and pins on the north and south edges are on M5. The pin
 script also allows M6 and M7, but the layout put no pin on them.
@@ -80,7 +82,7 @@ script also allows M6 and M7, but the layout put no pin on them.
      - 152
      - North
      - M5
-     - x = 48.30 to 122.03
+     - x = 64.52 to 122.70
    * - Scan
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 34
@@ -97,8 +99,8 @@ Routing layers
 
 Signals inside the block route on M2 to M7. M1 carries the cells' own shapes
 and the rails. The power grid uses M1, M2 and M5 to M9, and its M8 and M9
-straps are the supply pins. The DEF of the run 19 layout holds no signal wire
-or via above M7.
+straps are the supply pins. The DEF of the release 1.3 layout holds no signal
+wire or via above M7.
 
 ==========  =================================================  ===============================
 Layer       In the block                                       Over the block at integration
@@ -145,17 +147,32 @@ under the 380 ps limit.
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
 register whose clock arrives nearest the mean at every corner
-(``-reference_pin``). In run 19 that was
-``u_issuer.queue_address[7][59]``, at 328.3 ps at SS. Balance the
+(``-reference_pin``). In run 24 that was
+``u_dispatch.u_order.g_entry[31].entry[2]``, at 332.8 ps at SS. Balance the
 controller's clock spine so that the partner registers of every port are
 clocked at the block's mean arrival. The spine must therefore reach the
 ``clk`` pin earlier than those registers by the mean insertion delay at each
-corner. The 2,123 registers at the block's ports lie within 11.3 ps of the
-mean at SS (run 20, limit 47.6 ps).
+corner. The 2,121 registers at the block's ports lie within 26.5 ps of the
+mean at SS (run 24, limit 47.6 ps). The latest of them,
+``u_issuer.u_b.main_data``, is also the latest register of the block.
 
-The constraints drive ``clk`` from a ``BUFx4_ASAP7_75t_L`` and set no
-transition limit on the clock path. Inside the block the worst clock slew is
-37.6 ps at TT (run 20, limit 60 ps).
+The constraints drive ``clk`` from a ``BUFx4_ASAP7_75t_L``. Both modes'
+constraints limit the transition at every pin of the clock tree to 60 ps at
+every corner (Specification, section Clock transition limit). The clock slew
+check of run 24 read these worst transitions on sign-off's parasitics, the
+same in both modes:
+
+======  ==================  ===================  ===================
+Corner  Any pin of the      Register clock pins  SRAM clock pins
+        tree (ps)           (ps)                 (ps)
+======  ==================  ===================  ===================
+SS      54.5                42.7                 38.9
+TT      52.0                36.9                 27.4
+FF      52.8                36.1                 21.3
+======  ==================  ===================  ===================
+
+The worst pin at every corner is the input of one leaf buffer
+(``clkbuf_leaf_221_clk``), driven by a ``BUFx24`` with seven loads.
 
 Port budgets
 ------------
@@ -230,13 +247,13 @@ in flight, and responses to them must not arrive after it.
 
 The constraints bound the path from the pin into the synchronizer at 952 ps
 without clock latency, and drop its hold check. The release passed with
-438.6 ps of recovery slack at SS (run 19), and the crossing check found the two
+454.4 ps of recovery slack at SS (run 24), and the crossing check found the two
 reset crossings into the synchronizer.
 
 With ``scan_mode`` high the synchronizer is bypassed, and ``rst_n`` reaches the
 reset logic directly. Set ``scan_mode`` before a test and hold it through the
 test. In functional use it is 0. In the shift mode ``rst_n`` is timed like every
-other input, and its removal slack was at least 126.2 ps, at FF (run 19).
+other input, and its removal slack was at least 122.4 ps, at FF (run 24).
 
 Scan
 ----
@@ -246,9 +263,9 @@ stay plain flops, and so do the spare flops (see Spare cells). The chains are or
 stands: the 16 chains take whole leaves from west to east, and chain i runs
 from ``scan_in[i]`` north through the west half of its leaves and back south
 through the east half to ``scan_out[i]``, so that consecutive flops share a
-leaf wherever they can (1,332 leaf changes over the 16 chains). Both pins of a
-chain lie on the south edge below its part of the die. The chains as traced
-from the netlist of the run 19 layout:
+leaf wherever they can (1,204 leaf changes over the 16 chains, run 23). Both
+pins of a chain lie on the south edge below its part of the die. The chains as traced
+from the netlist of the release 1.3 layout (run 24):
 
 =====  ===================  ====================  =======  ==========================
 Chain  ``scan_in`` x (um)   ``scan_out`` x (um)   Flops    ``scan_out`` after a load
@@ -286,28 +303,31 @@ inversions from the netlist.
 gate. ``scan_mode`` only selects the reset bypass. In functional use both are
 held at 0, and ``scan_out`` follows the last flop of each chain, so those pins
 toggle. The shift mode is timed at a 10 ns period with both at 1, and passed
-with 1,126.7 ps of setup slack at SS and the same hold slack as the functional
-mode (run 19). ``scan_en`` is timed only in that mode, so a change of
+with 1,089.7 ps of setup slack at SS and the same hold slack as the functional
+mode (run 24). ``scan_en`` is timed only in that mode, so a change of
 ``scan_en`` within a functional cycle of a capture edge is not covered by
 sign-off.
 
-The shift of all 16 chains was simulated on the netlist of the run 19 layout
-(``make scan-sim``), and every chain passed. Sign-off's equivalence check
-compares the netlist only with ``scan_en`` and ``scan_mode`` at 0, and leaves
-``scan_out`` out.
+The shift of all 16 chains was simulated on the netlist of the release 1.3
+layout (``make scan-sim``, run 24), and every chain passed. Sign-off's
+equivalence check compares the netlist only with ``scan_en`` and
+``scan_mode`` at 0, and leaves ``scan_out`` out.
 
 Spare cells
 -----------
 
 The layout carries spare gates for fixes made in metal and vias only. They
 are derived in the specification (Specification, section Spare cells). On
-the run 21 layout they are:
+the release 1.3 layout they are:
 
 =====================  ==================================================
-Figure (run 21)        Value
+Figure (run 24)        Value
 =====================  ==================================================
-Modules                61, 13 cells each, 793 cells in all
-Cell area              83.6 um2 (1.371 um2 a module)
+Modules                67, 13 cells each, 871 cells in all
+Modules by region      ``front`` 8, ``staging`` 6, ``slice0`` 12,
+                       ``slice1`` 6, ``slice2`` 9, ``slice3`` 5,
+                       ``issuer`` 16, ``config`` 5
+Cell area              91.9 um2 (1.371 um2 a module)
 Kinds in each module   2 ``INVx2``, 1 ``BUFx2``, 2 ``NAND2x1``,
                        2 ``NOR2x1``, 1 ``AO21x1``, 1 ``OA21x2``,
                        1 ``AO22x1``, 1 ``XOR2x1``, 1 ``DFFHQNx1``,
@@ -315,7 +335,8 @@ Kinds in each module   2 ``INVx2``, 1 ``BUFx2``, 2 ``NAND2x1``,
 Names                  ``spare_<region>_m<n>_<kind>_<i>``, tie nets
                        ``spare_<region>_m<n>_tie``
 Reach                  Every standard cell of the placed layout within
-                       40 um (Manhattan) of a whole module
+                       40 um (Manhattan) of a whole module, the farthest
+                       at 35.9 um when the spares were placed (run 23)
 =====================  ==================================================
 
 Every input of a spare is tied low through its module's ``TIELOx1``, every
@@ -343,20 +364,20 @@ VDD    M8     10      y = 8.28 to 235.08      x = 1.08 to 367.20
 VSS    M8     10      y = 5.08 to 231.88      x = 1.08 to 367.20
 =====  =====  ======  ======================  =====================
 
-Sign-off measured 226.5 mW on the run 19 layout, on the workload run
+Sign-off measured 227.2 mW on the release 1.3 layout, on the workload run
 (``+test=workload``) in functional mode at TT, with ``clk`` at 952 ps. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. Leakage is 4.5 mW of the total. The logic apart from the macros takes
-29.2 mW, against 29.8 mW on the run 12 layout.
+29.8 mW, against 29.2 mW on the run 19 layout.
 
 =====================  ==========
-Part (run 19)          Power (mW)
+Part (run 24)          Power (mW)
 =====================  ==========
-SRAM macros            197.3
-Sequential cells       15.3
-Clock tree             9.4
-Combinational cells    4.5
-Total                  226.5
+SRAM macros            197.4
+Sequential cells       15.4
+Clock tree             9.8
+Combinational cells    4.6
+Total                  227.2
 =====================  ==========
 
 The macros' figure is the sum of two parts. Sign-off adds a fixed estimate per
@@ -364,25 +385,25 @@ macro, set in its limits (``power.macro_mw``), to what the macros' typical
 Liberty states for the same run.
 
 ======================  =====  ==================  ===============  ========================
-Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 19 (mW)
+Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 24 (mW)
 ======================  =====  ==================  ===============  ========================
-``fakeram_256x128``     24     3.0 mW              72.0             71.3
+``fakeram_256x128``     24     3.0 mW              72.0             71.4
 ``fakeram_256x64``      5      2.0 mW              10.0             14.8
 ``fakeregfile_128x64``  4      1.5 mW              6.0              23.1
-All                     33                         88.0             109.3
+All                     33                         88.0             109.4
 ======================  =====  ==================  ===============  ========================
 
 Static IR drop adds level by level. The chip's own drop from its supply down
 to the block's pins comes on top of the block's share below, so the chip's
 budget must leave that share to the block. Sign-off held each net at its ideal
 voltage over the whole length of its 15 M9 pin straps, took no source on M8,
-and loaded the grid with each instance's power from the workload run (226.5 mW
-at 0.7 V, run 20). The block's limit is 3% per rail.
+and loaded the grid with each instance's power from the workload run (227.2 mW
+at 0.7 V, run 24). The block's limit is 3% per rail.
 
 =====  =========  ==============  ===============================================
-Rail   Drop (mV)  Share of 0.7 V  Worst place (run 20)
+Rail   Drop (mV)  Share of 0.7 V  Worst place (run 24)
 =====  =========  ==============  ===============================================
-VDD    15.6       2.23%           Slice 0's pointer file, at (50.836, 143.832)
+VDD    15.7       2.24%           Slice 0's pointer file, at (50.836, 143.832)
 VSS    16.2       2.31%           Slice 0's pointer file, at (50.836, 144.216)
 =====  =========  ==============  ===============================================
 
@@ -396,7 +417,7 @@ What rests on estimates
      - What it rests on
    * - Timing through the SRAM macros
      - Typical views only, derated by 10% in the constraints. The worst setup
-       path at SS (+42.2 ps, run 19) starts at a pointer-file output.
+       path at SS (+42.9 ps, run 24) starts at a pointer-file output.
    * - Power and IR drop of the SRAM macros
      - What their typical Liberty states, plus the fixed estimates per macro
    * - Switching activity
@@ -404,11 +425,10 @@ What rests on estimates
    * - DRC
      - The kit's deck on a draw of 185 of the die's 925 windows in each
        sign-off run. Markers in the 17 rules that stock blocks break too are
-       not judged. The release run of release 1.2 (run 20) judged a draw of
-       the run 19 layout, and five draws of the run 12 layout judged 447
-       windows (run 15). None found a marker outside the stock rules. The
-       macros are black
-       boxes, taken as their LEF pins.
+       not judged. The release run of release 1.3 (run 24) judged a draw of
+       its layout, and five draws of the run 12 layout judged 447 windows
+       (run 15). None found a marker outside the stock rules. The macros are
+       black boxes, taken as their LEF pins.
    * - LVS
      - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to
        the cells' pins and extracts no device.
@@ -417,14 +437,14 @@ What rests on estimates
    * - Parasitics
      - One set of RC rules serves the slow and the fast corner
    * - Clock crossings
-     - Searched in the functional mode only (run 20). The path of ``rst_n``
+     - Searched in the functional mode only (run 24). The path of ``rst_n``
        through the bypass in the shift mode is listed with a reason and not
        verified.
 
 Open items
 ----------
 
-These are the open items of the project's status as they stand after run 19.
+These are the open items of the project's status as they stand after run 24.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +456,7 @@ These are the open items of the project's status as they stand after run 19.
        windows that hold standard cells and few of those over the macros.
        LVS traces metal and vias only. Timing, power and IR drop through the
        macros rest on their typical views (see above).
-     - Runs 15 and 20
+     - Runs 15 and 24
    * - Five mutants survive (extractor VLAN bound, slice 0 ``ring_back``
        reset value, two staging read details, a write error on a slice-1 ring
        that is not Enabled). Proofs show that each changes no output of its
@@ -448,17 +468,17 @@ These are the open items of the project's status as they stand after run 19.
        run 19 layout it meets both targets, with 23.5 ps to spare on insertion
        delay at SS.
      - Run 19
-   * - Global routing reports 461 tracks over its adjusted capacity (396 on
-       M6), in the north row at the top of the completion channels and in the
-       south row beside the write issuer, although detailed routing is clean.
-     - Run 19
+   * - Global routing reports 512 tracks over its adjusted capacity (453 on
+       M6), most of them along the south edge beside the write issuer's data
+       registers, and 209 at the end of the stage, although detailed routing
+       is clean.
+     - Run 23
    * - With write responses delayed 300 cycles the bench measures 83 frames
        per 1,000 cycles. Plan the controller's write response time with this
        in mind (Specification, section Write issuer).
      - Bench, run 08
-   * - The clock-pin slew check does not apply, because the constraints set
-       no transition limit on the clock path. Flat timing across a hierarchy
-       does not apply, because the block is one level.
+   * - Flat timing across a hierarchy does not apply, because the block is
+       one level.
      - Run 08
 
 Figures from the views
@@ -495,7 +515,8 @@ every interface, and ``integration_figures.tsv`` every port. A port with no
 arc to ``clk`` in mode ``func`` (scan enables held by case analysis, inputs that
 the block does not read, outputs that it ties) has no figure.
 
-The port slacks of sign-off on the run 19 layout in functional mode are:
+The port slacks of sign-off on the release 1.3 layout in functional mode
+are:
 
 .. list-table::
    :header-rows: 1
@@ -506,55 +527,58 @@ The port slacks of sign-off on the run 19 layout in functional mode are:
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - Receive stream, inputs
-     - +78.9
-     - +52.4
-     - +276.9
-     - +8.7
+     - +60.5
+     - +51.4
+     - +271.7
+     - +11.3
    * - Receive stream, output
-     - +210.9
-     - +212.9
-     - +343.3
-     - +114.2
+     - +174.3
+     - +227.5
+     - +306.7
+     - +110.7
    * - AXI4 write channels, inputs
-     - +80.2
-     - +67.0
-     - +198.7
-     - +22.2
+     - +60.7
+     - +75.7
+     - +193.5
+     - +26.5
    * - AXI4 write channels, outputs
-     - +119.4
-     - +131.2
-     - +227.8
-     - +63.1
+     - +75.0
+     - +129.0
+     - +179.0
+     - +66.8
    * - AXI4 read channels, inputs
-     - +117.3
-     - +62.6
-     - +234.6
-     - +19.7
+     - +93.5
+     - +80.7
+     - +232.1
+     - +23.2
    * - AXI4 read channels, outputs
-     - +125.3
-     - +157.2
-     - +243.3
-     - +79.1
+     - +127.5
+     - +137.2
+     - +234.3
+     - +68.3
    * - Configuration, responses and events, inputs
-     - +59.4
-     - +60.3
-     - +240.7
-     - +18.4
+     - +74.4
+     - +72.4
+     - +242.6
+     - +25.4
    * - Configuration, responses and events, outputs
-     - +145.7
-     - +149.8
-     - +270.1
-     - +71.1
+     - +139.5
+     - +148.6
+     - +259.9
+     - +71.7
    * - Scan, inputs
-     - +228.7
-     - +72.3
-     - +381.7
-     - +20.0
+     - +195.1
+     - +83.9
+     - +365.1
+     - +25.2
    * - Scan, outputs
-     - +300.6
-     - +81.9
-     - +424.2
-     - +37.2
+     - +276.7
+     - +91.4
+     - +402.8
+     - +47.8
 
-At SS the worst input setup paths end at the response data register, which
-loads under ``rsp_tready`` (+59.4 ps), not at a plain port register.
+At SS the worst input setup paths do not end at a plain port register. They
+end at the receive registers that hold the position of the highest
+``rx_tkeep`` bit, found by a tree six levels deep (+60.5 ps), and at the
+enable of the write data buffer's clock gate under ``m_axi_wready``
+(+60.7 ps).
