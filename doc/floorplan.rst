@@ -6,8 +6,9 @@ about 3:2 with its long side east to west, filled to 62% by the macros and the
 standard cells together. The macros stand in two rows of 84 um along the north
 and south edges, and the slice logic fills the band between them. The clock
 enters at the southwest corner. The settings are in ``flow/config.mk``, and the
-scripts that place the pins, macros, taps, power grid and scan chains, build
-the clock tree and repair the routed layout are in ``flow/``.
+scripts that place the pins, macros, taps, power grid, scan chains and spare
+cells, build the clock tree, size its drivers and repair the routed layout are
+in ``flow/``.
 
 Core size
 ---------
@@ -171,9 +172,10 @@ are cut into 16 strips of equal count from west to east. Chain i runs from
 its east half to ``scan_out[i]``, so each chain starts and ends beside its
 pins. The SDFH cells have only QN, so every stage of a chain inverts.
 
-Right after the stitch, ``flow/spare_cells.tcl`` places the spare modules
-(Specification, section Spare cells). Their flops are plain ``DFFHQNx1``
-cells and stay off the chains.
+Right after the stitch, still in the global placement stage,
+``flow/spare_cells.tcl`` places the spare modules (Specification, section
+Spare cells), 67 modules of 13 cells on the release 1.3 layout (run 23).
+Their flops are plain ``DFFHQNx1`` cells and stay off the chains.
 
 Once the clock tree stands, ``flow/scan_order.tcl`` stitches the chains again
 by clock leaf, before hold repair. A link between flops under one leaf net
@@ -208,6 +210,13 @@ the southwest corner to every flop, clock gate and SRAM clock pin:
    same cell as the leaf buffers, fed from the net above one of the eight
    nearest leaves of its own branch (the one fed earliest). The SRAM is so
    clocked at the same depth as the flops beside it.
+#. The drivers of the clock nets are then sized to the clock transition
+   limit (``flow/clock_drivers.tcl``). A driver whose loads read over 48 ps,
+   80% of the limit, on the placement's estimate is stepped up one size, and
+   a ``BUFx24`` gets a twin beside it that takes the farther half of its
+   loads. At global route only drivers over the 60 ps limit itself are
+   sized, and the repairs run again (Specification, section Clock transition
+   limit).
 #. The upper levels of the tree, those nets that reach no register or macro,
    are routed on M6 and M7 at twice the spacing (``flow/global_route.tcl``).
    A rule of twice the width was tried too, but the router wrote 16 mm of
@@ -252,27 +261,33 @@ Every stage estimates wires with the resistance and capacitance per layer
 that sign-off's extraction gives (``flow/layer_rc.tcl``, fitted over the
 extracted nets of the run 12 layout), so that the global-route estimate lies
 within 10 ps of sign-off on 99 of sign-off's 100 worst setup endpoints and 88
-of its 100 worst hold endpoints (run 19). The repair margins that follow from
-the gap left are derived in the specification (Specification, section Repair
-margins).
+of its 100 worst hold endpoints (run 19, not measured again on the release
+1.3 layout). The repair margins that follow from the gap left are derived in
+the specification (Specification, section Repair margins).
 
-Run 19, the layout of the current flow, gave these figures (slack with the 5%
-derates, setup at SS, hold at FF where both corners are loaded):
+Run 23, the layout of the current flow and of release 1.3, gave these
+figures (slack with the 5% derates, setup at SS, hold at FF where both corners
+are loaded, from the stage logs and the finish report):
 
-==========================  ==========  ========  ==========  ==========================
+==========================  ==========  ========  ==========  =====================================
 Stage                       Setup (ps)  TNS (ps)  Hold (ps)   Notes
-==========================  ==========  ========  ==========  ==========================
-Placement, after repair     +28.2       0         not timed   ideal clock
-Clock tree, after repair    +41.8       0         +10.0       3,731 hold buffers
-Global route, after repair  +27.5       0         +10.2       1,886 more hold buffers
-Finish (extracted)          +38.8       0         +9.5        no slew or load misses
-==========================  ==========  ========  ==========  ==========================
+==========================  ==========  ========  ==========  =====================================
+Placement, after repair     +23.4       0         -9.3        ideal clock, 28 hold buffers
+Clock tree, after repair    +41.3       0         +10.0       19 drivers sized, 3 twins, 4,127 hold
+                                                              buffers
+Global route, after repair  +11.6       0         +9.6        7 drivers sized, 2,131 and then 144
+                                                              more hold buffers
+Finish (extracted)          +35.1       0         +6.0        no slew or load misses
+==========================  ==========  ========  ==========  =====================================
 
-Global routing left an overflow of 461 tracks over the adjusted capacity
-(396 on M6) and 387 after the repairs, against 469 and 427 in run 12. The
-north row keeps 204 of the 461, at the top of the completion channels, and
-the south row 202, beside the write issuer's data registers and the AXI write
-pins. The detailed router closed with no violations.
+The hold at the finish is that of an input, ``rx_tdata[150]``, and the worst
+between registers is +9.6 ps. Global routing left an overflow of 512 tracks
+over the adjusted capacity (453 on M6), 276 after the repairs and 209 after
+the clock drivers were sized and the repairs ran again, against 461 and 387
+in run 19. The south row keeps 372 of the 512, most of them along the south
+edge at x = 225 to 325 um beside the write issuer's data registers and the
+clock nets of its gates, and the north row 93. The detailed router closed with
+no violations.
 
 The ``eco`` target takes the finished layout, times it on extracted wires at
 both corners and, where setup, hold, slew or capacitance fails, repairs it,
