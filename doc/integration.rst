@@ -131,18 +131,18 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - Run
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
-   * - 23,872 flop and SRAM clock pins
-     - Run 19 layout, hand-off clock report on sign-off's parasitics (no derates)
-     - 322.4 / 335.0 / 356.5
-     - 211.5 / 224.7 / 238.1
-   * - 23,835 register clock pins
-     - Sign-off, run 19 layout
-     - 316.6 / 328.4 / 343.4
-     - 208.5 / 221.0 / 234.0
+   * - 23,939 flop and SRAM clock pins
+     - Hand-off clock report on sign-off's parasitics (no derates), run 24
+     - 320.8 / 339.7 / 366.7
+     - 215.5 / 230.6 / 252.3
+   * - 23,902 register clock pins, the 67 spare flops included
+     - Sign-off, run 24
+     - 313.8 / 332.8 / 359.3
+     - 212.2 / 226.6 / 246.0
 
-In the run 19 tree the skew over all sinks is 34.0 ps at SS and 26.6 ps at
-FF, and the latest sink, a ring configuration macro's clock pin, lies 23.5 ps
-under the 380 ps limit.
+In the release 1.3 tree the skew over all sinks is 45.9 ps at SS and 36.9 ps
+at FF. The latest sink at SS, a register behind one of the write issuer's
+clock gates, lies 13.3 ps under the 380 ps limit.
 
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
@@ -465,9 +465,9 @@ These are the open items of the project's status as they stand after run 24.
      - Runs 09 and 18
    * - The clock tree is one balanced tree with the SRAM clock pins on the
        register tree, not the planned hand-built trunk and H-tree. On the
-       run 19 layout it meets both targets, with 23.5 ps to spare on insertion
-       delay at SS.
-     - Run 19
+       release 1.3 layout it meets both targets, with 13.3 ps to spare on
+       insertion delay at SS, under the aim of 19 ps, and 14.1 ps on skew.
+     - Run 24
    * - Global routing reports 512 tracks over its adjusted capacity (453 on
        M6), most of them along the south edge beside the write issuer's data
        registers, and 209 at the end of the stage, although detailed routing
@@ -488,24 +488,24 @@ Figures from the views
 SS, FF and TT (Liberty), the netlists, the sign-off parasitics and constraints,
 and the clock report into ``build/handoff/``. Read with a generated top in the
 timer, with an ideal clock at ``clk``, zero input slew and the functional
-constraints' loads, the views of the run 19 layout give a die of 368.28 x
-246.24 um with 2,051 pins and these figures:
+constraints' loads, the views of the release 1.3 layout give a die of
+368.28 x 246.24 um with 2,051 pins and these figures (run 24):
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          FF          TT
 =====================================  ==========  ==========  ==========
-Clock latency, early / late (ps)       303.0 /     201.8 /     236.8 /
-                                       349.0       234.5       274.0
-Receive stream inputs, worst setup /   118.4 /     34.0 /      63.2 /
-hold requirement (ps)                  268.2       192.2       214.2
-AXI4 write data outputs, clock to      463.5 to    290.8 to    354.6 to
-output (ps)                            596.0       386.5       457.7
-AXI4 read address outputs, clock to    491.0 to    307.9 to    373.2 to
-output (ps)                            590.9       371.7       447.2
-Configuration response outputs,        483.3 to    299.2 to    364.1 to
-clock to output (ps)                   607.3       389.2       465.6
-Events outputs, clock to output (ps)   509.9 to    312.3 to    382.7 to
-                                       614.1       374.5       455.7
+Clock latency, early / late (ps)       299.6 /     205.3 /     238.2 /
+                                       359.0       247.1       285.4
+Receive stream inputs, worst setup /   130.4 /     32.4 /      64.4 /
+hold requirement (ps)                  268.4       194.4       216.5
+AXI4 write data outputs, clock to      463.8 to    299.5 to    358.1 to
+output (ps)                            644.3       439.5       510.0
+AXI4 read address outputs, clock to    478.4 to    301.3 to    364.0 to
+output (ps)                            594.7       387.0       453.6
+Configuration response outputs,        484.3 to    304.7 to    367.3 to
+clock to output (ps)                   625.9       402.6       477.0
+Events outputs, clock to output (ps)   522.2 to    329.3 to    397.7 to
+                                       612.6       379.4       459.1
 =====================================  ==========  ==========  ==========
 
 The model's latency is the tree's own from an ideal pin with the constraints'
