@@ -232,21 +232,22 @@ trunk and H-tree put the insertion delay at 546 to 573 ps. Neither met the
 targets, so the tree is now the builder's, with the SRAMs on it as above.
 
 The hand-off clock report times the routed tree on sign-off's extracted
-wires without derates. On the run 19 layout, in functional mode, it gives
-these figures:
+wires without derates. On the release 1.3 layout, in functional mode, it
+gives these figures (run 24):
 
 ==========================  ================  =========  ================  =========
 Sinks                       SS latency (ps)   SS skew    FF latency (ps)   FF skew
 ==========================  ================  =========  ================  =========
-Flops (23,835)              322.4 to 349.4    27.0       211.5 to 237.4    25.9
-256x128 SRAMs (24)          336.5 to 353.7    17.1       228.6 to 237.3    8.7
-256x64 SRAMs (5)            337.7 to 356.5    18.8       227.4 to 238.1    10.8
-Pointer file clocks (8)     335.6 to 350.7    15.1       227.7 to 236.4    8.7
-All flops and SRAMs         322.4 to 356.5    34.0       211.5 to 238.1    26.6
+Flops (23,902)              320.8 to 366.7    45.9       215.5 to 250.2    34.8
+256x128 SRAMs (24)          331.1 to 361.8    30.7       227.1 to 250.8    23.7
+256x64 SRAMs (5)            331.4 to 358.3    26.9       228.0 to 246.6    18.6
+Pointer file clocks (8)     332.5 to 362.5    30.0       228.0 to 252.3    24.3
+All flops and SRAMs         320.8 to 366.7    45.9       215.5 to 252.3    36.9
 ==========================  ================  =========  ================  =========
 
-Both corners meet the limits of 380 ps and 60 ps. The latest sink, a 256x64
-ring configuration macro, lies 23.5 ps under the insertion limit.
+Both corners meet the limits of 380 ps and 60 ps. The latest sink at SS, a
+flop behind one of the write issuer's clock gates, lies 13.3 ps under the
+insertion limit, and the skew among the flops leaves 14.1 ps.
 
 Routing
 -------
