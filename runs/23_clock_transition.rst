@@ -124,7 +124,7 @@ drivers with 9 twins, and overflowed by 615 tracks.
 Kept layout
 -----------
 
-Attempt I is commit 6aba6ca, ``6_final.def`` sha256 1fae2c05e644aa8c... It
+Attempt I is commit 6aba6ca, ``6_final.def`` sha256 12cd074debbc9e2d... It
 carries the spare cells of run 21, here 67 modules and 871 cells, since the
 placement that they are spread over changed with the constraints. On the
 flow's own extraction (``make clock-report``):
