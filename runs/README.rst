@@ -219,6 +219,15 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 512
      - 0
      - 127,201 / 18,848 um2 placed, 871 of them spares
+   * - 24 release 1.3
+     - 6aba6ca
+     - Whole sign-off from a clean clone, SIGNOFF PASS; hand-off views
+     - +42.9 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 512
+     - 0
+     - 127,201 / 18,848 um2 placed
 
 Releases
 --------
@@ -259,6 +268,33 @@ Releases
        record renewed, the survivor 106 proof, the DRC windows classed
      - SIGNOFF PASS in both modes from a clean clone with the locked files,
        29 passed, project checks passed, ``make handoff`` built (run 20)
+   * - 1.3
+     - 6aba6ca
+     - Spare cells for metal-only fixes, 67 modules and 871 cells (run 21),
+       a 60 ps transition limit on the clock path in both modes, met at
+       every corner (worst 54.5 ps at SS, was 81.5), and the clock slew
+       check in ``make signoff`` (run 23). Setup +42.2 to +42.9 ps, hold
+       +8.7 to +9.3 ps, insertion 356.5 to 366.7 ps, skew 34.0 to 45.9 ps,
+       hold buffers 2.37% to 2.64%, overflow 461 to 512, cell area 18,697 to
+       18,848 um2, power 226.5 to 227.2 mW. The README made short.
+     - SIGNOFF PASS in both modes from a clean clone with the locked files,
+       29 passed, project checks with the clock slew check passed, ``make
+       handoff`` built (run 24); insertion, skew, hold buffers and overflow
+       miss the goals set against release 1.2
+
+Release 1.3 is commit 6aba6ca, the kept layout of run 23. It adds spare
+cells, spread so that every standard cell has a module of 13 gates within
+40 um (Specification, section Spare cells), and a transition limit of 60 ps on
+every pin of the clock tree, set in the constraints of both modes and met at
+SS, TT and FF (Specification, section Clock transition limit). Its whole
+sign-off from a clean clone with the locked files beside it gave SIGNOFF PASS
+in both modes with 29 checks, the project checks, the clock slew check among
+them, passed, and ``make handoff`` built its views (run 24). The record of
+release 1.2 held within 2%. Against release 1.2 it misses four goals:
+insertion 366.7 ps against 361 ps and skew 45.9 ps against 45 ps (the
+specification's limits are 380 and 60 ps), hold buffers 2.64% against 2.5%
+(the limit is 7%), and global-route overflow 512 against 469 tracks (run 24,
+section Goals missed).
 
 Release 1.2 is commit a6d6a48, the run 19 layout. The frozen RTL is
 synthesized, placed, routed with no router violations and streamed to GDS.
@@ -291,6 +327,14 @@ Open items, and what rests on estimates.
 History of fixes
 ----------------
 
+Between release 1.2 and release 1.3 these were added or fixed:
+
+- Spare cells in every region, held by the floorplan check (run 21).
+- A clock transition limit of 60 ps in the constraints, the tree built to it,
+  and the project's clock slew check in ``make signoff``; the slew rise of
+  release 1.2 traced to one leaf net across two SRAMs (run 23).
+- The README made short, with the release narratives and this history here.
+
 Between release 1.1 and release 1.2 these were fixed:
 
 - The record holds the run 19 layout.
@@ -305,7 +349,12 @@ Between release 1.1 and release 1.2 these were fixed:
 Open items
 ----------
 
-These items are open at release 1.2.
+These items are open at release 1.3. Release 1.3 adds the four goals that it
+missed against release 1.2 (run 24, section Goals missed), and the version
+ECO's open points (run 22, section What is open). The first item below
+describes the run 19 layout; on the release 1.3 layout global routing reports
+512 tracks, most along the south edge at x = 225 to 325 um, y = 0 to 20 um
+(run 23).
 
 - Global routing reports 461 tracks over its adjusted capacity on the run 19
   layout (396 on M6), and 387 after the repairs, against 469 and 427 in
@@ -351,9 +400,8 @@ These items are open at release 1.2.
   1,000 cycles (``frames_per_kcycle_slow_b``). The specification derives this
   from the queue run's burst of 128 completed lines, which stalls the in-order
   issuer. Spread completions are bounded at about 105.
-- The project's clock-pin slew check does not apply, because the constraints
-  set no transition limit on the clock path. Flat timing across a hierarchy
-  does not apply either, because the block is one level.
+- Flat timing across a hierarchy does not apply, because the block is one
+  level. The clock slew check applies from release 1.3 on (run 24).
 
 Size
 ----
