@@ -3,8 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Equivalence with the RTL is left to the sign-off command, which proves the
-# final netlist against the synthesized one and against the RTL.
+# Equivalence of the main layout with the RTL is left to the sign-off command
+# and to CI. Another configuration, such as the version ECO's, also gets the
+# project's equivalence check against its own RTL.
 config=${1:-signoff/isopod_rss.toml}
 checks=build/checks
 
@@ -23,6 +24,8 @@ if [ "$config" != signoff/isopod_rss.toml ]; then
   export PATH_DEF=$def PATH_SIGNOFF=$PWD/build/signoff/$name PATH_REPORT_DIR=$PWD/$checks/paths
   export SCAN_NETLIST=${def%.def}.v SCAN_BUILD=$PWD/$checks/scan
   export XPROP_NETLIST=${def%.def}.v XPROP_BUILD=$PWD/$checks/xprop XPROP_RTL=$rtl
+  export EQ_NETLIST=${def%.def}.v EQ_DESIGN=$PWD/$design EQ_STAGES=$PWD/build/eco/synth_stages
+  export EQ_BUILD=$PWD/$checks/equivalence
   echo "project checks on $config: $def"
 fi
 
@@ -53,6 +56,9 @@ check path-report make --no-print-directory -f tools/checks.mk path-report
 check clock-slew make --no-print-directory -f tools/checks.mk clock-slew
 check scan-sim make --no-print-directory -f tools/checks.mk scan-sim
 check xprop make --no-print-directory -f tools/checks.mk xprop
+if [ "$config" != signoff/isopod_rss.toml ]; then
+  check equivalence make --no-print-directory -f tools/checks.mk equivalence
+fi
 
 echo
 cat "$summary"
