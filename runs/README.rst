@@ -424,5 +424,5 @@ bebcbbe  8 jobs, 8 threads              15.7     10 passed, 0 failed  Three lane
 a6ccf54  4 jobs, 4 threads              17.9     10 passed, 0 failed  Three lanes (run 14)
 3d0a899  8 jobs, 8 threads              14       10 passed, 0 failed  The layout lane builds the finished layout
 47fa603  4 jobs, beside a hand-off run  16       10 passed, 0 failed  The flow of run 19
-9b154ed  4 jobs, beside ECO sign-off   16.5     10 passed, 0 failed  The flow of release 1.3
+9b154ed  4 jobs, beside ECO sign-off    16.5     10 passed, 0 failed  The flow of release 1.3
 =======  =============================  =======  ===================  ==========================================
