@@ -6,8 +6,8 @@ fixes (run 21), a clock transition limit of 60 ps in the constraints of both
 modes, and a tree built to meet it at SS (run 23). Commit 6aba6ca was cloned
 into an empty folder with an empty ``build/`` and the locked files beside it,
 and ``make signoff`` and then ``make handoff`` ran from it at the defaults
-(8 jobs, 8 threads). Other runs shared the machine for part of the time: a
-helper's partial sign-off runs of the version ECO, and from 13:18 the whole
+(8 jobs, 8 threads). Other runs shared the machine for part of the time:
+partial sign-off runs of the version ECO, and from 13:18 the whole
 sign-off of the version ECO on the main build (run 22).
 
 Times and verdict
