@@ -346,6 +346,19 @@ netlist-level tool sees them as cells with tied inputs and open outputs.
 They are marked dont_touch in the layout database. A fix must clear that on
 the cells and tie nets that it changes.
 
+Revisions
+---------
+
+Release 1.3 reads version 0x10 in the ``ID`` register. Its metal revision,
+release 1.3.1, raises the version to 0x11 with five spares beside the
+configuration unit (``spare_config_m4`` and ``spare_slice1_m4``) and changes
+14 nets on M1 to M4 and V1 to V3 only: every cell, V4 and every mask above it
+stay those of release 1.3 (run 22, Interface, section Registers). The ECO's
+database, netlist and GDS come from ``make version-eco``. Its whole sign-off
+on the main build passed every check but the record, which has no row for it
+yet. The release run of 1.3.1 from a clean clone, and its hand-off views, have
+not been made, so the views in ``build/handoff/`` are those of release 1.3.
+
 Power
 -----
 

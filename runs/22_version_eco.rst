@@ -15,7 +15,10 @@ configuration, ``signoff/isopod_rss_eco.toml``.
 The patch plan
 --------------
 
-This section was written before the ECO stage ran on the release 1.3 layout.
+This section was written before the ECO stage ran. The stage was built and
+first run on the run 21 layout (spare cells alone), which was then taken for
+release 1.3. Release 1.3 is the kept layout of run 23, on which the stage ran
+last (section Release 1.3 layout).
 
 Synthesis of the patched RTL (``make eco-synth``) was compared with the
 release netlist register by register by the equivalence tool. Exactly one
@@ -68,7 +71,7 @@ the last two from the module nearest to ``rsp_second[20]``. The script finds
 the registers by name and the hold enable as the input of the register's data
 mux that the muxes of the other 63 bits share, and it checks that the
 register holds its value while that input is low. A dry run of the search on
-the release 1.3 layout, which wrote nothing into the build, chose these:
+the run 21 layout, which wrote nothing into the build, chose these:
 
 .. code-block:: text
 
@@ -100,7 +103,7 @@ of ``[frozen]``.
 What was run
 ------------
 
-The release 1.3 layout is the run 21 layout with spare cells, rebuilt here
+The run 21 layout, with spare cells alone, was rebuilt here
 with ``make final NUM_CORES=4`` after the merge of its branch. The rebuild
 gave the same ``6_final.def`` as that branch's own build (sha256
 db9f16ba...). The steps of the ECO, in order:
@@ -199,7 +202,7 @@ resynthesized RTL. The ECO's timing run passed ``slack`` and ``routing``
 because the kit has no antenna rules.
 
 =====================================  ====================  ====================
-Figure                                 Release 1.3           Version ECO
+Figure (run 21 layout)                 Before                Version ECO
 =====================================  ====================  ====================
 Setup at SS, mode func                 +56.3 ps              +56.3 ps
 Hold at FF, mode func                  +5.6 ps               +5.4 ps
@@ -237,6 +240,76 @@ control output was unknown after reset on the patched RTL or on the ECO's
 netlist. The path report failed at first, because it looked up the layout's
 hash under ``6_final.def`` alone. It now takes the layout's own path and
 passed (hold buffers 2.08% of cell area, 2.18% with the other HB cells).
+
+Release 1.3 layout
+------------------
+
+The stage ran last on the release 1.3 layout itself, in the main build that
+the release run rebuilt byte for byte (``6_final.def`` sha256
+12cd074debbc..., commit 6aba6ca), with ``make eco-config-check eco-synth
+version-eco NUM_CORES=6``. The stage took 70 s (``reports/runtimes.txt``).
+The search took the same register, recipe and kinds of spare as on the run 21
+layout, from two other modules, because the spares were placed anew:
+
+.. code-block:: text
+
+   Gate index_4_2  NOR2x1   spare_config_m4_nor2_2, module 17.3 um from the index anchor
+   Gate index_0_1  NOR2x1   spare_config_m4_nor2_1, module 17.3 um from the index anchor
+   Gate id_select  AO22x1   spare_config_m4_ao22_1, module 17.3 um from the index anchor
+   Gate id_value   OA21x2   spare_slice1_m4_oa21_1, module 8.3 um from the register anchor
+   Gate data_20    AO21x1   spare_slice1_m4_ao21_1, module 8.3 um from the register anchor
+   nets rerouted: 14 of 14
+   layers changed: M1 M2 M3 M4 V1 V2 V3
+   other nets with changed wiring: 0
+
+The router laid 225 um of new wire (51 um on M2, 100 on M3, 73 on M4) with
+322 vias and no violation. The project's equivalence check on the ECO's
+netlist against the patched RTL passed (exit 0) in the whole run below.
+
+The whole sign-off of the ECO's configuration then ran on the main build
+(``signoff run signoff/isopod_rss_eco.toml -j 6``, 4,875 s, beside release
+1.3's hand-off and a CI run). Every check passed but ``record``, which has
+no row for the new configuration yet:
+
+.. code-block:: text
+
+   PASS  frozen       19 of 19 items passed, 618 s
+   PASS  equiv        6 of 6 items passed, 832 s
+   PASS  bench        15 of 15 items passed, 1195 s
+   PASS  slack        45 of 45 items passed, 1258 s
+   PASS  gatesim      24 of 24 items passed, 3195 s
+   PASS  drc          3 of 3 items passed, 4622 s
+   PASS  mutants      2 of 2 items passed, 4852 s
+   PASS  goals        9 of 9 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for isopod_rss_eco: run once with --record, and commit it
+   SIGNOFF FAIL isopod_rss_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The command asks for one whole run with ``--record``, which did not fit in
+the session, so ``signoff/pending`` lists ``isopod_rss_eco:record`` until
+the release run of 1.3.1 writes the row. The ECO's figures against release
+1.3 (run 24), both on sign-off's whole runs:
+
+=====================================  ====================  ====================
+Figure                                 Release 1.3           Version ECO
+=====================================  ====================  ====================
+Setup at SS, hold at FF, mode func     +42.9 ps, +9.3 ps     +42.9 ps, +9.3 ps
+Setup at SS, hold at FF, mode shift    +1,089.7 ps, +9.3 ps  +1,089.7 ps, +9.3 ps
+Cells added, removed, resized, moved   -                     0, 0, 0, 0
+Nets rerouted                          -                     14, as stated
+Layers changed                         -                     M1 to M4, V1 to V3
+Wire length                            1,519,070.8 um        1,519,223.1 um
+Power on the workload run              227.22 mW             227.22 mW
+IR drop, worst rail                    2.31%                 2.31%
+Clock slew at TT, skew, port spread    36.9, 45.5, 26.5 ps   36.9, 45.5, 26.5 ps
+DRC markers outside stock rules        0                     0
+Mutants caught, all and control        93.3%, 85%            93.3%, 85%
+=====================================  ====================  ====================
+
+The project checks on the ECO (``scripts/signoff_extra.sh
+signoff/isopod_rss_eco.toml``, the equivalence check among them) started
+after that run at 14:39. The equivalence check on its own had passed before
+(exit 0, EQUIVALENT against the patched RTL).
 
 Trials on a stand-in layout
 ---------------------------
@@ -282,20 +355,13 @@ release RTL (above).
 What is open
 ------------
 
-- No whole sign-off of the ECO ran. Besides the checks above, ``lock`` and
-  ``design`` passed on the ECO's configuration (``lock`` in a copy of the
-  project with the locked files beside it). Coverage, mutants, size, rtl,
-  structure, crossings, macros, grid, power, ir, drc, lvs, corners, clocks,
-  electrical, sdc, constrained, exceptions, rebuilt, levels, faults and
-  record did not run on it, and ``make signoff`` as a whole did not run.
-- The GDS of the ECO was streamed, but no DRC or LVS deck read it.
-- The record check of the ECO would compare with ``runs/signoff.csv``, which
-  holds the release figures; whether it keys them by the configuration's
-  name was not tried.
+- Release 1.3.1 is not made: no clean clone has run ``make signoff`` of both
+  configurations, and ``make handoff`` builds the views of the release layout
+  only, with no switch yet for the ECO's. The ECO's whole sign-off ran on the
+  main build (section Release 1.3 layout).
 - The patched unit bench of the configuration unit
   (``tests/unit/rss_config_tb.sv``) was not run, because no target runs it.
-- The interface document gives the release's version 0x10. The ECO's version
-  is stated here and in the patches only.
-- The 0.2 ps of hold lost at ``beat_data[61]`` was not traced.
+- The 0.2 ps of hold lost at ``beat_data[61]`` on the run 21 layout was not
+  traced.
 - The search checks that the register holds while its enable is low, but
   that refusal was not seen on a bad input.

@@ -210,6 +210,16 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 435 (336 after repair)
      - 0
      - 124,868 / 18,649 um2 placed, 793 of them spares
+   * - 22 version ECO
+     - 94088c9
+     - ECO on the release 1.3 layout, whole sign-off of its configuration on
+       the main build: 29 passed, record without a row
+     - +42.9 (sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - -
+     - 0
+     - 127,201 / 18,848 um2, 0 cells added, 14 nets rerouted
    * - 23 clock transition
      - 6aba6ca
      - GDS, clock report and slew on the flow's extraction
