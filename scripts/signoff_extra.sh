@@ -26,6 +26,7 @@ if [ "$config" != signoff/isopod_rss.toml ]; then
   export XPROP_NETLIST=${def%.def}.v XPROP_BUILD=$PWD/$checks/xprop XPROP_RTL=$rtl
   export EQ_NETLIST=${def%.def}.v EQ_DESIGN=$PWD/$design EQ_STAGES=$PWD/build/eco/synth_stages
   export EQ_BUILD=$PWD/$checks/equivalence
+  export CLOCK_SLEW_DEF=$def CLOCK_SLEW_DIR=$PWD/$checks/clock
   echo "project checks on $config: $def"
 fi
 
