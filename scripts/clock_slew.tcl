@@ -228,13 +228,16 @@ foreach scene $scenes {
   if {![file readable $signoff_run/parasitics/$corner.spef]} { fail "no $signoff_run/parasitics/$corner.spef" }
 }
 
-# Hold the layout to the one that the sign-off run extracted
+# Hold the layout to the one that the sign-off run extracted, whose hash
+# the run recorded under the layout's path from the root
 package require json
+set def_key $def_file
+if {[string first $root/ $def_key] == 0} { set def_key [string range $def_key [string length $root/] end] }
 if {[catch {
   set handle [open $signoff_run/report.json]
   set record [json::json2dict [read $handle]]
   close $handle
-  set recorded [dict get $record inputs build/flow/results/6_final.def]
+  set recorded [dict get $record inputs $def_key]
 } message]} { fail "unreadable $signoff_run/report.json: $message" }
 set digest [lindex [exec sha256sum $def_file] 0]
 if {$digest ne $recorded} { fail "sign-off run [file tail $signoff_run] was made from another layout than $def_file" }
