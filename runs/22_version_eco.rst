@@ -307,9 +307,23 @@ Mutants caught, all and control        93.3%, 85%            93.3%, 85%
 =====================================  ====================  ====================
 
 The project checks on the ECO (``scripts/signoff_extra.sh
-signoff/isopod_rss_eco.toml``, the equivalence check among them) started
-after that run at 14:39. The equivalence check on its own had passed before
-(exit 0, EQUIVALENT against the patched RTL).
+signoff/isopod_rss_eco.toml``) then ran. The clock slew check failed at
+first, because the script handed it the release layout and the check looked
+up that layout's hash in the ECO's run; it refused, as it must. Both faults
+were fixed (the script passes the ECO's layout, and the check looks the hash
+up under the layout's own path), and the check was run again alone:
+
+.. code-block:: text
+
+   clock-report   PASS   230 s  build/checks/isopod_rss_eco/clock-report.log
+   path-report    PASS   391 s  build/checks/isopod_rss_eco/path-report.log
+   clock-slew     FAIL     0 s  build/checks/isopod_rss_eco/clock-slew.log
+   scan-sim       PASS     8 s  build/checks/isopod_rss_eco/scan-sim.log
+   xprop          PASS     1 s  build/checks/isopod_rss_eco/xprop.log
+   equivalence    PASS    48 s  build/checks/isopod_rss_eco/equivalence.log
+   slew: PASS in 220 s (run again), worst 54.5 ps at SS, 52.0 at TT, 52.8 at FF, none over 60 ps
+
+The whole ``scripts/signoff_extra.sh`` was not run again after the fixes.
 
 Trials on a stand-in layout
 ---------------------------
