@@ -47,6 +47,7 @@ verdict() {
 bench_lane() {
   step "lock, design and bench" verdict build/signoff/ci_bench --only lock,design,bench
   step "reference model" python3 -m pytest -q model
+  step "version ECO unit bench" make eco-unit-test
 }
 
 mutants_lane() {
@@ -69,6 +70,7 @@ layout_lane() {
   if step "clock tree, routing and finish" make final; then
     step "flow results against pending" scripts/check_flow.py
     step "equivalence" make equivalence
+    step "version ECO hold check on a bad layout" make version-eco-case
   fi
 
   if wait "$early"; then
