@@ -266,5 +266,8 @@ check-cases: check-netlist cell-models
 	  if python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/config.mk $(CASES_BUILD)/$$case.def; \
 	  then echo "cases: floorplan check passed $$case"; else refused=$$((refused + 1)); fi; \
 	done; \
-	echo "cases: $$refused of 11 bad inputs refused"; \
-	[ $$refused -eq 11 ]
+	echo "cases: version ECO search with the data mux's hold enable swapped"; \
+	if $(MAKE) --no-print-directory -C $(PROJECT_ROOT) version-eco-case; \
+	then refused=$$((refused + 1)); else echo "cases: the version ECO search passed a bad input"; fi; \
+	echo "cases: $$refused of 12 bad inputs refused"; \
+	[ $$refused -eq 12 ]
