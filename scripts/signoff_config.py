@@ -9,15 +9,16 @@ import tomllib
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config")
-    parser.add_argument("what", choices=["file", "mode-sdc", "key"])
-    parser.add_argument("name", help="key under [files], a mode's name, or a top-level key")
+    parser.add_argument("what", choices=["file", "frozen", "mode-sdc", "key"])
+    parser.add_argument("name", help="key under [files] or [frozen], a mode's name, or a top-level key")
     args = parser.parse_args()
 
     with open(args.config, "rb") as handle:
         config = tomllib.load(handle)
-    if args.what == "file":
-        value = config.get("files", {}).get(args.name)
-        found = [value] if value else []
+    if args.what in ("file", "frozen"):
+        table = "files" if args.what == "file" else "frozen"
+        value = config.get(table, {}).get(args.name)
+        found = [value] if isinstance(value, str) and value else []
     elif args.what == "key":
         value = config.get(args.name)
         found = [value] if isinstance(value, str) and value else []
