@@ -256,7 +256,7 @@ check-cases: check-netlist cell-models
 	echo "cases: clock slew with the limit lowered and given twice"; \
 	if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) clock-slew-cases CLOCK_SLEW_CASES=$(CASES_BUILD)/slew; \
 	then refused=$$((refused + 1)); else echo "cases: the clock slew check passed a bad input"; fi; \
-	echo "cases: handoff abstract check and integration reading"; \
+	echo "cases: handoff abstract check, integration reading and comparison of revisions"; \
 	if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/handoff.mk handoff-cases HANDOFF_CASES=$(CASES_BUILD)/handoff; \
 	then refused=$$((refused + 1)); else echo "cases: a handoff check passed a bad input"; fi; \
 	for case in staging_banks_unpaired moved_pin spares_issuer_moved; do \

@@ -15,22 +15,80 @@ HANDOFF_MODES    ?= func shift
 HANDOFF_THREADS  ?= 4
 HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_TOP      := isopod_rss
+HANDOFF_RELEASE  ?= 1.3
+HANDOFF_REVISION ?= $(HANDOFF_RELEASE)
+# The configuration whose layout this revision was patched from, if any
+HANDOFF_BASE_CONFIG ?=
+
+# The metal revision of the release, whose views are built beside the release's
+HANDOFF_ECO_CONFIG  ?= $(PROJECT_ROOT)/signoff/isopod_rss_eco.toml
+HANDOFF_ECO_DIR     ?= $(PROJECT_ROOT)/build/handoff_eco
+HANDOFF_ECO_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/handoff_eco
+HANDOFF_ECO_VARS     = HANDOFF_CONFIG=$(HANDOFF_ECO_CONFIG) HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
+	HANDOFF_SIGNOFF=$(HANDOFF_ECO_SIGNOFF) HANDOFF_BASE_CONFIG=$(HANDOFF_CONFIG) \
+	HANDOFF_REVISION="$(HANDOFF_RELEASE).1, metal revision of release $(HANDOFF_RELEASE)"
 
 # The layout that sign-off judges, from [files] of its configuration
 HANDOFF_LOOKUP    = python3 $(PROJECT_ROOT)/scripts/signoff_config.py $(HANDOFF_CONFIG)
 
-.PHONY: handoff handoff-layout handoff-parasitics handoff-models handoff-clock handoff-integration handoff-manifest handoff-cases
+.PHONY: handoff handoff-release handoff-eco handoff-compare handoff-layout handoff-parasitics handoff-models handoff-clock \
+	handoff-integration handoff-manifest handoff-cases
 
-handoff: handoff-manifest
-	@echo "handoff: views in $(HANDOFF_DIR)"
+# Build the views of the release and of its metal revision side by side, each
+# in a make of its own, then compare them. The two take a job each, so -j 2
+# is given here to run them at once under a plain make handoff.
+handoff:
+	@+$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) -j 2 handoff-release handoff-eco
+	@+$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-compare
 
-# Copy the GDS, write the abstract and the netlists, and check the abstract
+handoff-release:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-manifest 2>&1 | sed -u "s/^/$(HANDOFF_RELEASE): /"; \
+	status=$${PIPESTATUS[0]}; \
+	echo "$(HANDOFF_RELEASE): handoff: views in $(HANDOFF_DIR), $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+handoff-eco:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-manifest $(HANDOFF_ECO_VARS) 2>&1 \
+	  | sed -u "s/^/$(HANDOFF_RELEASE).1: /"; \
+	status=$${PIPESTATUS[0]}; \
+	echo "$(HANDOFF_RELEASE).1: handoff: views in $(HANDOFF_ECO_DIR), $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+# Compare the metal revision's views with the release's. Pins, outline,
+# instances and the held masks must be the same.
+handoff-compare:
+	@start=$$(date +%s); \
+	FLOW_HOME=$(FLOW_HOME) python3 $(PROJECT_ROOT)/scripts/compare_handoff.py $(HANDOFF_DIR) $(HANDOFF_ECO_DIR) \
+	  --config $(HANDOFF_ECO_CONFIG) --out $(HANDOFF_ECO_DIR)/COMPARISON.txt; \
+	status=$$?; echo "handoff: comparison took $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Name the revision, its ID register version and its start layout, which for
+# a patched revision must be the layout of the configuration it was patched
+# from. Then copy the GDS, write the abstract and the netlists, and check the
+# abstract.
 handoff-layout:
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/netlist
 	@def=$(PROJECT_ROOT)/$$($(HANDOFF_LOOKUP) file def) && gds=$(PROJECT_ROOT)/$$($(HANDOFF_LOOKUP) file gds) || exit 1; \
 	test -s $$def || { echo "handoff: no layout $$def"; exit 1; }; \
 	test -s $$gds || { echo "handoff: no GDS $$gds"; exit 1; }; \
 	start=$$(date +%s); \
+	echo "handoff: revision $(HANDOFF_REVISION)"; \
+	version=$$(python3 $(PROJECT_ROOT)/scripts/id_version.py $(HANDOFF_CONFIG) --root $(PROJECT_ROOT)) || exit 1; \
+	echo "handoff: ID register version $${version% *} in $${version#* }"; \
+	start_layout=$$($(HANDOFF_LOOKUP) frozen start 2>/dev/null || $(HANDOFF_LOOKUP) file def); \
+	start_hash=$$(sha256sum < $(PROJECT_ROOT)/$$start_layout | cut -c1-64); \
+	if [ -n "$(HANDOFF_BASE_CONFIG)" ]; then \
+	  base=$$(python3 $(PROJECT_ROOT)/scripts/signoff_config.py $(HANDOFF_BASE_CONFIG) file def) || exit 1; \
+	  base_hash=$$(sha256sum < $(PROJECT_ROOT)/$$base | cut -c1-64); \
+	  [ "$$start_hash" = "$$base_hash" ] \
+	    || { echo "handoff: FAIL start layout $$start_layout is not $$base ($${start_hash:0:16}, $${base_hash:0:16})"; exit 1; }; \
+	  echo "handoff: start layout $$start_layout is $$base"; \
+	fi; \
+	{ echo "Revision $(HANDOFF_REVISION)"; \
+	  echo "ID register version $${version% *}, read from $${version#* }"; \
+	  echo "Start layout $$start_layout, sha256 $$start_hash"; } > $(HANDOFF_WORK)/revision.txt; \
 	echo "handoff: GDS from $$gds"; \
 	cp $$gds $(HANDOFF_DIR)/gds/$(HANDOFF_TOP).gds || exit 1; \
 	echo "handoff: abstract and netlists from $$def, log in $(HANDOFF_WORK)/abstract.log"; \
@@ -113,14 +171,15 @@ handoff-manifest: handoff-layout handoff-parasitics handoff-models handoff-clock
 	@cd $(HANDOFF_DIR) && { \
 	  echo "Views of $(HANDOFF_TOP) written by make handoff from commit $$(git -C $(PROJECT_ROOT) rev-parse --short HEAD)"; \
 	  echo "Layout $$($(HANDOFF_LOOKUP) file def), GDS $$($(HANDOFF_LOOKUP) file gds)"; \
+	  cat work/revision.txt; \
 	  echo; \
-	  find . -path ./work -prune -o -type f ! -name MANIFEST.txt -print | sort | while read -r file; do \
+	  find . -path ./work -prune -o -type f ! -name MANIFEST.txt ! -name COMPARISON.txt -print | sort | while read -r file; do \
 	    printf '%-44s %12d  %s\n' "$${file#./}" "$$(stat -c %s "$$file")" "$$(sha256sum < "$$file" | cut -c1-16)"; \
 	  done; } > MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 
-# Run the abstract check and the integration reading on bad inputs from
-# tests/cases, each of which they must refuse
+# Run the abstract check, the integration reading and the comparison of two
+# revisions on bad inputs from tests/cases, each of which they must refuse
 HANDOFF_CASES    ?= $(PROJECT_ROOT)/build/checks/cases/handoff
 handoff-cases:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/good/work $(HANDOFF_CASES)/good/lef $(HANDOFF_CASES)/good/netlist
@@ -156,5 +215,14 @@ handoff-cases:
 	  openroad -exit -no_splash -threads 1 $(PROJECT_ROOT)/scripts/integration_figures.tcl 2>&1 | grep "^integration:"; \
 	  [ $${PIPESTATUS[0]} -eq 0 ]; then echo "cases: integration reading passed a truncated model"; \
 	else refused=$$((refused + 1)); fi; \
-	echo "cases: $$refused of 5 bad handoff inputs refused"; \
-	[ $$refused -eq 5 ]
+	echo "cases: comparison of the abstract with a pin moved"; \
+	mkdir -p $(HANDOFF_CASES)/moved/lef; \
+	sed -f $(PROJECT_ROOT)/tests/cases/lef_pin_moved.sed $$good > $(HANDOFF_CASES)/moved/lef/$(HANDOFF_TOP).lef; \
+	if cmp -s $$good $(HANDOFF_CASES)/moved/lef/$(HANDOFF_TOP).lef; then echo "cases: lef_pin_moved did not apply"; exit 1; fi; \
+	if python3 $(PROJECT_ROOT)/scripts/compare_handoff.py $(HANDOFF_CASES)/good $(HANDOFF_CASES)/moved --only lef \
+	  --out $(HANDOFF_CASES)/moved/COMPARISON.txt | grep -E "FAULT|FAIL|PASS"; [ $${PIPESTATUS[0]} -eq 0 ]; \
+	then echo "cases: the comparison passed a moved pin"; \
+	elif grep -q "FAULT pin rx_tvalid moved" $(HANDOFF_CASES)/moved/COMPARISON.txt; then refused=$$((refused + 1)); \
+	else echo "cases: the comparison failed the moved pin for another reason"; fi; \
+	echo "cases: $$refused of 6 bad handoff inputs refused"; \
+	[ $$refused -eq 6 ]
