@@ -238,6 +238,16 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 512
      - 0
      - 127,201 / 18,848 um2 placed
+   * - 26 port-register spread
+     - 6aba6ca and a6d6a48 (layouts of runs 23 and 19)
+     - Sign-off clock arrivals traced on both releases' extraction, 26.5 ps
+       (was 13.2); 21.0 ps with one driver put back to its tree size
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Releases
 --------
