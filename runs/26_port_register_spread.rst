@@ -39,6 +39,10 @@ The check's items:
    port_skew/func/SS/clk   0.026525 ns (at most 0.0476), u_issuer.u_b.main_data$_DFF_P_/CLK at 0.3593, mean 0.3328; 0 of 2121 port registers over
    port_skew/func/FF/clk   0.019321 ns (at most 0.0476), u_issuer.u_b.main_data$_DFF_P_/CLK at 0.2459, mean 0.2266; 0 of 2121 port registers over
 
+A whole sign-off run remade on the main build from the same release 1.3
+layout (``6_final.def`` sha256 12cd074d...) printed the same items, 26.5 ps
+on ``u_b.main_data`` in both modes.
+
 In release 1.2 the figure came from mode ``shift``, where ``rst_n`` makes
 ``cpl_hash[21]`` a port register. In release 1.3 the write-response register
 ``u_issuer.u_b.main_data`` sets it in both modes and at every corner, and is
