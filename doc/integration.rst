@@ -355,8 +355,8 @@ configuration unit (``spare_config_m4`` and ``spare_slice1_m4``) and changes
 14 nets on M1 to M4 and V1 to V3 only: every cell, V4 and every mask above it
 stay those of release 1.3 (run 22, Interface, section Registers). The ECO's
 database, netlist and GDS come from ``make version-eco``. Its whole sign-off
-on the main build passed every check but the record, which has no row for it
-yet, and release 1.3.1 has not been made from a clean clone.
+with its own record passed on the main build (run 25). Release 1.3.1 has not
+yet been made from a clean clone.
 
 ``make handoff`` builds the views of both revisions from one commit, each set
 in a folder of its own. Take every view of a revision from its own folder.
@@ -377,8 +377,8 @@ against its manifest before you take it.
 
 ``build/handoff_eco/COMPARISON.txt`` lists what differs between the two sets.
 ``make handoff`` fails where the pins, the outline, the netlist's instances or
-any layer from V4 up differ. The views of the run 22 ECO layout compare with
-those of release 1.3 as follows:
+any layer from V4 up differ. The views of the ECO layout compare with those of
+release 1.3 as follows (run 25):
 
 .. list-table::
    :header-rows: 1

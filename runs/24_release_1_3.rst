@@ -73,7 +73,7 @@ Setup at SS, hold at FF            +42.2 ps, +8.7 ps     +42.9 ps, +9.3 ps
 Setup at SS in mode shift          +1,126.7 ps           +1,089.7 ps
 Insertion at SS, skew at SS        356.5 ps, 34.0 ps     366.7 ps, 45.9 ps
 Sign-off's clock skew figure       26.7 ps               45.5 ps
-Port registers' spread at SS       13.2 ps               26.5 ps (limit 30)
+Port registers' spread at SS       13.2 ps               26.5 ps (limit 47.6)
 Worst clock-tree slew at SS        81.5 ps               54.5 ps (limit 60)
 Clock slew at TT (registers)       37.6 ps               36.9 ps
 Hold buffers, of cell area         2.37% (2.50% all HB)  2.64% (2.74% all HB)
@@ -127,4 +127,6 @@ and the spare plan as derived (count, kinds and reach checked by the
 floorplan check on the placed layout).
 
 Sign-off's port-register spread rose from 13.2 to 26.5 ps against its bar of
-30 ps. It follows the skew and leaves 3.5 ps; it was not traced further.
+47.6 ps in mode ``func`` (5% of the period), which leaves 21.1 ps. This record
+first gave the bar as 30 ps, read from the command's help rather than from the
+check's items, which print 0.0476 ns. Run 26 traces the rise.

@@ -238,6 +238,16 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 512
      - 0
      - 127,201 / 18,848 um2 placed
+   * - 25 record and ECO revision
+     - 0f12576 (release 1.3 layout and its version ECO)
+     - Whole sign-off of both configurations with ``--record``, SIGNOFF PASS
+       each; hand-off views of both revisions compared
+     - +42.9 (both)
+     - 0
+     - +9.3 (FF, both)
+     - 512
+     - 0
+     - 127,201 / 18,848 um2 placed (both)
    * - 26 port-register spread
      - 6aba6ca and a6d6a48 (layouts of runs 23 and 19)
      - Sign-off clock arrivals traced on both releases' extraction, 26.5 ps
@@ -370,8 +380,13 @@ Open items
 ----------
 
 These items are open at release 1.3. Release 1.3 adds the four goals that it
-missed against release 1.2 (run 24, section Goals missed), and the version
-ECO's open points (run 22, section What is open). The first item below
+missed against release 1.2 (run 24, section Goals missed). Of the version
+ECO's open points (run 22, section What is open), run 25 closed the record,
+the hand-off views of its revision, the patched unit bench and the refusal of
+the hold check, and inferred the 0.2 ps of hold on the trial layout. Release
+1.3.1 from a clean clone remains (run 25, section What failed or went
+unchecked). Run 26 traces the port-register spread of release 1.3 (26.5 ps
+against 47.6 ps) and gives the change for a later release. The first item below
 describes the run 19 layout; on the release 1.3 layout global routing reports
 512 tracks, most along the south edge at x = 225 to 325 um, y = 0 to 20 um
 (run 23).
@@ -445,4 +460,5 @@ a6ccf54  4 jobs, 4 threads              17.9     10 passed, 0 failed  Three lane
 3d0a899  8 jobs, 8 threads              14       10 passed, 0 failed  The layout lane builds the finished layout
 47fa603  4 jobs, beside a hand-off run  16       10 passed, 0 failed  The flow of run 19
 9b154ed  4 jobs, beside ECO sign-off    16.5     10 passed, 0 failed  The flow of release 1.3
+498af32  4 jobs, beside ECO record run  17.7     12 passed, 0 failed  ECO unit bench and hold case (run 25)
 =======  =============================  =======  ===================  ==========================================
