@@ -354,9 +354,9 @@ release 1.3.1, raises the version to 0x11 with five spares beside the
 configuration unit (``spare_config_m4`` and ``spare_slice1_m4``) and changes
 14 nets on M1 to M4 and V1 to V3 only: every cell, V4 and every mask above it
 stay those of release 1.3 (run 22, Interface, section Registers). The ECO's
-database, netlist and GDS come from ``make version-eco``. Its whole sign-off
-with its own record passed on the main build (run 25). Release 1.3.1 has not
-yet been made from a clean clone.
+database, netlist and GDS come from ``make version-eco``. Its record was
+written on the main build (run 25), and release 1.3.1, commit 18a74d2, was
+signed off from a clean clone with both revisions' views built (run 27).
 
 ``make handoff`` builds the views of both revisions from one commit, each set
 in a folder of its own. Take every view of a revision from its own folder.

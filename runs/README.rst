@@ -240,8 +240,9 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 127,201 / 18,848 um2 placed
    * - 25 record and ECO revision
      - 0f12576 (release 1.3 layout and its version ECO)
-     - Whole sign-off of both configurations with ``--record``, SIGNOFF PASS
-       each; hand-off views of both revisions compared
+     - Whole sign-off of both configurations with ``--record``: SIGNOFF PASS
+       for release 1.3, 29 passed for the ECO with the record failed on its
+       stale pending row alone; hand-off views of both revisions compared
      - +42.9 (both)
      - 0
      - +9.3 (FF, both)
@@ -258,6 +259,16 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - -
      - -
      - -
+   * - 27 release 1.3.1
+     - 18a74d2
+     - Whole sign-off of both configurations from a clean clone, SIGNOFF PASS
+       each; hand-off views of both revisions
+     - +42.9 (both)
+     - 0
+     - +9.3 (FF, both)
+     - 512
+     - 0
+     - 127,201 / 18,848 um2 placed (both)
 
 Releases
 --------
@@ -311,6 +322,27 @@ Releases
        29 passed, project checks with the clock slew check passed, ``make
        handoff`` built (run 24); insertion, skew, hold buffers and overflow
        miss the goals set against release 1.2
+   * - 1.3.1
+     - 18a74d2
+     - The version ECO of run 22 on the release 1.3 layout: the ``ID``
+       register's version 0x11 from five spare cells and 14 nets on M1 to M4,
+       every cell and every layer from V4 up unchanged. The record renewed for
+       both configurations, the ECO's unit bench and hold check case in CI,
+       ``make handoff`` for both revisions (run 25)
+     - SIGNOFF PASS of both configurations from a clean clone with the locked
+       files, 29 and 30 passed, project checks and the ECO's equivalence
+       passed, ``make handoff`` built both revisions (run 27)
+
+Release 1.3.1 is commit 18a74d2, the metal revision of release 1.3. The
+version ECO of run 22 raises the ``ID`` register's version to 0x11 with five
+spare cells and 14 nets on M1 to M4, and leaves every cell, V4 and every layer
+above as they are. The record holds both configurations (run 25). From a
+clean clone with the locked files beside it, ``make signoff`` gave SIGNOFF PASS
+for release 1.3 (29 checks) and for the ECO (30 checks, frozen and its goals
+among them), both records held, the project checks passed on both, the ECO's
+equivalence to the patched RTL among them, and ``make handoff`` built and
+compared the views of both revisions (run 27). Setup and hold are those of
+release 1.3 to a thousandth of a picosecond in mode ``func``.
 
 Release 1.3 is commit 6aba6ca, the kept layout of run 23. It adds spare
 cells, spread so that every standard cell has a module of 13 gates within
@@ -383,9 +415,8 @@ These items are open at release 1.3. Release 1.3 adds the four goals that it
 missed against release 1.2 (run 24, section Goals missed). Of the version
 ECO's open points (run 22, section What is open), run 25 closed the record,
 the hand-off views of its revision, the patched unit bench and the refusal of
-the hold check, and inferred the 0.2 ps of hold on the trial layout. Release
-1.3.1 from a clean clone remains (run 25, section What failed or went
-unchecked). Run 26 traces the port-register spread of release 1.3 (26.5 ps
+the hold check, and inferred the 0.2 ps of hold on the trial layout, and
+run 27 made release 1.3.1 from a clean clone. Run 26 traces the port-register spread of release 1.3 (26.5 ps
 against 47.6 ps) and gives the change for a later release. The first item below
 describes the run 19 layout; on the release 1.3 layout global routing reports
 512 tracks, most along the south edge at x = 225 to 325 um, y = 0 to 20 um
