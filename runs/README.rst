@@ -492,4 +492,5 @@ a6ccf54  4 jobs, 4 threads              17.9     10 passed, 0 failed  Three lane
 47fa603  4 jobs, beside a hand-off run  16       10 passed, 0 failed  The flow of run 19
 9b154ed  4 jobs, beside ECO sign-off    16.5     10 passed, 0 failed  The flow of release 1.3
 498af32  4 jobs, beside ECO record run  17.7     12 passed, 0 failed  ECO unit bench and hold case (run 25)
+6d75e51  8 jobs, 8 threads              11.7     12 passed, 0 failed  Release 1.3.1 and its write-up (run 27)
 =======  =============================  =======  ===================  ==========================================
