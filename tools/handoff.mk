@@ -179,7 +179,9 @@ handoff-manifest: handoff-layout handoff-parasitics handoff-models handoff-clock
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 
 # Run the abstract check, the integration reading and the comparison of two
-# revisions on bad inputs from tests/cases, each of which they must refuse
+# revisions on bad inputs from tests/cases, each of which they must refuse.
+# The GDS case reads the flow's GDS of the release and of its metal revision,
+# and the unedited pair must pass before the edited one counts.
 HANDOFF_CASES    ?= $(PROJECT_ROOT)/build/checks/cases/handoff
 handoff-cases:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/good/work $(HANDOFF_CASES)/good/lef $(HANDOFF_CASES)/good/netlist
@@ -224,5 +226,30 @@ handoff-cases:
 	then echo "cases: the comparison passed a moved pin"; \
 	elif grep -q "FAULT pin rx_tvalid moved" $(HANDOFF_CASES)/moved/COMPARISON.txt; then refused=$$((refused + 1)); \
 	else echo "cases: the comparison failed the moved pin for another reason"; fi; \
-	echo "cases: $$refused of 6 bad handoff inputs refused"; \
-	[ $$refused -eq 6 ]
+	release_gds=$(PROJECT_ROOT)/$$($(HANDOFF_LOOKUP) file gds) \
+	  && revision_gds=$(PROJECT_ROOT)/$$(python3 $(PROJECT_ROOT)/scripts/signoff_config.py $(HANDOFF_ECO_CONFIG) file gds) \
+	  || exit 1; \
+	for gds in $$release_gds $$revision_gds; do test -s $$gds || { echo "cases: no GDS $$gds"; exit 1; }; done; \
+	mkdir -p $(HANDOFF_CASES)/release/gds $(HANDOFF_CASES)/revision/gds $(HANDOFF_CASES)/held/gds; \
+	ln -sfn $$release_gds $(HANDOFF_CASES)/release/gds/$(HANDOFF_TOP).gds; \
+	ln -sfn $$revision_gds $(HANDOFF_CASES)/revision/gds/$(HANDOFF_TOP).gds; \
+	python3 $(PROJECT_ROOT)/tests/cases/gds_m5_shape_moved.py $$revision_gds $(HANDOFF_CASES)/held/gds/$(HANDOFF_TOP).gds \
+	  || exit 1; \
+	if cmp -s $$revision_gds $(HANDOFF_CASES)/held/gds/$(HANDOFF_TOP).gds; then echo "cases: gds_m5_shape_moved did not apply"; exit 1; fi; \
+	echo "cases: comparison of the unedited GDS pair"; \
+	if FLOW_HOME=$(FLOW_HOME) python3 $(PROJECT_ROOT)/scripts/compare_handoff.py $(HANDOFF_CASES)/release \
+	  $(HANDOFF_CASES)/revision --only gds --config $(HANDOFF_ECO_CONFIG) --out $(HANDOFF_CASES)/revision/COMPARISON.txt \
+	  | grep -E "FAULT|FAIL|PASS|held layers"; [ $${PIPESTATUS[0]} -ne 0 ]; \
+	then echo "cases: FAIL the comparison refused the unedited revision"; exit 1; fi; \
+	echo "cases: comparison of the GDS with an M5 shape moved"; \
+	if FLOW_HOME=$(FLOW_HOME) python3 $(PROJECT_ROOT)/scripts/compare_handoff.py $(HANDOFF_CASES)/release \
+	  $(HANDOFF_CASES)/held --only gds --config $(HANDOFF_ECO_CONFIG) --out $(HANDOFF_CASES)/held/COMPARISON.txt \
+	  | grep -E "FAULT|FAIL|PASS|held layers"; [ $${PIPESTATUS[0]} -eq 0 ]; \
+	then echo "cases: the comparison passed a moved M5 shape"; \
+	elif [ "$$(grep -c FAULT $(HANDOFF_CASES)/held/COMPARISON.txt)" = 1 ] \
+	  && grep -q "FAULT held layer M5 " $(HANDOFF_CASES)/held/COMPARISON.txt; then \
+	  echo "cases: gds_m5_shape_moved refused, $$(grep -o 'held layer M5 .*' $(HANDOFF_CASES)/held/COMPARISON.txt)"; \
+	  refused=$$((refused + 1)); \
+	else echo "cases: the comparison failed the moved M5 shape for another reason"; fi; \
+	echo "cases: $$refused of 7 bad handoff inputs refused"; \
+	[ $$refused -eq 7 ]
