@@ -5,7 +5,7 @@
    localparam int REG_RING_STATE = 'h2000;
  
 -  localparam logic [63:0] ID_VALUE = 64'h0000_0000_0104_1550;
-+  localparam logic [63:0] ID_VALUE = 64'h0000_0000_0114_1550;
++  localparam logic [63:0] ID_VALUE = 64'h0000_0000_0124_1550;
  
    // Usual RSS key, key byte 0 in bits 319:312
    localparam logic [319:0] MS_KEY = 320'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa;
@@ -26,7 +26,7 @@
      // Read the fixed registers
      $display("Register reads");
 -    read_register("ID", 16'h0000, 64'h0000_0000_0104_1550);
-+    read_register("ID", 16'h0000, 64'h0000_0000_0114_1550);
++    read_register("ID", 16'h0000, 64'h0000_0000_0124_1550);
      read_register("TIMEOUT", 16'h0001, 64'd4096);
      for (int c = 0; c < 7; c++) begin
        read_register($sformatf("counter %0d", c), 16'h0010 + 16'(c), 64'd0);
@@ -35,7 +35,7 @@
      stall_percent = 0;
      for (int n = 0; n < 4; n++) begin
 -      read_register("ID fast", 16'h0000, 64'h0000_0000_0104_1550);
-+      read_register("ID fast", 16'h0000, 64'h0000_0000_0114_1550);
++      read_register("ID fast", 16'h0000, 64'h0000_0000_0124_1550);
        simple("write TIMEOUT fast", '{header(4'd2, 8'h60, 16'h0001, 32'(n))}, 4'd0);
      end
  
