@@ -189,14 +189,35 @@ proc register {name} {
   return $::registers($name)
 }
 
+# Take the ID bit that the patch sets from the release and patched versions
+# (ID bits 27:20). They must differ in one bit that the release has clear,
+# because spare gates can only add a term to the register's data input.
+foreach {key value} [list base $::env(ECO_BASE_VERSION) patched $::env(ECO_VERSION)] {
+  if {![string is integer -strict $value] || $value < 0 || $value > 0xff} {
+    utl::error FLW 59 "the $key ID version '$value' is not an 8-bit number"
+  }
+  set version($key) $value
+}
+set change [expr {$version(base) ^ $version(patched)}]
+if {$change == 0 || ($change & ($change - 1)) != 0 || ($version(base) & $change) != 0} {
+  utl::error FLW 59 [format "versions 0x%02x and 0x%02x do not differ in one bit that is clear in 0x%02x" \
+    $version(base) $version(patched) $version(base)]
+}
+set id_bit 20
+while {!($change & 1)} {
+  set change [expr {$change >> 1}]
+  incr id_bit
+}
+puts [format "Version 0x%02x to 0x%02x sets ID bit %d" $version(base) $version(patched) $id_bit]
+
 # Find the register and its data mux, and the mux's hold enable: the input
 # that the muxes of the other response-data bits share
-set target [register u_config.rsp_second\[20\]]
+set target [register u_config.rsp_second\[$id_bit\]]
 set old_data [pin_net $target D]
 set mux [driver [root $old_data]]
 set shared [dict create]
 for {set bit 0} {$bit < 64} {incr bit} {
-  if {$bit == 20} continue
+  if {$bit == $id_bit} continue
   set other [driver [root [pin_net [register u_config.rsp_second\[$bit\]] D]]]
   foreach net [lsort -unique [input_roots $other]] { dict incr shared $net }
 }
@@ -258,16 +279,17 @@ set source(data) [list $old_data]
 
 # The patch: index 0x0000 (bits 4 and 0 low) or 0x0017 (bits 4 and 2:0
 # high) selects the ID, outside the answer state (state bit 2 low), and a
-# finishing request then sets bit 20. Each gate is taken near its anchor,
+# finishing request then sets the ID bit. Each gate is taken near its anchor,
 # the index registers or the data register. A2 of the OA21 stays on its
 # tie net, so that the OA21 serves as an AND.
-set gates {
-  index_4_2   NOR2x1  index    {A index_low_4 B index_low_2}
-  index_0_1   NOR2x1  index    {A index_low_0 B index_low_1}
-  id_select   AO22x1  index    {A1 index_low_4 A2 index_low_0 B1 index_4_2 B2 index_0_1}
-  id_value    OA21x2  register {A1 id_select B state_low}
-  data_20     AO21x1  register {A1 finish A2 id_value B data}
-}
+set new_data data_$id_bit
+set gates [list \
+  index_4_2   NOR2x1  index    {A index_low_4 B index_low_2} \
+  index_0_1   NOR2x1  index    {A index_low_0 B index_low_1} \
+  id_select   AO22x1  index    {A1 index_low_4 A2 index_low_0 B1 index_4_2 B2 index_0_1} \
+  id_value    OA21x2  register {A1 id_select B state_low} \
+  $new_data   AO21x1  register {A1 finish A2 id_value B data} \
+]
 set sum_x 0
 set sum_y 0
 foreach place $index_places {
@@ -375,7 +397,7 @@ foreach {name kind group pins} $gates {
 foreach {name kind group pins} $gates {
   foreach {pin from} $pins { attach $spare($name) $pin $chosen($from) }
 }
-attach $target D $chosen(data_20)
+attach $target D $chosen($new_data)
 foreach {name kind group pins} $gates { $spare($name) setDoNotTouch 1 }
 
 # Strip the wires of every net whose pins changed. Kept wires were moved by
