@@ -29,18 +29,20 @@ gds = "build/flow/results/version_eco.gds"
 """
 
 # The router adds the patch's wires on M1 to M4 alone, so every mask above
-# stays as release 1.3 drew it.
+# stays as the flow's final layout drew it. That layout is release 1.4's,
+# and the ECO on it is revision 1.4.1.
 FROZEN = """\
 [frozen]
 start = "build/eco/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "metal-only ECO of the ID register's version field on the release 1.3 layout: spare cells are rewired and only their nets are routed, on M1 to M4"
+reason = "metal-only ECO of the ID register's version field (revision 1.4.1) on the flow's final layout, release 1.4: spare cells are rewired and only their nets are routed, on M1 to M4"
 """
 
-# The net count is the patch plan's (run 22): the two spare modules' tie
-# nets, the seven existing nets that gain a spare input or lose the
-# register's data pin, and the five new nets of the spares.
+# The net count is the patch plan's, as counted on the release 1.3 layout
+# (run 22): the two spare modules' tie nets, the seven existing nets that
+# gain a spare input or lose the register's data pin, and the five new nets
+# of the spares.
 GOALS = """\
 [[goal]]
 figure = "cells_added"
