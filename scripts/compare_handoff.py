@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_lef import read_lef_macro
 
 TOP = "isopod_rss"
-VIEWS = ["lef", "netlist", "gds", "spef", "liberty", "sdc", "clock", "integration"]
+VIEWS = ["revision", "lef", "netlist", "gds", "spef", "liberty", "sdc", "clock", "integration"]
 CORNERS = ["SS", "FF", "TT"]
 LISTED = 12
 NETS_LISTED = 60
@@ -722,6 +722,40 @@ def revision(folder):
     return str(folder)
 
 
+def manifest_head(report, folder):
+    path = view_file(report, folder, "MANIFEST.txt")
+    if path is None:
+        return None
+    head = {}
+    for line in path.read_text().splitlines():
+        for key, pattern in (("revision", r"Revision (.+)"),
+                             ("version", r"ID register version (0x[0-9A-Fa-f]+), read from (\S+)"),
+                             ("start", r"Start layout (\S+), sha256 ([0-9a-f]{64})")):
+            found = re.fullmatch(pattern, line)
+            if found and key not in head:
+                head[key] = found.groups()
+    for key in ("revision", "version", "start"):
+        if key not in head:
+            report.fault(f"{path} names no {key}")
+    return head
+
+
+def compare_revision(report, first, second):
+    report.say("Revision")
+    heads = [manifest_head(report, folder) for folder in (first, second)]
+    if None in heads or any(len(head) < 3 for head in heads):
+        return
+    for number, head in enumerate(heads, 1):
+        report.say(f"  {number}: {head['revision'][0]}, ID version {head['version'][0]} from {head['version'][1]}, "
+                   f"start {head['start'][0]} {head['start'][1][:16]}")
+
+    # A metal revision reads another version and starts from the base's layout
+    if int(heads[0]["version"][0], 16) == int(heads[1]["version"][0], 16):
+        report.fault(f"both revisions read ID version {heads[0]['version'][0]}")
+    if heads[0]["start"][1] != heads[1]["start"][1]:
+        report.fault(f"start layout {heads[1]['start'][0]} is not that of {heads[0]['revision'][0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("first", help="hand-off folder of the base revision")
@@ -752,7 +786,9 @@ def main():
     changed_nets = set()
     for view in views:
         report.say()
-        if view == "lef":
+        if view == "revision":
+            compare_revision(report, args.first, args.second)
+        elif view == "lef":
             compare_lef(report, args.first, args.second)
         elif view == "netlist":
             changed_nets = compare_netlist(report, args.first, args.second)
