@@ -14,7 +14,7 @@ include tools/flow.mk
 include tools/handoff.mk
 -include model/model.mk
 
-# Version ECO of release 1.3: patched sources, its synthesis and its layout
+# Version ECO of the release layout: patched sources, its synthesis and its layout
 include eco/eco.mk
 include tools/eco.mk
 

@@ -349,14 +349,17 @@ the cells and tie nets that it changes.
 Revisions
 ---------
 
-Release 1.3 reads version 0x10 in the ``ID`` register. Its metal revision,
-release 1.3.1, raises the version to 0x11 with five spares beside the
-configuration unit (``spare_config_m4`` and ``spare_slice1_m4``) and changes
-14 nets on M1 to M4 and V1 to V3 only: every cell, V4 and every mask above it
-stay those of release 1.3 (run 22, Interface, section Registers). The ECO's
-database, netlist and GDS come from ``make version-eco``. Its record was
-written on the main build (run 25), and release 1.3.1, commit 18a74d2, was
-signed off from a clean clone with both revisions' views built (run 27).
+Release 1.4 reads version 0x10 in the ``ID`` register. Its metal revision,
+release 1.4.1, raises the version to 0x12 with five spares beside the
+configuration unit, which set bit 21 of the ``ID`` word, and changes only the
+patch's nets, on M1 to M4 and V1 to V3. Every cell, V4 and every mask above
+stay those of release 1.4 (Interface, section Registers). The ECO's database,
+netlist and GDS come from ``make version-eco`` on the release layout. The
+spare modules and the number of nets of release 1.4.1 are
+[placeholder: from the release run of 1.4.1].
+
+Releases 1.3 and 1.3.1 (version 0x11, runs 22 and 27) are built from commit
+18a74d2. Later commits build releases 1.4 and 1.4.1 only.
 
 ``make handoff`` builds the views of both revisions from one commit, each set
 in a folder of its own. Take every view of a revision from its own folder.
@@ -364,21 +367,22 @@ in a folder of its own. Take every view of a revision from its own folder.
 ========  ======================  =======  ====================================================
 Revision  Views                   Version  Start layout named in ``MANIFEST.txt``
 ========  ======================  =======  ====================================================
-1.3       ``build/handoff/``      0x10     The release layout itself (``6_final.def``)
-1.3.1     ``build/handoff_eco/``  0x11     ``build/eco/start.def``, a copy of the release layout
+1.4       ``build/handoff/``      0x10     The release layout itself (``6_final.def``)
+1.4.1     ``build/handoff_eco/``  0x12     ``build/eco/start.def``, a copy of the release layout
 ========  ======================  =======  ====================================================
 
 The head of each ``MANIFEST.txt`` names the revision, the version as read from
 the RTL that the revision was built from, the commit and the sha256 of the
-start layout. The start layout of 1.3.1 must have the hash of the release 1.3
-layout (``12cd074d...``), and ``make handoff`` stops where it differs or where
-a version cannot be read. Check the hash of every view
-against its manifest before you take it.
+start layout. The start layout of 1.4.1 must have the hash of the release 1.4
+layout, and ``make handoff`` stops where it differs, where a version cannot be
+read or where both revisions read the same version. Check the hash of every
+view against its manifest before you take it.
 
 ``build/handoff_eco/COMPARISON.txt`` lists what differs between the two sets.
 ``make handoff`` fails where the pins, the outline, the netlist's instances or
-any layer from V4 up differ. The views of the ECO layout compare with those of
-release 1.3 as follows (run 25):
+any layer from V4 up differ. The figures of 1.4.1 against 1.4 are
+[placeholder: from the release run of 1.4.1]. The same comparison of release
+1.3.1 with release 1.3 (run 25) shows what kind of difference to expect:
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +417,7 @@ release 1.3 as follows (run 25):
      - 56 of the 6,144 rows of ``integration_figures.tsv`` (a port at a
        corner) change, none by more than 1.3 ps
 
-A chip on release 1.3.1 keeps its floorplan and its routing over the block,
+A chip on release 1.4.1 keeps its floorplan and its routing over the block,
 because the abstract is the same. Replace the GDS, the netlists, the
 parasitics, the constraints and the timing models with those of
 ``build/handoff_eco/``, and time the chip again.
@@ -558,8 +562,8 @@ Figures from the views
 
 ``make handoff`` writes the abstract (LEF), a timing model of mode ``func`` at
 SS, FF and TT (Liberty), the netlists, the sign-off parasitics and constraints,
-and the clock report of release 1.3 into ``build/handoff/`` (see Revisions for
-release 1.3.1). Read with a generated top in the timer, with an ideal clock at
+and the clock report of the release into ``build/handoff/`` (see Revisions for
+the metal revision). Read with a generated top in the timer, with an ideal clock at
 ``clk``, zero input slew and the functional constraints' loads, the views of
 the release 1.3 layout give a die of 368.28 x 246.24 um with 2,051 pins and
 these figures (run 24):

@@ -550,9 +550,10 @@ The version field of ``ID`` names the layout revision:
 =======  ===========================  ========================================================
 Version  ``ID`` at 4 slices           Revisions
 =======  ===========================  ========================================================
-0x10     ``0x0000_0000_0104_1550``    Releases 1.0, 1.1, 1.1.1, 1.2 and 1.3
-0x11     ``0x0000_0000_0114_1550``    Release 1.3.1, the metal revision of release 1.3 that
-                                      the version ECO builds (run 22)
+0x10     ``0x0000_0000_0104_1550``    Releases 1.0, 1.1, 1.1.1, 1.2, 1.3 and 1.4
+0x11     ``0x0000_0000_0114_1550``    Release 1.3.1, the metal revision of release 1.3,
+                                      built from commit 18a74d2 (run 22)
+0x12     ``0x0000_0000_0124_1550``    Release 1.4.1, the metal revision of release 1.4
 =======  ===========================  ========================================================
 
 Counters are 32 bits wide and wrap. A register write to a read-only address
