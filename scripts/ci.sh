@@ -95,6 +95,11 @@ start_lane() {
   lanes[$!]=$name
 }
 
+# Make the version ECO's patched copy before the lanes start, because the
+# bench and layout lanes both read it and would otherwise both remake it
+echo "version ECO sources ($(date +%T)), log in $logs/eco_source.log"
+make eco-source > "$logs/eco_source.log" 2>&1 || echo "-- version ECO sources failed, so both ECO steps will fail"
+
 start_lane bench
 start_lane mutants
 start_lane layout
