@@ -14,10 +14,24 @@ set ::clock_driver_sizes {
   ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5
 }
 
-# Find the drivers of clock nets with a load pin over the aim
-proc slow_clock_drivers {aim} {
+# A leaf net clocks registers or macros directly
+proc is_leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} { return 1 }
+  }
+  return 0
+}
+
+# Find the drivers of clock nets with a load pin over the aim. With the
+# scope leaf, drivers of upper nets are left as they are and listed in
+# ::clock_unsized with their worst slew, so that the halves of the tree keep
+# the sizes that the tree builder balanced them with.
+proc slow_clock_drivers {aim {scope all}} {
   set block [ord::get_db_block]
   set slow {}
+  set ::clock_unsized {}
   set pending [list [[$block findBTerm clk] getNet]]
   while {[llength $pending]} {
     set net [lindex $pending end]
@@ -44,6 +58,8 @@ proc slow_clock_drivers {aim} {
     if {$worst > $aim} {
       if {$driver eq ""} {
         puts "Clock net [$net getName] reaches [format %.1f $worst] ps from the clock port, which no sizing mends"
+      } elseif {$scope eq "leaf" && ![is_leaf_net $net]} {
+        lappend ::clock_unsized [list $driver $worst]
       } else {
         lappend slow [list $driver $worst]
       }
@@ -52,22 +68,67 @@ proc slow_clock_drivers {aim} {
   return $slow
 }
 
+# List the upper drivers left unsized, with the worst slew on their nets
+proc report_unsized_drivers {limit} {
+  foreach entry $::clock_unsized {
+    lassign $entry inst worst
+    set state [expr {$worst > $limit ? "over the limit" : "under the limit"}]
+    puts "Upper clock driver [$inst getName] ([[$inst getMaster] getName]) left unsized at [format %.1f $worst] ps, $state of $limit ps"
+  }
+}
+
+# Buffers beside a driver on its input net that drive no leaf net
+proc upper_siblings {inst} {
+  set siblings {}
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} { return {} }
+  foreach iterm [$input getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || ![$iterm isInputSignal]} continue
+    if {![string match BUF* [[$other getMaster] getName]]} continue
+    set output [[$other findITerm Y] getNet]
+    if {$output ne "NULL" && ![is_leaf_net $output]} { lappend siblings $other }
+  }
+  return $siblings
+}
+
 # Step each slow driver up one size and return how many changed. A driver
 # that is already the largest gets a twin beside it, fed from its own input,
 # which takes the farther half of its loads, so that the loads keep the same
 # depth in the tree. A twin placed out among those loads left its own input
-# at 104 ps (run 23).
+# at 104 ps (run 23). With siblings set, an upper driver grows together with
+# the upper buffers beside it on its input net.
 set ::clock_twins 0
-proc grow_clock_drivers {slow} {
+proc grow_clock_drivers {slow {siblings 0}} {
   set block [ord::get_db_block]
   set grown 0
+  set done {}
   foreach entry $slow {
     lassign $entry inst worst
+    if {[lsearch -exact $done $inst] >= 0} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} $master -> size flavour]} continue
     if {[dict exists $::clock_driver_sizes $size]} {
-      $inst swapMaster [[ord::get_db] findMaster "[dict get $::clock_driver_sizes $size]_ASAP7_75t_$flavour"]
+      set next "[dict get $::clock_driver_sizes $size]_ASAP7_75t_$flavour"
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      lappend done $inst
+      puts "Sized [$inst getName] from $master to $next ([format %.1f $worst] ps)"
       incr grown
+      set output [[$inst findITerm Y] getNet]
+      if {!$siblings || $output eq "NULL" || [is_leaf_net $output]} continue
+
+      # Grow the upper buffers beside it by a step each
+      foreach other [upper_siblings $inst] {
+        if {[lsearch -exact $done $other] >= 0} continue
+        set other_master [[$other getMaster] getName]
+        if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} $other_master -> other_size other_flavour]} continue
+        if {![dict exists $::clock_driver_sizes $other_size]} continue
+        set other_next "[dict get $::clock_driver_sizes $other_size]_ASAP7_75t_$other_flavour"
+        $other swapMaster [[ord::get_db] findMaster $other_next]
+        lappend done $other
+        puts "Sized [$other getName] from $other_master to $other_next beside [$inst getName]"
+        incr grown
+      }
       continue
     }
     if {![string match BUF* $size]} {

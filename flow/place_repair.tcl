@@ -46,6 +46,9 @@ if {[llength $unbuffered]} {
 }
 
 # Repair setup once the placed wires are known, so that the placed database is
-# timed as it will be built. Hold waits for the clock tree.
+# timed as it will be built. The repair also buffers the ends that miss hold
+# on the ideal clock, even when asked for setup alone (28 hold buffers at the
+# SRAM data pins in run 23), and no margin is kept there. The rest of hold
+# repair waits for the clock tree.
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -6,14 +6,16 @@ unset_clock_uncertainty -hold $::macro_clock_sinks
 # Size the drivers of clock nets that the global routes read over the limit
 # itself. These estimates read the upper clock nets slower than they route,
 # and a lower aim here resized 28 drivers after the repairs and cost 20 ps of
-# setup (run 23), so the repairs run again after any change.
+# setup (run 23), so the repairs run again after any change. An upper driver
+# grows with the upper buffers beside it, so that the halves of the tree
+# stay balanced.
 source $::env(FLOW_SCRIPTS)/clock_drivers.tcl
 set changed 0
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing
   set slow [slow_clock_drivers $::clock_slew_limit]
   global_route -start_incremental
-  set grown [grow_clock_drivers $slow]
+  set grown [grow_clock_drivers $slow 1]
   detailed_placement
   global_route -end_incremental
   puts "Clock drivers over the $::clock_slew_limit ps limit at global route: [llength $slow], $grown resized"
