@@ -375,16 +375,20 @@ foreach from [array names readers] {
 
 # Rewire: free each spare input from its tie net and connect the logic
 set touched {}
+set lost [dict create]
+set gained [dict create]
 proc attach {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend ::touched $old
+    dict set ::lost [$old getName] 1
     $old setDoNotTouch 0
     $iterm disconnect
   }
   $iterm connect $net
   lappend ::touched $net
+  dict lappend ::gained [$net getName] $iterm
 }
 foreach {name kind group pins} $gates {
   set inst $spare($name)
@@ -401,14 +405,50 @@ attach $target D $chosen($new_data)
 foreach {name kind group pins} $gates { $spare($name) setDoNotTouch 1 }
 
 # Strip the wires of every net whose pins changed. Kept wires were moved by
-# the router all the same, and on layers above the patch's.
+# the router all the same, and on layers above the patch's. A net that only
+# gains pins and is wired above the patch's layers keeps its wires instead,
+# and gets a branch from its pin nearest to the new ones: on the release 1.4
+# layout the hold enable runs on M5, and no net of its logic lies lower.
 set eco_nets [lsort -unique $touched]
 set handle [open $::env(ECO_NETS) w]
 foreach net $eco_nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set name [$net getName]
   set pins [llength [$net getITerms]]
-  puts $handle [format "%s %d" [$net getName] $pins]
-  puts [format "Net %-40s %d pins" [$net getName] $pins]
+  if {[$net getWire] ne "NULL" && ![dict exists $lost $name] && [dict exists $gained $name] &&
+      [top_wire_level $net] > $top_level} {
+    set new_pins [dict get $gained $name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $new_pins {
+      lassign [centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $new_pins]}]
+    set y [expr {$sum_y / [llength $new_pins]}]
+    set branch NULL
+    set best 0
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $new_pins $iterm] >= 0 || ![$iterm isInputSignal]} continue
+      lassign [centre [$iterm getInst]] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$branch eq "NULL" || $distance < $best} {
+        set branch $iterm
+        set best $distance
+      }
+    }
+    if {$branch eq "NULL"} { utl::error FLW 62 "no pin of $name to branch from" }
+    set ends {}
+    foreach iterm [concat [list $branch] $new_pins] {
+      lappend ends "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+    }
+    puts $handle [format "%s %d branch %s" $name $pins [join $ends " "]]
+    puts [format "Net %-40s %d pins, kept wires, branch from %s" $name $pins [lindex $ends 0]]
+    continue
+  }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  puts $handle [format "%s %d" $name $pins]
+  puts [format "Net %-40s %d pins" $name $pins]
 }
 close $handle
 puts "Patch: [llength $eco_nets] nets change their pins"

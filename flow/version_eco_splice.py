@@ -81,6 +81,36 @@ def shapes(entry):
     return found
 
 
+def add_wires(entry, branch):
+    """An entry with the ROUTED wiring of another entry added as NEW statements"""
+    wiring = []
+    inside = False
+    for line in branch:
+        text = line.rstrip("\n")
+        if "+ ROUTED" in text:
+            inside = True
+            text = text.replace("+ ROUTED", "NEW", 1)
+        elif inside and re.match(r"\s*\+", text):
+            inside = False
+        if inside:
+            done = text.rstrip().endswith(";")
+            text = text.rstrip().rstrip(";").rstrip()
+            if text.strip():
+                wiring.append(text + "\n")
+            if done:
+                inside = False
+    if not wiring:
+        raise SystemExit("splice: a branch has no wiring")
+    if not any("+ ROUTED" in line for line in entry):
+        raise SystemExit("splice: a branch net has no wires of its own")
+    last = entry[-1].rstrip()
+    if not last.endswith(";"):
+        raise SystemExit(f"splice: unread end of entry: {last}")
+    head = last[:-1].rstrip()
+    body = entry[:-1] + ([head + "\n"] if head.strip() else [])
+    return body + wiring + [" ;\n"]
+
+
 def layers_of(shape, vias):
     if shape[0] == "via":
         return vias.get(shape[1], {shape[1]})
@@ -108,20 +138,36 @@ def main():
     parser.add_argument("--report", help="file for the table of layers by net")
     args = parser.parse_args()
 
+    eco_nets = []
+    branches = {}
     with open(args.nets) as handle:
-        eco_nets = [line.split()[0] for line in handle if line.strip()]
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            eco_nets.append(words[0])
+            if len(words) > 2 and words[2] == "branch":
+                branches[words[0]] = sorted(tuple(end.rsplit("/", 1)) for end in words[3:])
     _, _, _, start = net_entries(args.start)
     lines, begin, end, patched = net_entries(args.patched)
     _, _, _, routed = net_entries(args.routed)
 
-    # Take each patch net's wiring from the routing session
+    # Take each patch net's wiring from the routing session, and add a
+    # branch net's new wires to those that it kept
     for name in eco_nets:
         if name not in patched or name not in routed:
             raise SystemExit(f"splice: net {name} is missing from a DEF")
-        if pins(patched[name]) != pins(routed[name]):
-            raise SystemExit(f"splice: net {name} has other pins in the routing session")
         if not any("ROUTED" in line for line in routed[name]):
             raise SystemExit(f"splice: net {name} was not routed")
+        if name in branches:
+            if [(inst.replace("\\", ""), pin) for inst, pin in pins(routed[name])] != branches[name]:
+                raise SystemExit(f"splice: branch of {name} has other pins in the routing session")
+            if start.get(name) is None or shapes(start[name]) != shapes(patched[name]):
+                raise SystemExit(f"splice: net {name} lost wires before its branch was routed")
+            patched[name] = add_wires(patched[name], routed[name])
+            continue
+        if pins(patched[name]) != pins(routed[name]):
+            raise SystemExit(f"splice: net {name} has other pins in the routing session")
         patched[name] = routed[name]
 
     with open(args.output, "w") as handle:

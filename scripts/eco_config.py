@@ -40,9 +40,10 @@ reason = "metal-only ECO of the ID register's version field (revision 1.4.1) on 
 """
 
 # The net count is the patch plan's, as counted on the release 1.3 layout
-# (run 22): the two spare modules' tie nets, the seven existing nets that
-# gain a spare input or lose the register's data pin, and the five new nets
-# of the spares.
+# (run 22) and again on the release 1.4 layout (run 28): the two spare
+# modules' tie nets, the seven existing nets that gain a spare input or lose
+# the register's data pin, and the five new nets of the spares. On the 1.4
+# layout the hold enable keeps its wires and gains a branch.
 GOALS = """\
 [[goal]]
 figure = "cells_added"
