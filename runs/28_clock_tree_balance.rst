@@ -165,8 +165,9 @@ short between its held wires and a pin that the session had taken off it, or
 a minimum area on one of its held pieces of M1. They belong to the session
 alone: in the spliced layout those pins are on the net again, and the wires
 are the release layout's. The routing session itself ended with 0
-violations. Sign-off's DRC and routing checks of the ECO configuration judge
-the spliced layout (run 29).
+violations. Sign-off's ``frozen`` check of the ECO configuration passed 19 of
+19 items on the spliced layout (``--only frozen``), and its DRC and routing
+checks judge it in run 29.
 
 The ECO netlist is equivalent to the patched RTL (eqcheck, ``Verdict:
 EQUIVALENT (exit 0)``). ``make version-eco-case`` on the new layout refuses
