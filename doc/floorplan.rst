@@ -266,29 +266,32 @@ of its 100 worst hold endpoints (run 19, not measured again on the release
 1.3 layout). The repair margins that follow from the gap left are derived in
 the specification (Specification, section Repair margins).
 
-Run 23, the layout of the current flow and of release 1.3, gave these
+Run 28, the layout of the current flow and of release 1.4, gave these
 figures (slack with the 5% derates, setup at SS, hold at FF where both corners
-are loaded, from the stage logs and the finish report):
+are loaded, from the stage logs and reports):
 
 ==========================  ==========  ========  ==========  =====================================
 Stage                       Setup (ps)  TNS (ps)  Hold (ps)   Notes
 ==========================  ==========  ========  ==========  =====================================
 Placement, after repair     +23.4       0         -9.3        ideal clock, 28 hold buffers
-Clock tree, after repair    +41.3       0         +10.0       19 drivers sized, 3 twins, 4,127 hold
-                                                              buffers
-Global route, after repair  +11.6       0         +9.6        7 drivers sized, 2,131 and then 144
+Clock tree, after repair    +41.7       0         +10.0       no leaf driver over its aim, 10 upper
+                                                              drivers left at the builder's sizes,
+                                                              1 gate lifted, 3,584 hold buffers
+Global route, after repair  +25.2       0         +5.5        16 drivers sized with their
+                                                              siblings, 1 twin, 2,286 and then 144
                                                               more hold buffers
-Finish (extracted)          +35.1       0         +6.0        no slew or load misses
+Finish (extracted)          +52.6       0         +7.2        no slew or load misses
 ==========================  ==========  ========  ==========  =====================================
 
-The hold at the finish is that of an input, ``rx_tdata[150]``, and the worst
-between registers is +9.6 ps. Global routing left an overflow of 512 tracks
-over the adjusted capacity (453 on M6), 276 after the repairs and 209 after
-the clock drivers were sized and the repairs ran again, against 461 and 387
-in run 19. The south row keeps 372 of the 512, most of them along the south
-edge at x = 225 to 325 um beside the write issuer's data registers and the
-clock nets of its gates, and the north row 93. The detailed router closed with
-no violations.
+The setup repair after placement also buffers the ends that miss hold on the
+ideal clock, at the SRAM data pins. The hold at the finish is that of an
+input, ``rx_tdata[494]``. Global routing left an overflow of 558 tracks over
+the adjusted capacity (491 on M6), 285 after the repairs and 279 after the
+clock drivers were sized and the repairs ran again, against 512, 276 and 209
+in run 23. Most of it lies in the south row, along the south edge at
+x = 150 to 300 um and over the easternmost south macro, and the rest at the
+top of the north row and beside the middle row's macros
+(``doc/congestion.png``). The detailed router closed with no violations.
 
 The ``eco`` target takes the finished layout, times it on extracted wires at
 both corners and, where setup, hold, slew or capacitance fails, repairs it,
