@@ -354,9 +354,11 @@ release 1.4.1, raises the version to 0x12 with five spares beside the
 configuration unit, which set bit 21 of the ``ID`` word, and changes only the
 patch's nets, on M1 to M4 and V1 to V3. Every cell, V4 and every mask above
 stay those of release 1.4 (Interface, section Registers). The ECO's database,
-netlist and GDS come from ``make version-eco`` on the release layout. The
-spare modules and the number of nets of release 1.4.1 are
-[placeholder: from the release run of 1.4.1].
+netlist and GDS come from ``make version-eco`` on the release layout. On the
+release 1.4 layout the patch takes its five spares from the modules
+``spare_config_m4`` and ``spare_slice1_m4`` and changes 14 nets (run 28).
+The hold enable that it reads, ``u_config._3189_``, runs on M5 there, so it
+keeps its wires and gains a branch on M1 to M3 to the new gate.
 
 Releases 1.3 and 1.3.1 (version 0x11, runs 22 and 27) are built from commit
 18a74d2. Later commits build releases 1.4 and 1.4.1 only.
@@ -380,9 +382,10 @@ view against its manifest before you take it.
 
 ``build/handoff_eco/COMPARISON.txt`` lists what differs between the two sets.
 ``make handoff`` fails where the pins, the outline, the netlist's instances or
-any layer from V4 up differ. The figures of 1.4.1 against 1.4 are
-[placeholder: from the release run of 1.4.1]. The same comparison of release
-1.3.1 with release 1.3 (run 25) shows what kind of difference to expect:
+any layer from V4 up differ. The figures of 1.4.1 against 1.4 come from the
+release run of 1.4.1, which has not been made yet. The same comparison of
+release 1.3.1 with release 1.3 (run 25) shows what kind of difference to
+expect:
 
 .. list-table::
    :header-rows: 1
