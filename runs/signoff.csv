@@ -26,16 +26,16 @@ isopod_rss_eco,bench_frames_per_kcycle,799
 isopod_rss_eco,bench_frames_per_kcycle_slow_b,83
 isopod_rss_eco,bench_workload_end_ns,21846
 isopod_rss_eco,bench_workload_start_ns,16969
-isopod_rss_eco,cell_area_um2,18848.1
+isopod_rss_eco,cell_area_um2,18825.8
 isopod_rss_eco,core_area_um2,89362.6
 isopod_rss_eco,die_area_um2,90685.3
 isopod_rss_eco,excepted_endpoints,6
 isopod_rss_eco,exceptions,6
-isopod_rss_eco,hold_slack_ns,0.009302
+isopod_rss_eco,hold_slack_ns,0.00816
 isopod_rss_eco,max_delays_ns,0.952
 isopod_rss_eco,period_ns,0.952
-isopod_rss_eco,power_mw,227.222
-isopod_rss_eco,setup_slack_ns,0.042891
-isopod_rss_eco,synth_cells,104601
+isopod_rss_eco,power_mw,227.069
+isopod_rss_eco,setup_slack_ns,0.062657
+isopod_rss_eco,synth_cells,104521
 isopod_rss_eco,timed_endpoints,103736
-isopod_rss_eco,wire_length_um,1.51922e+06
+isopod_rss_eco,wire_length_um,1.52054e+06
