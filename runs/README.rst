@@ -269,6 +269,26 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 512
      - 0
      - 127,201 / 18,848 um2 placed (both)
+   * - 28 balanced clock tree
+     - dd5b631
+     - Layout of release 1.4 kept from six attempts; version ECO of revision
+       1.4.1 on it with a branch on the hold enable
+     - +62.7 (sign-off slack check)
+     - 0
+     - +7.9 (FF, an input)
+     - 558
+     - 0
+     - 126,848 / 18,826 um2 placed
+   * - 29 record of the 1.4 layout
+     - 7be2732
+     - Record rows of both configurations renewed; estimates against
+       sign-off measured again
+     - +62.7 (both)
+     - 0
+     - +7.9 (FF), +8.2 (FF, ECO)
+     - 558
+     - 0
+     - 126,848 / 18,826 um2 placed (both)
 
 Releases
 --------
@@ -411,7 +431,12 @@ Between release 1.1 and release 1.2 these were fixed:
 Open items
 ----------
 
-These items are open at release 1.3. Release 1.3 adds the four goals that it
+These items are open at release 1.3, and the layout of release 1.4 (run 28)
+adds six goals that it misses after six attempts: insertion at SS and FF,
+skew at SS, hold at FF, SLVT and overflow (run 28, section Goals missed). Run
+29 measured the estimates again: the latest sink reads 20.8 ps late at
+global route, from the capacitance given to the upper clock nets, and the
+SRAM-pin hold 6.4 ps high. Release 1.3 adds the four goals that it
 missed against release 1.2 (run 24, section Goals missed). Of the version
 ECO's open points (run 22, section What is open), run 25 closed the record,
 the hand-off views of its revision, the patched unit bench and the refusal of
@@ -493,4 +518,5 @@ a6ccf54  4 jobs, 4 threads              17.9     10 passed, 0 failed  Three lane
 9b154ed  4 jobs, beside ECO sign-off    16.5     10 passed, 0 failed  The flow of release 1.3
 498af32  4 jobs, beside ECO record run  17.7     12 passed, 0 failed  ECO unit bench and hold case (run 25)
 6d75e51  8 jobs, 8 threads              11.7     12 passed, 0 failed  Release 1.3.1 and its write-up (run 27)
+dd5b631  4 jobs, beside a record run    16.5     12 passed, 0 failed  The flow and version ECO of run 28
 =======  =============================  =======  ===================  ==========================================
