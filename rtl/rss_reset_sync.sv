@@ -10,8 +10,8 @@ module rss_reset_sync (
   logic second_qn;
 
   // Set the first stage and clear the second at once when rst_n falls.
-  // The kit's flop has only QN, so the first stage is set and the second
-  // cleared, and both QN outputs read 1 while reset is asserted.
+  // The kit's flop has only QN, so while reset is asserted the first
+  // stage's QN reads 0 and the second's reads 1, which asserts reset.
   DFFASRHQNx1_ASAP7_75t_R u_first (
     .CLK   (clk),
     .D     (1'b0),
