@@ -8,11 +8,9 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # Clock transition limit (Specification, section Clock transition limit)
 set_max_transition 60 -clock_path [all_clocks]
 
-# Hold the scan flops' enables and the test mode on, so that only the shift
-# paths and the reset bypass are timed. The constant goes on the flops' SE
-# pins rather than the scan_en port, because a constant 1 on a clock gate's SE
-# makes the timer drop the gate's clock arc and leave its flops unclocked.
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+# Hold the test mode on, so that the reset bypass is timed. scan_en stays
+# free, so that its network into every scan flop's SE pin and every clock
+# gate is timed here, beside the shift and capture paths.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port groups
