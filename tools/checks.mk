@@ -256,7 +256,7 @@ check-cases: check-netlist cell-models
 	echo "cases: clock slew with the limit lowered and given twice"; \
 	if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) clock-slew-cases CLOCK_SLEW_CASES=$(CASES_BUILD)/slew; \
 	then refused=$$((refused + 1)); else echo "cases: the clock slew check passed a bad input"; fi; \
-	echo "cases: handoff abstract check, integration reading and comparison of revisions"; \
+	echo "cases: handoff abstract check, integration reading and comparison of abstracts"; \
 	if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/handoff.mk handoff-cases HANDOFF_CASES=$(CASES_BUILD)/handoff; \
 	then refused=$$((refused + 1)); else echo "cases: a handoff check passed a bad input"; fi; \
 	for case in staging_banks_unpaired moved_pin spares_issuer_moved; do \
@@ -266,8 +266,5 @@ check-cases: check-netlist cell-models
 	  if python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/config.mk $(CASES_BUILD)/$$case.def; \
 	  then echo "cases: floorplan check passed $$case"; else refused=$$((refused + 1)); fi; \
 	done; \
-	echo "cases: version ECO search with the data mux's hold enable swapped"; \
-	if $(MAKE) --no-print-directory -C $(PROJECT_ROOT) version-eco-case; \
-	then refused=$$((refused + 1)); else echo "cases: the version ECO search passed a bad input"; fi; \
-	echo "cases: $$refused of 12 bad inputs refused"; \
-	[ $$refused -eq 12 ]
+	echo "cases: $$refused of 11 bad inputs refused"; \
+	[ $$refused -eq 11 ]

@@ -15,7 +15,7 @@ HANDOFF_MODES    ?= func shift
 HANDOFF_THREADS  ?= 4
 HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_TOP      := isopod_rss
-HANDOFF_RELEASE  ?= 1.4
+HANDOFF_RELEASE  ?= 1.5
 HANDOFF_REVISION ?= $(HANDOFF_RELEASE)
 # The configuration whose layout this revision was patched from, if any
 HANDOFF_BASE_CONFIG ?=
@@ -34,12 +34,10 @@ HANDOFF_LOOKUP    = python3 $(PROJECT_ROOT)/scripts/signoff_config.py $(HANDOFF_
 .PHONY: handoff handoff-release handoff-eco handoff-compare handoff-layout handoff-parasitics handoff-models handoff-clock \
 	handoff-integration handoff-manifest handoff-cases
 
-# Build the views of the release and of its metal revision side by side, each
-# in a make of its own, then compare them. The two take a job each, so -j 2
-# is given here to run them at once under a plain make handoff.
+# Build the release's views. The metal revision's targets below serve the
+# version ECO of release 1.4, which is no longer built.
 handoff:
-	@+$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) -j 2 handoff-release handoff-eco
-	@+$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-compare
+	@+$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-release
 
 handoff-release:
 	@start=$$(date +%s); \
@@ -179,9 +177,7 @@ handoff-manifest: handoff-layout handoff-parasitics handoff-models handoff-clock
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 
 # Run the abstract check, the integration reading and the comparison of two
-# revisions on bad inputs from tests/cases, each of which they must refuse.
-# The GDS case reads the flow's GDS of the release and of its metal revision,
-# and the unedited pair must pass before the edited one counts.
+# abstracts on bad inputs from tests/cases, each of which they must refuse.
 HANDOFF_CASES    ?= $(PROJECT_ROOT)/build/checks/cases/handoff
 handoff-cases:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/good/work $(HANDOFF_CASES)/good/lef $(HANDOFF_CASES)/good/netlist
@@ -226,30 +222,5 @@ handoff-cases:
 	then echo "cases: the comparison passed a moved pin"; \
 	elif grep -q "FAULT pin rx_tvalid moved" $(HANDOFF_CASES)/moved/COMPARISON.txt; then refused=$$((refused + 1)); \
 	else echo "cases: the comparison failed the moved pin for another reason"; fi; \
-	release_gds=$(PROJECT_ROOT)/$$($(HANDOFF_LOOKUP) file gds) \
-	  && revision_gds=$(PROJECT_ROOT)/$$(python3 $(PROJECT_ROOT)/scripts/signoff_config.py $(HANDOFF_ECO_CONFIG) file gds) \
-	  || exit 1; \
-	for gds in $$release_gds $$revision_gds; do test -s $$gds || { echo "cases: no GDS $$gds"; exit 1; }; done; \
-	mkdir -p $(HANDOFF_CASES)/release/gds $(HANDOFF_CASES)/revision/gds $(HANDOFF_CASES)/held/gds; \
-	ln -sfn $$release_gds $(HANDOFF_CASES)/release/gds/$(HANDOFF_TOP).gds; \
-	ln -sfn $$revision_gds $(HANDOFF_CASES)/revision/gds/$(HANDOFF_TOP).gds; \
-	python3 $(PROJECT_ROOT)/tests/cases/gds_m5_shape_moved.py $$revision_gds $(HANDOFF_CASES)/held/gds/$(HANDOFF_TOP).gds \
-	  || exit 1; \
-	if cmp -s $$revision_gds $(HANDOFF_CASES)/held/gds/$(HANDOFF_TOP).gds; then echo "cases: gds_m5_shape_moved did not apply"; exit 1; fi; \
-	echo "cases: comparison of the unedited GDS pair"; \
-	if FLOW_HOME=$(FLOW_HOME) python3 $(PROJECT_ROOT)/scripts/compare_handoff.py $(HANDOFF_CASES)/release \
-	  $(HANDOFF_CASES)/revision --only gds --config $(HANDOFF_ECO_CONFIG) --out $(HANDOFF_CASES)/revision/COMPARISON.txt \
-	  | grep -E "FAULT|FAIL|PASS|held layers"; [ $${PIPESTATUS[0]} -ne 0 ]; \
-	then echo "cases: FAIL the comparison refused the unedited revision"; exit 1; fi; \
-	echo "cases: comparison of the GDS with an M5 shape moved"; \
-	if FLOW_HOME=$(FLOW_HOME) python3 $(PROJECT_ROOT)/scripts/compare_handoff.py $(HANDOFF_CASES)/release \
-	  $(HANDOFF_CASES)/held --only gds --config $(HANDOFF_ECO_CONFIG) --out $(HANDOFF_CASES)/held/COMPARISON.txt \
-	  | grep -E "FAULT|FAIL|PASS|held layers"; [ $${PIPESTATUS[0]} -eq 0 ]; \
-	then echo "cases: the comparison passed a moved M5 shape"; \
-	elif [ "$$(grep -c FAULT $(HANDOFF_CASES)/held/COMPARISON.txt)" = 1 ] \
-	  && grep -q "FAULT held layer M5 " $(HANDOFF_CASES)/held/COMPARISON.txt; then \
-	  echo "cases: gds_m5_shape_moved refused, $$(grep -o 'held layer M5 .*' $(HANDOFF_CASES)/held/COMPARISON.txt)"; \
-	  refused=$$((refused + 1)); \
-	else echo "cases: the comparison failed the moved M5 shape for another reason"; fi; \
-	echo "cases: $$refused of 7 bad handoff inputs refused"; \
-	[ $$refused -eq 7 ]
+	echo "cases: $$refused of 6 bad handoff inputs refused"; \
+	[ $$refused -eq 6 ]
