@@ -14,10 +14,6 @@ include tools/flow.mk
 include tools/handoff.mk
 -include model/model.mk
 
-# Version ECO of the release layout: patched sources, its synthesis and its layout
-include eco/eco.mk
-include tools/eco.mk
-
 # Run the checks that every landing runs
 ci:
 	scripts/ci.sh
@@ -33,14 +29,11 @@ mutants:
 early: early-def
 	signoff run $(CONFIG) --early build/flow/results/early.def --out build/signoff/early -j $(JOBS)
 
-# Rebuild everything, the version ECO included, and run the whole sign-off
-# and the project's own checks on the release layout and on the ECO's
-signoff: final eco-config-check eco-synth version-eco
+# Rebuild everything and run the whole sign-off and the project's own checks
+signoff: final
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) || status=1; \
 	scripts/signoff_extra.sh || status=1; \
-	signoff run $(ECO_CONFIG) -j $(JOBS) || status=1; \
-	scripts/signoff_extra.sh $(ECO_CONFIG) || status=1; \
 	exit $$status
 
 clean:

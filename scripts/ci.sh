@@ -47,7 +47,6 @@ verdict() {
 bench_lane() {
   step "lock, design and bench" verdict build/signoff/ci_bench --only lock,design,bench
   step "reference model" python3 -m pytest -q model
-  step "version ECO unit bench" make eco-unit-test
 }
 
 mutants_lane() {
@@ -70,7 +69,6 @@ layout_lane() {
   if step "clock tree, routing and finish" make final; then
     step "flow results against pending" scripts/check_flow.py
     step "equivalence" make equivalence
-    step "version ECO hold check on a bad layout" make version-eco-case
   fi
 
   if wait "$early"; then
@@ -94,11 +92,6 @@ start_lane() {
   ) > "$logs/$name.log" 2>&1 &
   lanes[$!]=$name
 }
-
-# Make the version ECO's patched copy before the lanes start, because the
-# bench and layout lanes both read it and would otherwise both remake it
-echo "version ECO sources ($(date +%T)), log in $logs/eco_source.log"
-make eco-source > "$logs/eco_source.log" 2>&1 || echo "-- version ECO sources failed, so both ECO steps will fail"
 
 start_lane bench
 start_lane mutants
