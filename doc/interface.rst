@@ -490,7 +490,7 @@ Registers
    * - 0x0000
      - ``ID``
      - read
-     - ``0x0000_0000_0104_1550`` at 4 slices
+     - ``0x0000_0000_0134_1550`` at 4 slices
      - Bits 15:0 0x1550, bits 19:16 ``SLICES``, bits 27:20 version (see
        below)
    * - 0x0001
@@ -553,7 +553,10 @@ Version  ``ID`` at 4 slices           Revisions
 0x10     ``0x0000_0000_0104_1550``    Releases 1.0, 1.1, 1.1.1, 1.2, 1.3 and 1.4
 0x11     ``0x0000_0000_0114_1550``    Release 1.3.1, the metal revision of release 1.3,
                                       built from commit 18a74d2 (run 22)
-0x12     ``0x0000_0000_0124_1550``    Release 1.4.1, the metal revision of release 1.4
+0x12     ``0x0000_0000_0124_1550``    Release 1.4.1, the metal revision of release 1.4,
+                                      built from commit 4fe0f62 (run 28)
+0x13     ``0x0000_0000_0134_1550``    Release 1.5, a new layout with the repairs of the ring
+                                      slices and the write issuer
 =======  ===========================  ========================================================
 
 Counters are 32 bits wide and wrap. A register write to a read-only address
