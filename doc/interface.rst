@@ -286,11 +286,18 @@ holds completions that are not written back is written back between ``T`` and
 completes first. A ``TIMEOUT`` of 0 turns the timeout off. The reset value is
 4,096.
 
+A ``TIMEOUT`` write applies at once. A line that waits is written back within
+``2T + 200`` cycles of the write with the new ``T``, and not before the smaller
+of the two periods after its first completion. With 0 it waits for slot 3.
+
 Events
 ------
 
 One event leaves on ``evt_`` for each writeback, after its write response, and
-one for each error. Events leave in the order in which they occur.
+one for each error. Writeback and write error events leave in the order of
+their write responses, a response's kind 2 event before its writeback event,
+and each slice's read error events in the order of its reads. Between these,
+the order is free.
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +433,8 @@ A register read that succeeds adds a second beat with the register's 64 bits.
 A request with an unknown opcode, too few or too many beats, or a ring size or
 buffer size outside its range gets status 1 and changes nothing; the block
 consumes its beats up to ``cfg_tlast``. An index out of range gets status 2.
+Request bits that a table gives as 0 or does not name are ignored, and
+register bits that no table names read as 0.
 
 Rings
 -----
@@ -462,9 +471,10 @@ nothing. A configuration write is therefore refused while the ring is enabled.
 The host posts descriptors by writing the ring's tail count with a doorbell.
 Pointers are 16-bit counts of descriptors that wrap at 65,536, and the
 descriptor of count ``c`` is ``c mod size``. Enable sets every pointer to 0. The
-host must keep ``tail - head`` within the ring size; a doorbell beyond that
-gives undefined ring contents, but no write outside the ring's buffers and
-lines.
+host posts a descriptor into a slot only after the slot's completion has been
+written back, so it keeps ``tail - writeback`` within the ring size. A doorbell
+never moves the tail back. Beyond that, the ring's contents and the block's
+writes are undefined: the block can take a completion for a buffer address.
 
 A disable takes the ring to Draining at once. Frames that started on the ring
 finish their writes and completions, the read in flight (if any) returns and is
@@ -502,7 +512,9 @@ Registers
      - ``FRAMES``
      - read
      - 0
-     - Frames received (first beats accepted), 32 bits, wrapping
+     - Frames received, each counted when its first beat enters the staging
+       buffer. While the block is full, up to two accepted first beats wait in
+       the receive registers. 32 bits, wrapping
    * - 0x0011
      - ``DROP_NO_RING``
      - read
@@ -560,7 +572,10 @@ Version  ``ID`` at 4 slices           Revisions
 =======  ===========================  ========================================================
 
 Counters are 32 bits wide and wrap. A register write to a read-only address
-gets status 2. Head is the next descriptor to use, fetch the next to read,
+gets status 2. A read returns the register as it stood at an edge between the
+request's acceptance and its response. An event counts once the block has
+handled it, which can be later than its cause at the ports (a dropped frame
+when its slice decides it). Head is the next descriptor to use, fetch the next to read,
 tail the host's, and writeback the next completion to write back.
 
 Requests that meet
@@ -602,7 +617,8 @@ complete at edge 3.
 Reset returns every ring to Disabled, clears the counters, sets ``TIMEOUT`` to
 4,096, marks the key and every table word unwritten, and empties every queue.
 Descriptor and completion contents, ring configuration and the staging buffer
-are left as they are, but are not used until written again.
+are left as they are, but are not used until written again. After reset,
+configure a ring before you enable it. The block does not check this.
 
 The block has one clock domain and one reset. Because the controller asserts
 ``rst_n`` together with the resets of the parser, the DMA engine and the

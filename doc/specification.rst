@@ -118,10 +118,10 @@ cycle) and read back on the next read cycle, so it waits in the issuer's read
 queue by E5. The spare cycle is for a register on the issuer's wires if
 placement asks for one.
 
-The front end (E0 to E6) never stalls. The receive interface admits a first
-beat only while the staging buffer has room for the beat and the block holds
-fewer than 32 frames, so every frame that enters the front end has room in the
-dispatch queues.
+The front end (E0 to E6) never stalls. The staging buffer takes a first beat
+only while it holds fewer than 32 frames that the write issuer has not
+finished taking, and the receive registers hold up to two more beats. Every
+frame that enters the front end therefore has room in the dispatch queues.
 
 Unit interfaces
 ---------------
