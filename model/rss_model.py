@@ -542,14 +542,14 @@ class RssModel:
             raise RuntimeError(f"write {write_number} answered twice")
         write.answered = True
         ring = self.rings[write.ring]
-        if write.kind == "writeback":
-            self.events.append(event_value(ring.number, write.count, WRITEBACK_EVENT))
         if error:
             self._count(WRITE_ERRORS)
             ring.write_error = True
             if ring.state == ENABLED:
                 ring.state = STOPPED
             self.events.append(event_value(ring.number, 0, WRITE_ERROR_EVENT))
+        if write.kind == "writeback":
+            self.events.append(event_value(ring.number, write.count, WRITEBACK_EVENT))
         self._progress()
 
     def accept_event(self):

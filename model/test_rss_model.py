@@ -491,6 +491,21 @@ def test_write_error_marks_later_writebacks():
     assert model.counters[m.WRITE_ERRORS] == 1
 
 
+def test_writeback_error_event_before_writeback_event():
+    model = m.RssModel()
+    ring = setup_ring(model)
+    post(model, 5, 4)
+    fill(model, 5, {c: 0x1000 * (c + 1) for c in range(4)})
+    outcomes = run_frames(model, 4)
+    for outcome in outcomes:
+        model.answer(outcome.writes[0].number)
+    writeback = model.writes[-1]
+    assert writeback.kind == "writeback"
+    model.answer(writeback.number, error=True)
+    assert model.events == [m.event_value(5, 0, m.WRITE_ERROR_EVENT), m.event_value(5, 4, m.WRITEBACK_EVENT)]
+    assert ring.state == m.STOPPED
+
+
 def test_enable_clears_the_pointers():
     model = m.RssModel()
     ring = setup_ring(model)
