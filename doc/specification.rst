@@ -160,7 +160,9 @@ Indirection to dispatch
 Dispatch to slices
   For each slice ``k``: ``frame_valid[k]``, ``frame_ready[k]``,
   ``frame_ring[k][6:0]``, ``frame_hash[k][31:0]``, ``frame_user[k][7:0]``. The input
-  register of each slice is the register of edge E6.
+  register of each slice is the register of edge E6. ``frame_entered[k]``
+  (pulse) is raised in the cycle after dispatch takes a frame for slice ``k``,
+  into its queue or straight into the input register.
 
 Dispatch to issuer
   ``order_valid``, ``order_ready``, ``order_slice[2:0]``, ``order_drop``: one
@@ -342,6 +344,13 @@ The slice takes a return into its own fill register in the cycle that
 cycle, and the two descriptor banks have their own addresses, so a return of
 up to two slots is stored in one cycle. A frame that waits for its descriptor
 is tried again in the cycle its descriptors are stored.
+
+The slice counts the frames that dispatch has taken for it and that have not
+started. An enable waits before its check until as many frames as that count
+held when the enable was accepted have started. Those frames start before the
+enable changes the ring, so a frame that arrived while the ring was not Enabled
+is dropped as disabled and never takes a descriptor of the enable. With no
+frame queued for the slice the enable waits no cycle.
 
 A disable moves the ring to Draining. Once ``head`` equals ``writeback`` plus
 the completed count (every started frame has completed) and no read is in

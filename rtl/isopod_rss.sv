@@ -102,6 +102,7 @@ module isopod_rss
   logic [SLICES-1:0][6:0]  frame_ring;
   logic [SLICES-1:0][31:0] frame_hash;
   logic [SLICES-1:0][7:0]  frame_user;
+  logic [SLICES-1:0]       frame_entered;
 
   // Dispatch to issuer
   logic                  order_valid;
@@ -278,6 +279,7 @@ module isopod_rss
     .frame_ring        (frame_ring),
     .frame_hash        (frame_hash),
     .frame_user        (frame_user),
+    .frame_entered     (frame_entered),
     .order_valid       (order_valid),
     .order_ready       (order_ready),
     .order_slice       (order_slice),
@@ -315,6 +317,7 @@ module isopod_rss
       .frame_ring         (frame_ring[k]),
       .frame_hash         (frame_hash[k]),
       .frame_user         (frame_user[k]),
+      .frame_entered      (frame_entered[k]),
       .result_valid       (result_valid[k]),
       .result_ready       (result_ready[k]),
       .result_drop        (result_drop[k]),

@@ -16,6 +16,7 @@ module rss_dispatch
   output logic [SLICES-1:0][6:0]        frame_ring,
   output logic [SLICES-1:0][31:0]       frame_hash,
   output logic [SLICES-1:0][7:0]        frame_user,
+  output logic [SLICES-1:0]             frame_entered,
 
   output logic                          order_valid,
   input  logic                          order_ready,
@@ -173,12 +174,17 @@ module rss_dispatch
     assign frame_user[k] = user;
   end
 
-  // Count frames to rings that do not exist
+  // Count frames to rings that do not exist, and tell each slice of every
+  // frame taken for it
   always_ff @(posedge clk) begin
     if (reset) begin
       count_drop_no_ring <= 1'b0;
+      frame_entered <= '0;
     end else begin
       count_drop_no_ring <= ring_valid & ~ring_exists;
+      for (int k = 0; k < SLICES; k++) begin
+        frame_entered[k] <= ring_valid & ring_exists & incoming.slice == SLICE_BITS'(k);
+      end
     end
   end
 

@@ -13,6 +13,7 @@ module rss_slice
   input  logic [6:0]   frame_ring,
   input  logic [31:0]  frame_hash,
   input  logic [7:0]   frame_user,
+  input  logic         frame_entered,
 
   output logic         result_valid,
   input  logic         result_ready,
@@ -394,6 +395,11 @@ module rss_slice
   logic        event_room;
   logic [3:0]  settle_count;
   logic        reply_pending;
+  logic [5:0]  queued;
+  logic [5:0]  queued_next;
+  logic [5:0]  ahead;
+  logic [5:0]  ahead_next;
+  logic        enable_held;
 
   // Register the write error and the tick
   always_ff @(posedge clk) begin
@@ -419,7 +425,7 @@ module rss_slice
   assign retry_start = hold & (retry | (stage_fill & fill_held_ring == frame_held_ring)) & gap == 2'd0 & ~skid_valid;
 
   assign fill_request = fill_held & fill_phase == FILL_IDLE & ~(fill_held_error & event_pending);
-  assign request_issue = ~request_staged
+  assign request_issue = ~request_staged & ~enable_held
                        & (request_phase == REQUEST_CHECK
                           | request_phase == REQUEST_CONFIG_BASE
                           | request_phase == REQUEST_CONFIG_PARAMETERS
@@ -1359,6 +1365,35 @@ module rss_slice
     pending_op <= request_op;
     pending_ring <= request_ring;
     pending_tail <= request_data0[15:0];
+  end
+
+  // Count the frames that dispatch holds for the slice
+  assign queued_next = queued + 6'(frame_entered) - 6'(frame_start);
+
+  // Hold an enable until every frame queued for the slice at its acceptance
+  // has started. A frame that arrived before the enable then finds the ring
+  // not Enabled and is dropped, rather than taking a descriptor of the new
+  // enable.
+  always_comb begin
+    if (request_phase == REQUEST_IDLE && request_valid && !reply_pending) begin
+      ahead_next = request_op == REQ_ENABLE ? queued_next : 6'd0;
+    end else if (frame_start && ahead != 6'd0) begin
+      ahead_next = ahead - 6'd1;
+    end else begin
+      ahead_next = ahead;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queued <= 6'd0;
+      ahead <= 6'd0;
+      enable_held <= 1'b0;
+    end else begin
+      queued <= queued_next;
+      ahead <= ahead_next;
+      enable_held <= ahead_next != 6'd0;
+    end
   end
 
   // Serve configuration requests, holding the request until it is done

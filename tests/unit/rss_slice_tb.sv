@@ -16,6 +16,7 @@ module rss_slice_tb;
   logic [6:0]   frame_ring = '0;
   logic [31:0]  frame_hash = '0;
   logic [7:0]   frame_user = '0;
+  logic         frame_entered = 1'b0;
   logic         result_valid;
   logic         result_ready = 1'b0;
   logic         result_drop;
@@ -95,6 +96,7 @@ module rss_slice_tb;
   int          m_back [128];
   int          m_completed [128];
   int          m_sent [128];
+  int          m_enables [128];
   bit          m_error [128];
   bit          m_closed [128];
   bit          m_reading [128];
@@ -121,6 +123,7 @@ module rss_slice_tb;
     logic [6:0]  ring;
     logic [31:0] hash;
     logic [7:0]  user;
+    int          enables;
   } frame_t;
 
   typedef struct {
@@ -139,6 +142,7 @@ module rss_slice_tb;
     int          due;
   } read_t;
 
+  frame_t      frames_arriving [$];
   frame_t      frames_to_send [$];
   frame_t      frames_taken [$];
   completion_t completions [$];
@@ -182,20 +186,31 @@ module rss_slice_tb;
     end
   end
 
-  // Dispatch register
+  // Dispatch queue and register, one frame entering a cycle. A frame keeps
+  // the enable count of its ring from its entry.
+  frame_t frame_in_register;
   always @(posedge clk) begin
+    frame_entered <= 1'b0;
+    if (frames_arriving.size() != 0 && !reset) begin
+      frame_t arrival;
+      arrival = frames_arriving.pop_front();
+      arrival.enables = m_enables[arrival.ring];
+      frames_to_send.push_back(arrival);
+      frame_entered <= 1'b1;
+    end
     if (frame_valid && frame_ready) begin
       if (cycle - last_frame_take < 4) begin
         fail($sformatf("frame starts %0d cycles apart", cycle - last_frame_take));
       end
       last_frame_take <= cycle;
       frame_takes.push_back(cycle);
-      frames_taken.push_back('{frame_ring, frame_hash, frame_user});
+      frames_taken.push_back(frame_in_register);
     end
     if (!frame_valid || frame_ready) begin
       if (frames_to_send.size() != 0 && !reset) begin
         frame_t next;
         next = frames_to_send.pop_front();
+        frame_in_register = next;
         frame_valid <= 1'b1;
         frame_ring <= next.ring;
         frame_hash <= next.hash;
@@ -223,7 +238,7 @@ module rss_slice_tb;
           fail($sformatf("result tags ring %0d hash %h, expected ring %0d hash %h",
                          result_ring, result_hash, frame.ring, frame.hash));
         end
-        if (m_state[r] != RING_ENABLED) begin
+        if (m_state[r] != RING_ENABLED || frame.enables != m_enables[r]) begin
           drops_disabled++;
           if (!result_drop) fail($sformatf("ring %0d frame not dropped as disabled", r));
         end else if (m_head[r] == m_tail[r]) begin
@@ -461,6 +476,7 @@ module rss_slice_tb;
       m_sent[ring] = 0;
       m_error[ring] = 1'b0;
       m_closed[ring] = 1'b0;
+      m_enables[ring]++;
     end
   endtask
 
@@ -520,7 +536,7 @@ module rss_slice_tb;
   endtask
 
   task automatic send_frame(input int ring);
-    frames_to_send.push_back('{7'(ring), $urandom(), 8'($urandom())});
+    frames_arriving.push_back('{7'(ring), $urandom(), 8'($urandom()), 0});
     m_sent[ring]++;
   endtask
 
@@ -552,7 +568,7 @@ module rss_slice_tb;
     quiet = 0;
     while (quiet < 30) begin
       @(posedge clk);
-      if (frames_to_send.size() == 0 && frames_taken.size() == 0 && reads.size() == 0
+      if (frames_arriving.size() == 0 && frames_to_send.size() == 0 && frames_taken.size() == 0 && reads.size() == 0
           && !frame_valid && !fill_valid && !fetch_valid) begin
         quiet++;
       end else begin
@@ -736,6 +752,50 @@ module rss_slice_tb;
     end
   endtask
 
+  task automatic test_enable_after_queue();
+    int drops_before;
+    $display("test: frames queued across a disable and an enable");
+    configure(14, 4, 1, 64'h0000_7000_0000_0000);
+    enable(14);
+    configure(15, 5, 1, 64'h0000_7100_0000_0000);
+    enable(15);
+    doorbell(15, 32);
+    settle_all();
+
+    // Hold ring 14's read, so that its frame waits and ring 15's queue behind it
+    fill_latency_min = 300;
+    fill_latency_max = 300;
+    doorbell(14, 1);
+    idle(10);
+    drops_before = drops_disabled;
+    send_frame(14);
+    repeat (4) send_frame(15);
+    idle(60);
+    disable_ring(15);
+    enable(15);
+    doorbell(15, 32);
+    settle_all();
+    if (drops_disabled != drops_before + 4) begin
+      fail($sformatf("%0d of the 4 frames queued before the enable dropped as disabled", drops_disabled - drops_before));
+    end
+
+    // Send a frame and disable, then enable at once while it waits behind ring 14
+    doorbell(14, 2);
+    idle(10);
+    drops_before = drops_disabled;
+    send_frame(14);
+    send_frame(15);
+    disable_ring(15);
+    enable(15);
+    doorbell(15, 32);
+    settle_all();
+    if (drops_disabled != drops_before + 1) fail("frame queued before the disable not dropped");
+    fill_latency_min = 4;
+    fill_latency_max = 12;
+    disable_ring(14);
+    disable_ring(15);
+  endtask
+
   task automatic test_burst(input int frames, input int latency);
     int start;
     int first;
@@ -807,6 +867,7 @@ module rss_slice_tb;
       m_back[r] = 0;
       m_completed[r] = 0;
       m_sent[r] = 0;
+      m_enables[r] = 0;
       m_error[r] = 1'b0;
       m_closed[r] = 1'b0;
       m_reading[r] = 1'b0;
@@ -823,6 +884,7 @@ module rss_slice_tb;
     test_read_error();
     test_write_error();
     test_refusals();
+    test_enable_after_queue();
     test_burst(400, 3);
     test_burst(200, 30);
     test_random(3000);
