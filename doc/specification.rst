@@ -333,7 +333,10 @@ the line's end are written, and ``fetch`` moves to that bound. The tail must be
 the one at the request, because a doorbell that arrives after host memory has
 read the line would otherwise make the slice keep a descriptor that the line
 did not contain (the ring-message model's first counterexample). A return whose store stopped at the line's end
-asks for the next line at once. Among the rings that want a read, those with
+asks for the next line at once. A read check that finds the ring's read in
+flight leaves its wants-fetch flag set, because a doorbell may have set it
+after that read took its tail. The ring is checked again once the read has
+returned. Among the rings that want a read, those with
 two or fewer descriptors cached are served first, because a read of a fuller
 ring stores fewer slots and every read takes a slot of the shared return bus.
 A read returning with an error writes nothing, stops the ring and sends a

@@ -674,7 +674,9 @@ module rss_slice
   // Launch the read from the stage that finds it wanted. A frame has read
   // the parameter word, so it launches only if the base register holds its
   // ring. A check or return that finds the registers busy leaves the ring
-  // wanting, to be picked again.
+  // wanting, to be picked again. A check that finds the ring's read in
+  // flight leaves the flag too, because a doorbell may have set it after
+  // that read took its tail.
   assign launch_free = ~launch_valid & ~fetch_pending & queue_count != 4'(QUEUE_DEPTH);
   assign base_hit = base_valid & base_ring == stage_ring;
   assign prefetch_launch = prefetch_go & launch_free;
@@ -747,7 +749,7 @@ module rss_slice
   assign state_value = ring_state_value | {2{ring_fill}};
   assign wants_write = (ring_frame & frame_more & ~frame_launch)
                      | (ring_fill & fill_more & ~fill_launch)
-                     | (ring_prefetch & ~prefetch_blocked) | ring_wants_write;
+                     | (ring_prefetch & ~prefetch_blocked & ~stage_reading) | ring_wants_write;
   assign wants_value = ~ring_wants_clear;
   assign reading_write = ring_fill | prefetch_launch | frame_launch;
   assign reading_value = ~ring_fill | fill_launch;

@@ -796,6 +796,54 @@ module rss_slice_tb;
     disable_ring(15);
   endtask
 
+  task automatic check_no_wanted_read(input int ring);
+    logic [63:0] pointers;
+    logic [15:0] head;
+    logic [15:0] fetch;
+    logic [15:0] tail;
+    read_pointers(ring, pointers);
+    head = pointers[15:0];
+    fetch = pointers[31:16];
+    tail = pointers[47:32];
+    if (fetch != tail && 16'(fetch - head) < 16'd4) begin
+      fail($sformatf("ring %0d quiet with head %0d fetch %0d tail %0d and no read", ring, head, fetch, tail));
+    end
+  endtask
+
+  task automatic test_doorbell_reads();
+    int started;
+    $display("test: a doorbell while the ring's next read waits for the read channel");
+    configure(16, 4, 1, 64'h0000_8000_0000_0000);
+    enable(16);
+    doorbell(16, 1);
+    send_frame(16);
+    settle_all();
+
+    // Post count 1 and make a frame wait for its read
+    fill_latency_min = 40;
+    fill_latency_max = 40;
+    doorbell(16, 2);
+    send_frame(16);
+
+    // Post count 2 during the read, then hold the read channel, so that the
+    // frame's retry asks for the next read and it waits there
+    doorbell(16, 3);
+    fetch_ready_pct = 0;
+    started = cycle;
+    while (last_fill_take < started) @(posedge clk);
+    idle(10);
+    if (!fetch_valid) fail("ring 16: the next read was not asked for");
+
+    // Post count 3 while that read waits
+    doorbell(16, 4);
+    fetch_ready_pct = 100;
+    fill_latency_min = 4;
+    fill_latency_max = 12;
+    settle_all();
+    check_no_wanted_read(16);
+    disable_ring(16);
+  endtask
+
   task automatic test_burst(input int frames, input int latency);
     int start;
     int first;
@@ -850,6 +898,7 @@ module rss_slice_tb;
     end
     settle_all();
     foreach (rings[k]) begin
+      check_no_wanted_read(rings[k]);
       disable_ring(rings[k]);
     end
     result_ready_pct = 100;
@@ -885,6 +934,7 @@ module rss_slice_tb;
     test_write_error();
     test_refusals();
     test_enable_after_queue();
+    test_doorbell_reads();
     test_burst(400, 3);
     test_burst(200, 30);
     test_random(3000);
