@@ -451,7 +451,7 @@ Every ring is in one of four states. Reset puts every ring in Disabled.
    * - Disabled
      - Dropped
      - None
-     - Configuration, enable, disable (done at once)
+     - Configuration, enable, disable (done at once, but an enable first waits for the frames queued ahead of it)
    * - Enabled
      - Written
      - Yes
