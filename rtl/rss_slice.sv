@@ -141,6 +141,7 @@ module rss_slice
   logic [127:0]      ring_low;
   logic [127:0][1:0] ring_last;
   logic [127:0][1:0] ring_age;
+  logic [127:0]      ring_failed;
   logic              ring_clk;
 
   // Ring stage issue
@@ -388,8 +389,6 @@ module rss_slice
   logic        request_issue;
   logic        finish;
   logic [1:0]  finish_status;
-  logic        drain_stopped;
-  logic        draining;
   logic [7:0]  issued_target;
   logic [7:0]  queued_target;
   logic        event_room;
@@ -819,6 +818,7 @@ module rss_slice
       ring_low <= '0;
       ring_last <= '0;
       ring_age <= '0;
+      ring_failed <= '0;
     end else begin
       for (int r = 0; r < 128; r++) begin
         if (state_write && stage_ring == 7'(r)) begin
@@ -851,6 +851,12 @@ module rss_slice
           ring_age[r] <= 2'd1;
         end else if (tick && ring_age[r] != AGE_NONE && ring_age[r] != AGE_WANTED) begin
           ring_age[r] <= ring_age[r] + 2'd1;
+        end
+
+        if (enable_go && stage_ring == 7'(r)) begin
+          ring_failed[r] <= 1'b0;
+        end else if (error_valid && error_ring == 7'(r)) begin
+          ring_failed[r] <= 1'b1;
         end
       end
     end
@@ -1121,8 +1127,6 @@ module rss_slice
       writeback_address <= line_address;
       writeback_slots <= back_slots;
       writeback_count <= waiting_count;
-      writeback_error <= stage_state == RING_STOPPED
-                       | (draining & drain_stopped & pending_ring == stage_ring);
     end
     for (int b = 0; b < 2; b++) begin
       if (back_capture_low) begin
@@ -1132,6 +1136,12 @@ module rss_slice
         line_slot[2+b] <= {cpl_read[b][63:56], cpl_read[b][48:0]};
       end
     end
+  end
+
+  // Flag the line of a ring with a write error since its enable, following
+  // the error while the line waits for the issuer
+  always_ff @(posedge clk) begin
+    writeback_error <= ring_failed[back_ring] | (error_valid & error_ring == back_ring);
   end
 
   assign writeback_valid = back_pending & ~reset;
@@ -1399,12 +1409,6 @@ module rss_slice
   end
 
   // Serve configuration requests, holding the request until it is done
-  assign draining = request_phase == REQUEST_DRAIN
-                  | request_phase == REQUEST_ANSWERED
-                  | request_phase == REQUEST_QUEUED
-                  | request_phase == REQUEST_SENT
-                  | request_phase == REQUEST_DISABLE;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       request_phase <= REQUEST_IDLE;
@@ -1464,15 +1468,6 @@ module rss_slice
           end
         end
       endcase
-    end
-  end
-
-  // Remember a write error of the draining ring
-  always_ff @(posedge clk) begin
-    if (stage_check) begin
-      drain_stopped <= stage_state == RING_STOPPED | (error_valid & error_ring == stage_ring);
-    end else if (draining && error_valid && error_ring == pending_ring) begin
-      drain_stopped <= 1'b1;
     end
   end
 
