@@ -469,7 +469,8 @@ module rss_issuer
   end
 
   // Mark the entries of a ring whose write failed, and writebacks of that
-  // ring accepted shortly after, which the slice read out before it stopped.
+  // ring accepted shortly after, before the slice's own error flag reaches
+  // its writeback register.
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
       error_mark[i] = error_now & (queue_ring[i] == error_ring);
@@ -720,45 +721,92 @@ module rss_issuer
   logic                  b_valid;
   logic                  b_error;
   logic                  response_writeback;
-  logic                  report_error;
+  logic                  response_events;
   logic                  error_reported;
+  logic                  events_held;
+  logic                  held_error;
+  logic [8:0]            held_error_ring;
+  logic                  held_writeback;
+  logic [2:0]            held_count;
+  logic [8:0]            held_ring;
+  logic                  writeback_event;
   logic                  event_in_valid;
   logic                  event_in_ready;
   logic [15:0]           event_in_data;
 
-  logic                  b_ready;
+  // Take a response only while no events are held, so that every response
+  // taken is looked up, and its error acted on, in the next cycle.
+  assign m_axi_bready = ~events_held & ~reset;
 
-  assign m_axi_bready = b_ready & ~reset;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= (m_axi_bvalid & m_axi_bready) | (b_valid & ~response_taken);
+    end
+  end
 
-  rss_skid #(
-    .WIDTH(1)
-  ) u_b (
-    .clk      (clk),
-    .reset    (reset),
-    .scan_en  (scan_en),
-    .in_valid (m_axi_bvalid),
-    .in_ready (b_ready),
-    .in_data  (m_axi_bresp != 2'd0),
-    .out_valid(b_valid),
-    .out_ready(response_taken),
-    .out_data (b_error)
-  );
+  always_ff @(posedge clk) begin
+    if (m_axi_bready) begin
+      b_error <= m_axi_bresp != 2'd0;
+    end
+  end
 
   // Find the ring of the response: a writeback, a finished frame, or the frame in progress
   assign response_writeback = sent_writeback_valid & (sent_writeback_head.sequence_number == answered);
   assign error_ring = response_writeback ? sent_writeback_head.ring
                     : (sent_frame_valid ? sent_frame_head.ring : current_ring);
 
-  // Report an error first, then take the response with its writeback event
-  assign report_error = b_valid & b_error & ~error_reported;
-  assign event_in_valid = report_error | (b_valid & response_writeback);
-  assign event_in_data = report_error ? {EVENT_WRITE_ERROR, 3'd0, error_ring}
-                       : {EVENT_WRITEBACK, sent_writeback_head.count, sent_writeback_head.ring};
-  assign error_now = report_error & event_in_ready;
-  assign response_taken = b_valid & ~report_error & (~response_writeback | event_in_ready);
+  // Stop and mark the ring at once, since the error event may wait long for
+  // room. A response with events waits only behind held events, and passes
+  // on what the event register cannot take to the held events.
+  assign response_events = b_error | response_writeback;
+  assign response_taken = b_valid & ~(response_events & events_held);
+  assign error_now = b_valid & b_error & ~error_reported;
   assign sent_writeback_pop = response_taken & response_writeback;
   assign sent_frame_pop = response_taken & ~response_writeback & sent_frame_valid
                           & (sent_frame_head.last == answered);
+
+  // Send the held events first, the error ahead of the writeback
+  always_comb begin
+    if (events_held) begin
+      event_in_valid = 1'b1;
+      event_in_data = held_error ? {EVENT_WRITE_ERROR, 3'd0, held_error_ring}
+                                 : {EVENT_WRITEBACK, held_count, held_ring};
+      writeback_event = ~held_error;
+    end else begin
+      event_in_valid = response_taken & response_events;
+      event_in_data = b_error ? {EVENT_WRITE_ERROR, 3'd0, error_ring}
+                              : {EVENT_WRITEBACK, sent_writeback_head.count, sent_writeback_head.ring};
+      writeback_event = ~b_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      events_held <= 1'b0;
+      held_error <= 1'b0;
+      held_writeback <= 1'b0;
+    end else if (events_held) begin
+      if (event_in_ready) begin
+        events_held <= held_error & held_writeback;
+        held_error <= 1'b0;
+        held_writeback <= held_writeback & held_error;
+      end
+    end else if (response_taken && response_events) begin
+      events_held <= ~event_in_ready | (b_error & response_writeback);
+      held_error <= b_error & ~event_in_ready;
+      held_writeback <= response_writeback & (b_error | ~event_in_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!events_held) begin
+      held_error_ring <= error_ring;
+      held_count <= sent_writeback_head.count;
+      held_ring <= sent_writeback_head.ring;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -768,13 +816,13 @@ module rss_issuer
       write_error_valid <= 1'b0;
       count_write_error <= 1'b0;
     end else begin
-      if (error_now) begin
-        error_reported <= 1'b1;
-      end else if (response_taken) begin
+      if (response_taken) begin
         error_reported <= 1'b0;
+      end else if (error_now) begin
+        error_reported <= 1'b1;
       end
       answered <= answered + 8'(response_taken);
-      writeback_answered <= writeback_answered + 8'(sent_writeback_pop);
+      writeback_answered <= writeback_answered + 8'(event_in_valid & event_in_ready & writeback_event);
       write_error_valid <= error_now;
       count_write_error <= error_now;
     end
