@@ -319,10 +319,13 @@ ring stops, and an event of kind 1 is sent.
 
 A write answered with ``bresp`` other than OKAY is a write error of the ring
 that the write belongs to, whether it carries frame data or a writeback. Every
-write error sends one event of kind 2 and counts in ``WRITE_ERRORS``. Every
-writeback of the ring that leaves after it, until the ring is enabled again,
-carries the write error bit in all its completions. What happens to the ring
-depends on its state when the response arrives:
+write error sends one event of kind 2 and counts in ``WRITE_ERRORS``. The
+error takes effect 2 cycles after the edge that accepts its response, also
+while ``evt_ready`` is low and its event waits. Every writeback of the ring
+whose ``m_axi_awvalid`` rises from then on, until the ring is enabled again,
+carries the write error bit in all its completions, and so does the writeback
+of the frame whose write failed. What happens to the ring depends on its state
+when the response arrives:
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +347,13 @@ depends on its state when the response arrives:
        response arrives after a reset.
 
 A stopped ring drops its frames, reads no descriptors and sends writebacks only
-for frames that had started. Only a disable, then an enable, starts it again.
+for frames that had started. A frame of the ring whose first beat is accepted
+after the response is dropped, and one accepted earlier is written only if it
+started in its slice before the error took effect. A descriptor read that the
+slice had launched by then is still sent, and is accepted on ``m_axi_ar`` up to
+6 cycles after the response while ``m_axi_arready`` is high and no other slice
+reads. A descriptor read error stops the ring in the same way but sets no write
+error bit. Only a disable, then an enable, starts a stopped ring again.
 Responses with IDs that were not used are not expected.
 
 Configuration packets

@@ -195,8 +195,8 @@ Slice to issuer, writebacks
   For each slice: ``writeback_valid``, ``writeback_ready``,
   ``writeback_ring[6:0]``, ``writeback_address[63:6]``,
   ``writeback_slots[3:0]`` (the strobed 16-byte slots),
-  ``writeback_count[2:0]``, ``writeback_error`` (ring stopped, or a write
-  error during its drain), ``writeback_line[511:0]`` (slot ``s`` in bits ``128 s + 127 : 128 s``). The
+  ``writeback_count[2:0]``, ``writeback_error`` (a write of the ring failed
+  since its enable), ``writeback_line[511:0]`` (slot ``s`` in bits ``128 s + 127 : 128 s``). The
   issuer gives the entry the number of write addresses issued so far as its
   sequence number, and sends it once that many write responses have returned.
   To the slices: ``writeback_issued[7:0]`` (entries accepted) and
@@ -210,10 +210,11 @@ Slice to issuer, descriptor reads
   order, because they share ``arid``.
 
 Issuer to slices, write errors
-  ``write_error_valid`` (pulse) and ``write_error_ring[8:0]``. The slice of that
-  ring stops it if it is Enabled, and flags the later writebacks of a ring that
-  it is draining; the issuer itself marks the ring's writebacks still in its
-  queue.
+  ``write_error_valid`` (pulse) and ``write_error_ring[8:0]``, one cycle after
+  the response is accepted, whether or not its event has room. The slice of that ring stops it if it is Enabled and sets its
+  write-error flag. The issuer itself marks the ring's writebacks in its
+  queue and those it accepts in the next 7 cycles, before the flag reaches
+  ``writeback_error``.
 
 Events
   From the issuer: ``issuer_event_valid``, ``issuer_event_ready``,
@@ -293,8 +294,9 @@ Ring slice
 
 Each slice keeps, for each of its 128 rings, flops for the ring state (two
 bits), the completed count (three bits, completions stored beyond the
-writeback pointer), the timeout age (two bits), a read-in-flight flag and a
-wants-fetch flag. Everything else lives in its four memories.
+writeback pointer), the timeout age (two bits), a read-in-flight flag, a
+wants-fetch flag and a write-error flag. Everything else lives in its four
+memories.
 
 A frame's start reads the ring's pointer word and parameter word (E7), and
 then (E8) one of:
@@ -355,6 +357,16 @@ enable changes the ring, so a frame that arrived while the ring was not Enabled
 is dropped as disabled and never takes a descriptor of the enable. With no
 frame queued for the slice the enable waits no cycle.
 
+A write error stops the ring if it is Enabled, and sets the ring's
+write-error flag in every state. Only an enable clears the flag. The error
+reaches the slice's register at the second edge after its response is
+accepted, and the ring stage sees the ring Stopped from the issue cycle that
+follows, so it drops the ring's frames and launches no read. The slice copies
+the flag of the ring whose line it reads out into ``writeback_error`` in every
+cycle until the issuer takes the line, so a line that waits for room in the
+writeback queue still takes an error that arrives meanwhile. A read error
+stops the ring but leaves the flag clear.
+
 A disable moves the ring to Draining. Once ``head`` equals ``writeback`` plus
 the completed count (every started frame has completed) and no read is in
 flight, the slice writes back any completed slots, then waits until
@@ -401,6 +413,13 @@ pass and measures 83 frames per 1,000 cycles at 300 cycles. A copy of that
 run with monitors on the issuer and the slices (seed 1, not kept in the
 repository) measured a stall of 3,349 cycles in its window of 12,221, against
 about 3,340 from the formula.
+
+The issuer holds one write response and looks up its ring in the next cycle.
+A write error is then counted, marked in the writeback queue and sent to the
+slices at once. Its kind 2 event, and the event of a writeback's response, go
+to the event register if it has room, and otherwise wait in a held-event
+register of two entries, the error first. ``m_axi_bready`` is low while events
+are held, so no response waits for its lookup behind them.
 
 The read channel serves the slices in turn (``arid`` is the slice number), and
 each return goes to the slice that its ``rid`` names.
