@@ -607,6 +607,8 @@ Requests that meet
      - Each completion goes into exactly one writeback; a completion that arrives while a writeback of its line is being read out goes into the next one
    * - Disable against frames to the ring
      - A frame that starts in the slice after the disable request is accepted is dropped as disabled, and so is a frame waiting there for its descriptor; a frame that started before completes. A frame whose first beat is accepted on ``rx_`` at least 3 cycles before the last beat of the ring's next enable on ``cfg_`` is dropped as disabled too, whether it was queued at the disable or arrived after it, and is never written under that enable. The enable is answered only after every frame of its slice accepted by then has started, so its response waits while such a frame is held behind a descriptor read. A frame accepted later is dropped as disabled or as empty, or written if it starts after a doorbell that follows the enable
+   * - Doorbell against a write error of the ring
+     - Done with status 0 if its slice checks it before the error takes effect, otherwise refused with status 3
    * - Enable of a ring that is not Disabled
      - Refused with status 3
    * - Two requests at once
