@@ -12,9 +12,11 @@ set_max_transition 60 -clock_path [all_clocks]
 # before a test and held through it. The bypass is timed in the shift mode.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Drop setup from scan_en, because it switches only between shift and capture,
-# which the shift mode times at its own period. Its hold checks stay, so the
-# shift paths get hold repair beside the functional ones.
+# Drop setup from scan_en, because it switches only between shift and capture
+# at the shift clock. Sign-off's shift mode times scan_en into every SE pin
+# and clock gate at the 10 ns period, at SS and FF (Isopod-RSS integration,
+# section Scan). Its hold checks stay here, so the scan enable network gets
+# hold repair beside the functional paths.
 set_false_path -setup -from [get_ports scan_en]
 
 # Port groups

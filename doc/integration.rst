@@ -302,11 +302,14 @@ inversions from the netlist.
 ``scan_en`` drives the scan enable of every scan flop and opens every clock
 gate. ``scan_mode`` only selects the reset bypass. In functional use both are
 held at 0, and ``scan_out`` follows the last flop of each chain, so those pins
-toggle. The shift mode is timed at a 10 ns period with both at 1, and passed
-with 1,089.7 ps of setup slack at SS and the same hold slack as the functional
-mode (run 24). ``scan_en`` is timed only in that mode, so a change of
-``scan_en`` within a functional cycle of a capture edge is not covered by
-sign-off.
+toggle. The shift mode is timed at a 10 ns period with ``scan_mode`` at 1 and
+``scan_en`` free, so it times the shift paths, the capture paths and the
+``scan_en`` network into all 24,419 SE pins and every clock gate, with inputs
+4 ns and 0 ns after the mean clock arrival. From ``scan_en`` to the SE pins
+the worst setup slack is 3,541.5 ps at SS and the worst hold slack 42.9 ps at
+FF (111.8 ps at SS), measured with ``report_checks`` on sign-off's parasitics
+of run 30. The functional mode holds ``scan_en`` at 0, so a change of
+``scan_en`` must keep to the shift mode's input delays.
 
 The shift of all 16 chains was simulated on the netlist of the release 1.3
 layout (``make scan-sim``, run 24), and every chain passed. Sign-off's
