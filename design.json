@@ -56,7 +56,8 @@
       "+test=disable",
       "+test=reset",
       "+test=queue",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=drain_queued"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4016,6 +4016,220 @@ module isopod_rss_tb;
     check_ring_registers(rings[15], 1'b1);
   endtask
 
+  //--------------------------------------------------------------------------
+  // Shared helpers of the ring-slice and issuer runs
+  //--------------------------------------------------------------------------
+
+  // Buffers that no data write may reach, and a ring that may read no line
+  bit watch_buffer[logic [63:0]];
+  int watch_writes = 0;
+  longint watch_first_edge = -1;
+  logic [63:0] watch_first_address = '0;
+  string watch_what = "";
+  bit watch_reported = 1'b0;
+  int read_watch_ring = -1;
+  longint read_watch_after = 0;
+  string read_watch_what = "";
+  bit read_watch_reported = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && m_axi_awvalid && m_axi_awready && watch_buffer.num() > 0) begin
+      if (watch_buffer.exists({m_axi_awaddr[63:16], 16'h0})) begin
+        if (watch_writes == 0) begin
+          watch_first_edge = sb.cycle;
+          watch_first_address = m_axi_awaddr;
+        end
+        watch_writes++;
+      end
+    end
+  end
+
+  // Report the first watched address while it is still on the channel
+  always @(negedge clk) begin
+    int r;
+    int gen;
+    if (reset_seen && rst_n && m_axi_awvalid && watch_buffer.num() > 0 && !watch_reported) begin
+      if (watch_buffer.exists({m_axi_awaddr[63:16], 16'h0})) begin
+        watch_reported = 1'b1;
+        sb.fail($sformatf("%0s: data write to %016h at cycle %0d", watch_what, m_axi_awaddr, sb.cycle));
+      end
+    end
+    if (reset_seen && rst_n && m_axi_arvalid && read_watch_ring >= 0 && !read_watch_reported &&
+        sb.cycle > read_watch_after) begin
+      if (sb.ring_of_address(m_axi_araddr, r, gen) && r == read_watch_ring) begin
+        read_watch_reported = 1'b1;
+        sb.fail($sformatf("%0s: descriptor read of %016h at cycle %0d", read_watch_what, m_axi_araddr, sb.cycle));
+      end
+    end
+  end
+
+  function automatic void watch_clear();
+    watch_buffer.delete();
+    watch_writes = 0;
+    watch_first_edge = -1;
+    watch_reported = 1'b0;
+  endfunction
+
+  // Watch the buffers posted on a ring from the given position on
+  function automatic void watch_posted(input int r, input int from);
+    for (int i = from; i < sb.ring_posted[r].size(); i++) watch_buffer[sb.ring_posted[r][i]] = 1'b1;
+  endfunction
+
+  // Return the reads that the host holds back
+  function automatic void release_held_reads();
+    foreach (r_list[i]) begin
+      if (r_list[i].due > sb.cycle + 100000) r_list[i].due = sb.cycle;
+    end
+  endfunction
+
+  task automatic read_pointers(input int r, output logic [63:0] value);
+    request_t q;
+    int seq;
+    q = sb.new_request(OP_READ, REG_RING_POINTERS + r, 32'h0);
+    seq = sb.submit(q);
+    wait_answer(seq);
+    value = sb.answer_data.exists(seq) ? sb.answer_data[seq] : 64'h0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // drain_queued: frames queued in the slice across a disable and an enable
+  //--------------------------------------------------------------------------
+
+  // Enable a disabled ring again, post n new descriptors and watch their buffers
+  task automatic enable_watched(input int r, input int n);
+    sb.host_tail[r] = 0;
+    void'(sb.submit(sb.new_request(OP_ENABLE, r, 32'h0)));
+    sb.host_post(r, n);
+    watch_clear();
+    watch_posted(r, 0);
+    watch_what = $sformatf("ring %0d: a frame that arrived before the disable is written into a buffer posted after the enable",
+                           r);
+    void'(sb.submit(sb.new_request(OP_DOORBELL, r, 32'(sb.host_tail[r]))));
+    wait_requests();
+  endtask
+
+  // Check that frames which arrived before the disable reached no buffer of the new enable
+  task automatic check_queued_frames(input int r, input int ids[$], input string what);
+    int written;
+    int dropped;
+    written = 0;
+    dropped = 0;
+    if (watch_writes > 0)
+      sb.fail($sformatf("ring %0d: %0d data writes into buffers posted after the enable (first to %016h at cycle %0d), with no frame sent since the disable; frames that arrived before the disable were written into the new enable (%s)",
+                        r, watch_writes, watch_first_address, watch_first_edge, what));
+    foreach (ids[i]) begin
+      if (sb.frames[ids[i]].fate == FATE_WRITE) written++;
+      else if (sb.frames[ids[i]].fate == FATE_DISABLED) dropped++;
+      else sb.fail($sformatf("frame %0d to ring %0d, accepted before the disable, ended with fate %0d", ids[i], r,
+                             sb.frames[ids[i]].fate));
+    end
+    sb.progress($sformatf("%s: %0d frames written before the disable, %0d dropped as disabled, %0d writes into the new enable",
+                          what, written, dropped, watch_writes));
+    watch_clear();
+  endtask
+
+  task automatic run_drain_queued();
+    int rings[$];
+    int ring_a;
+    int ring_r;
+    int id_a;
+    int ids[$];
+    int seq;
+    int mark;
+    int waited;
+    int count;
+    int length;
+    bit held;
+    sb.watchdog_cycles = 40000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    ring_a = 20;
+    ring_r = 21;
+    rings = '{20, 21};
+    write_key(MS_KEY);
+    table_for_rings(rings);
+    set_timeout(0);
+    ring_up(ring_r, 5, 1, 32);
+    ring_up(ring_a, 6, 1, 0);
+    wait_idle(2000, "ring set-up");
+
+    sb.progress("ring 20 waits for a held descriptor line, four frames of ring 21 queue behind it");
+    r_latency_min = 1000000;
+    r_latency_max = 1000000;
+    mark = sb.ring_read_count[ring_a];
+    post(ring_a, 1);
+    wait_read_of(ring_a, mark, 200);
+    r_latency_min = 6;
+    r_latency_max = 6;
+    held = 1'b1;
+    id_a = frame_to(ring_a, 64, 0);
+    sb.queue_frame(id_a);
+    for (int n = 0; n < 4; n++) begin
+      ids.push_back(frame_to(ring_r, 64, 0));
+      sb.queue_frame(ids[n]);
+    end
+    wait_accepted(ids[3], 200);
+    wait_cycles(60);
+    if (sb.data_writes_seen != 0 || sb.frames[id_a].fate >= 0)
+      sb.fail("ring 20: its frame did not wait for the held line, so the case was not reached");
+
+    // Disable ring 21; the response may wait until its frames are dropped
+    sb.progress("disable of ring 21 with its four frames queued behind ring 20");
+    seq = sb.submit(sb.new_request(OP_DISABLE, ring_r, 32'h0));
+    waited = 0;
+    while (!sb.answer_status.exists(seq) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!sb.answer_status.exists(seq)) begin
+      sb.progress("disable not answered while the frames wait; host memory returns ring 20's line");
+      release_held_reads();
+      held = 1'b0;
+      wait_answer(seq);
+    end else begin
+      sb.progress($sformatf("disable answered %0d cycles after it was sent", waited));
+    end
+
+    // Enable with 32 new descriptors, let the block read them, then return ring 20's line
+    mark = sb.ring_read_count[ring_r];
+    enable_watched(ring_r, 32);
+    if (held) begin
+      wait_read_of(ring_r, mark, 300);
+      wait_cycles(10);
+      sb.progress("ring 21 enabled and its new line read; host memory returns ring 20's line");
+      release_held_reads();
+    end
+    wait_idle(3000, "frames after ring 20's line returned");
+    wait_cycles(150);
+    wait_idle(3000, "frames after ring 20's line returned");
+    check_queued_frames(ring_r, ids, "frames queued behind a waiting frame");
+    check_counters();
+    check_ring_registers(ring_r, 1'b1);
+
+    // Streams of frames to ring 21 meet a disable and an enable at once
+    for (int round = 0; round < 2; round++) begin
+      count = (round == 0) ? 24 : 20;
+      length = (round == 0) ? 64 : 128;
+      sb.progress($sformatf("stream of %0d frames of %0d bytes to ring 21, then a disable and an enable at once", count,
+                            length));
+      ids.delete();
+      for (int n = 0; n < count; n++) begin
+        ids.push_back(frame_to(ring_r, length, 0));
+        sb.queue_frame(ids[n]);
+      end
+      wait_accepted(ids[count - 1], 2000);
+      simple(OP_DISABLE, ring_r, 32'h0);
+      enable_watched(ring_r, 32);
+      wait_idle(3000, "stream after the enable");
+      wait_cycles(150);
+      wait_idle(3000, "stream after the enable");
+      check_queued_frames(ring_r, ids, $sformatf("stream %0d", round + 1));
+    end
+    drain_lines(3000);
+    check_counters();
+    check_ring_registers(ring_r, 1'b1);
+  endtask
+
   task automatic run_selected();
     case (sb.test_name)
       "basic": run_basic();
@@ -4030,6 +4244,7 @@ module isopod_rss_tb;
       "reset": run_reset();
       "queue": run_queue();
       "mixed": run_mixed();
+      "drain_queued": run_drain_queued();
       default: sb.fail({"unknown test ", sb.test_name});
     endcase
     finish_run();
