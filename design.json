@@ -57,7 +57,8 @@
       "+test=reset",
       "+test=queue",
       "+test=mixed",
-      "+test=drain_queued"
+      "+test=drain_queued",
+      "+test=error_waiting_line"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4230,6 +4230,113 @@ module isopod_rss_tb;
     check_ring_registers(ring_r, 1'b1);
   endtask
 
+  //--------------------------------------------------------------------------
+  // error_waiting_line: a write error while the ring's line waits for the queue
+  //--------------------------------------------------------------------------
+
+  // Fill the writeback queue with full lines of other rings and read out the
+  // line of ring e behind them, with every write response held. Only slot 3 of
+  // each other line is written in the hold, since the issuer keeps at most 34
+  // frames open. Answer the first write of ring e with an error alone, and
+  // hold the rest for 20 cycles. Mode 0 leaves the ring enabled, mode 1 disables it after the
+  // error, mode 2 disables it before the error.
+  task automatic error_waiting_line(input int e, input int fill[$], input int mode);
+    string what;
+    int ids[4];
+    int mark;
+    int seq;
+    int waited;
+    int writebacks_before;
+    int flagged_before;
+    longint error_edge;
+    what = (mode == 0) ? "ring enabled" : (mode == 1) ? "disable after the error" : "error during the drain";
+    sb.progress($sformatf("ring %0d: write error while its line waits for room in the writeback queue, %0s", e, what));
+    ring_up(e, 6, 2, 16);
+    writebacks_before = sb.ring_writebacks[e];
+    flagged_before = sb.ring_werr_writebacks[e];
+
+    // Open three slots of every other line
+    for (int k = 0; k < 3; k++) begin
+      foreach (fill[i]) sb.queue_frame(frame_to(fill[i], 64, 0));
+    end
+    wait_idle(2000, "three slots of the other lines");
+
+    // Three frames of ring e, then complete the other lines
+    b_valid_pct = 0;
+    mark = sb.data_writes_seen;
+    for (int k = 0; k < 3; k++) begin
+      ids[k] = frame_to(e, 64, 0);
+      sb.queue_frame(ids[k]);
+    end
+    foreach (fill[i]) sb.queue_frame(frame_to(fill[i], 64, 0));
+    wait_data_writes(mark + 3 + fill.size(), 1000);
+    wait_cycles(30);
+
+    // Complete the line of ring e, which the slice reads out while the queue is full
+    ids[3] = frame_to(e, 64, 0);
+    sb.queue_frame(ids[3]);
+    wait_data_writes(mark + 4 + fill.size(), 500);
+    wait_cycles(30);
+    if (mode == 2) begin
+      seq = sb.submit(sb.new_request(OP_DISABLE, e, 32'h0));
+      wait_cycles(20);
+    end
+
+    // Answer the first frame's write with an error and hold the later responses
+    fail_held_write(ids[0], 0);
+    b_valid_pct = 100;
+    waited = 0;
+    while (!sb.ring_werr[e] && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    b_valid_pct = 0;
+    error_edge = sb.cycle;
+    if (!sb.ring_werr[e]) sb.fail($sformatf("ring %0d: the failed write was never answered", e));
+    if (mode == 1) seq = sb.submit(sb.new_request(OP_DISABLE, e, 32'h0));
+    wait_cycles(20);
+    if (sb.ring_writebacks[e] != writebacks_before)
+      sb.fail($sformatf("ring %0d: written back while the responses were held, so the case was not reached", e));
+    b_valid_pct = 100;
+    if (mode != 0) wait_answer(seq);
+    wait_written_back(3000, $sformatf("ring %0d after the write error", e));
+
+    // Every writeback of the ring after the error carries the error bit
+    if (sb.ring_writebacks[e] == writebacks_before)
+      sb.fail($sformatf("ring %0d: no writeback of the frame whose write failed", e));
+    else if (sb.ring_werr_writebacks[e] - flagged_before != sb.ring_writebacks[e] - writebacks_before)
+      sb.fail($sformatf("ring %0d: %0d of %0d writebacks that left after its write error carry the write error bit (%0s)",
+                        e, sb.ring_werr_writebacks[e] - flagged_before, sb.ring_writebacks[e] - writebacks_before,
+                        what));
+    sb.progress($sformatf("ring %0d: %0d of %0d writebacks after the error carry the write error bit", e,
+                          sb.ring_werr_writebacks[e] - flagged_before, sb.ring_writebacks[e] - writebacks_before));
+    if (mode == 0) begin
+      check_ring_registers(e, 1'b1);
+      simple(OP_DISABLE, e, 32'h0);
+    end
+  endtask
+
+  task automatic run_error_waiting_line();
+    int rings[$];
+    int fill[$];
+    sb.watchdog_cycles = 30000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    fill = '{160, 161, 162, 163, 290, 291, 420, 421};
+    rings = fill;
+    rings.push_back(53);
+    write_key(MS_KEY);
+    table_for_rings(rings);
+    foreach (fill[i]) ring_up_async(fill[i], 6, 2, 16);
+    wait_requests();
+    wait_fetched(fill, 4000);
+    wait_idle(2000, "ring set-up");
+    set_timeout(0);
+    for (int mode = 0; mode < 3; mode++) error_waiting_line(53, fill, mode);
+    drain_lines(3000);
+    check_counters();
+  endtask
+
   task automatic run_selected();
     case (sb.test_name)
       "basic": run_basic();
@@ -4245,6 +4352,7 @@ module isopod_rss_tb;
       "queue": run_queue();
       "mixed": run_mixed();
       "drain_queued": run_drain_queued();
+      "error_waiting_line": run_error_waiting_line();
       default: sb.fail({"unknown test ", sb.test_name});
     endcase
     finish_run();
