@@ -58,7 +58,8 @@
       "+test=queue",
       "+test=mixed",
       "+test=drain_queued",
-      "+test=error_waiting_line"
+      "+test=error_waiting_line",
+      "+test=error_event_held"
     ]
   },
   "spec": "doc/specification.rst",

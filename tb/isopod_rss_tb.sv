@@ -4337,6 +4337,117 @@ module isopod_rss_tb;
     check_counters();
   endtask
 
+  //--------------------------------------------------------------------------
+  // error_event_held: a write error answered while its event has no room
+  //--------------------------------------------------------------------------
+
+  // Send frames to ring y one at a time with events held, each written back
+  // alone, until count writeback responses are taken or one is not
+  task automatic fill_events(input int y, input int count, output int taken);
+    int mark;
+    int waited;
+    taken = 0;
+    for (int k = 0; k < count; k++) begin
+      mark = sb.ring_writebacks[y];
+      sb.queue_frame(frame_to(y, 64, 0));
+      waited = 0;
+      while ((sb.ring_writebacks[y] == mark || sb.ring_wb_inflight[y] > 0) && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (sb.ring_writebacks[y] == mark || sb.ring_wb_inflight[y] > 0) return;
+      taken++;
+    end
+  endtask
+
+  task automatic run_error_event_held();
+    int rings[$];
+    int x;
+    int y;
+    int id;
+    int taken;
+    int room;
+    int reads_before;
+    int waited;
+    longint error_edge;
+    longint late_read;
+    sb.watchdog_cycles = 30000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    x = 405;
+    y = 150;
+    rings = '{405, 150};
+    write_key(MS_KEY);
+    table_for_rings(rings);
+    set_timeout(8);
+    ring_up(y, 7, 2, 120);
+
+    // Count the writeback events that the block holds before write responses stop
+    sb.progress("events held: writebacks of ring 150 one at a time until the write responses stop");
+    evt_hold = 1'b1;
+    fill_events(y, 40, taken);
+    if (taken >= 40) sb.fail("40 writebacks with events held and the write responses never stopped");
+    room = taken - 1;
+    sb.progress($sformatf("%0d writeback responses taken, so the block holds %0d events", taken, room));
+    evt_hold = 1'b0;
+    wait_idle(3000, "events after the count");
+
+    // Fill the event path exactly, then fail a data write of ring 405
+    ring_up(x, 6, 2, 12);
+    wait_idle(1000, "ring 405 set-up");
+    watch_clear();
+    watch_posted(x, 1);
+    watch_what = "ring 405: a frame accepted after its write error was answered is written, with the error's event waiting for room";
+    sb.progress($sformatf("events held again with %0d writebacks, then a data write of ring 405 answered with SLVERR", room));
+    evt_hold = 1'b1;
+    fill_events(y, room, taken);
+    if (taken != room) sb.fail($sformatf("%0d writeback responses taken with events held, %0d before", taken, room));
+    reads_before = sb.ring_read_count[x];
+    id = frame_to(x, 64, 0);
+    b_error_frame = id;
+    b_error_beat = 0;
+    sb.queue_frame(id);
+    waited = 0;
+    while (!sb.ring_werr[x] && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    error_edge = sb.cycle;
+    if (!sb.ring_werr[x]) sb.fail("ring 405: the failed write was never answered");
+
+    // Frames and reads of the ring after the response was taken
+    reads_before = sb.ring_read_count[x];
+    read_watch_ring = x;
+    read_watch_after = error_edge + 8;
+    read_watch_what = "ring 405: read more than 8 cycles after its write error was answered, with the error's event waiting for room";
+    for (int n = 0; n < 8; n++) sb.queue_frame(frame_to(x, 64, 0));
+    late_read = -1;
+    for (int n = 0; n < 400; n++) begin
+      @(posedge clk);
+      if (late_read < 0 && sb.ring_read_count[x] != reads_before && sb.ring_read_edge[x] > error_edge + 8)
+        late_read = sb.ring_read_edge[x];
+    end
+    if (late_read >= 0)
+      sb.fail($sformatf("ring 405: descriptor read %0d cycles after its write error was answered, with the error's event waiting for room",
+                        late_read - error_edge));
+    if (watch_writes > 0)
+      sb.fail($sformatf("ring 405: %0d data writes of frames accepted after its write error was answered, the first %0d cycles after the response, with the error's event waiting for room",
+                        watch_writes, watch_first_edge - error_edge));
+    sb.progress($sformatf("ring 405 after the error with events held: %0d reads, %0d data writes of later frames",
+                          sb.ring_read_count[x] - reads_before, watch_writes));
+    check_ring_registers(x, 1'b0);
+    watch_clear();
+    read_watch_ring = -1;
+
+    sb.progress("events released");
+    evt_hold = 1'b0;
+    wait_idle(4000, "events after the release");
+    drain_lines(3000);
+    check_ring_registers(x, 1'b1);
+    simple(OP_DISABLE, x, 32'h0);
+    check_counters();
+  endtask
+
   task automatic run_selected();
     case (sb.test_name)
       "basic": run_basic();
@@ -4353,6 +4464,7 @@ module isopod_rss_tb;
       "mixed": run_mixed();
       "drain_queued": run_drain_queued();
       "error_waiting_line": run_error_waiting_line();
+      "error_event_held": run_error_event_held();
       default: sb.fail({"unknown test ", sb.test_name});
     endcase
     finish_run();
