@@ -59,7 +59,8 @@
       "+test=mixed",
       "+test=drain_queued",
       "+test=error_waiting_line",
-      "+test=error_event_held"
+      "+test=error_event_held",
+      "+test=read_error_bit"
     ]
   },
   "spec": "doc/specification.rst",

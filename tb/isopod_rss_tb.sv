@@ -4448,6 +4448,97 @@ module isopod_rss_tb;
     check_counters();
   endtask
 
+  //--------------------------------------------------------------------------
+  // read_error_bit: a descriptor read error is no write error
+  //--------------------------------------------------------------------------
+
+  // Fail the ring's next descriptor read and wait for its error
+  task automatic fail_next_read(input int r, input int count, output longint error_edge);
+    int errors_before;
+    errors_before = sb.count_read_errors;
+    r_error_ring = r;
+    post(r, count);
+    wait_read_errors(errors_before + 1, 1000);
+    error_edge = sb.cycle;
+  endtask
+
+  task automatic check_no_error_bit(input int r, input int writebacks_before, input int flagged_before,
+                                    input string what);
+    if (sb.ring_writebacks[r] == writebacks_before)
+      sb.fail($sformatf("ring %0d: no writeback %0s", r, what));
+    else if (sb.ring_werr_writebacks[r] != flagged_before)
+      sb.fail($sformatf("ring %0d: %0d of %0d writebacks %0s carry the write error bit, and no write of the ring failed",
+                        r, sb.ring_werr_writebacks[r] - flagged_before, sb.ring_writebacks[r] - writebacks_before, what));
+    sb.progress($sformatf("ring %0d: %0d writebacks %0s, %0d with the write error bit", r,
+                          sb.ring_writebacks[r] - writebacks_before, what, sb.ring_werr_writebacks[r] - flagged_before));
+  endtask
+
+  task automatic run_read_error_bit();
+    int rings[$];
+    int x;
+    int id;
+    int writebacks_before;
+    int flagged_before;
+    longint error_edge;
+    sb.watchdog_cycles = 30000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    x = 300;
+    rings = '{300};
+    write_key(MS_KEY);
+    table_for_rings(rings);
+
+    sb.progress("ring 300: two completions open, the next descriptor read fails, then a disable");
+    set_timeout(0);
+    ring_up(x, 6, 2, 4);
+    for (int n = 0; n < 2; n++) sb.queue_frame(frame_to(x, 64, 0));
+    wait_idle(1000, "two frames");
+    writebacks_before = sb.ring_writebacks[x];
+    flagged_before = sb.ring_werr_writebacks[x];
+    fail_next_read(x, 4, error_edge);
+    wait_idle(1000, "read error");
+    check_ring_registers(x, 1'b1);
+    simple(OP_DISABLE, x, 32'h0);
+    check_no_error_bit(x, writebacks_before, flagged_before, "of the drain after a read error");
+
+    sb.progress("ring 300: three completions open, the next read fails, then the timeout writes them back");
+    ring_up(x, 6, 2, 4);
+    for (int n = 0; n < 3; n++) sb.queue_frame(frame_to(x, 64, 0));
+    wait_idle(1000, "three frames");
+    writebacks_before = sb.ring_writebacks[x];
+    flagged_before = sb.ring_werr_writebacks[x];
+    fail_next_read(x, 4, error_edge);
+    wait_idle(1000, "read error");
+    set_timeout(64);
+    wait_written_back(1000, "stopped ring's line");
+    check_no_error_bit(x, writebacks_before, flagged_before, "by the timeout after a read error");
+    set_timeout(0);
+    simple(OP_DISABLE, x, 32'h0);
+
+    sb.progress("ring 300: a long frame that started before the read error completes the line");
+    ring_up(x, 6, 64, 4);
+    for (int n = 0; n < 3; n++) sb.queue_frame(frame_to(x, 64, 0));
+    wait_idle(1000, "three frames");
+    writebacks_before = sb.ring_writebacks[x];
+    flagged_before = sb.ring_werr_writebacks[x];
+    r_latency_min = 20;
+    r_latency_max = 20;
+    id = frame_to(x, 4000, 0);
+    sb.queue_frame(id);
+    fail_next_read(x, 4, error_edge);
+    r_latency_min = 6;
+    r_latency_max = 6;
+    if (sb.ring_writebacks[x] != writebacks_before)
+      sb.fail("ring 300: the line was written back before the read error, so the case was not reached");
+    wait_idle(2000, "long frame");
+    if (sb.frames[id].fate != FATE_WRITE || sb.frames[id].aw_first_edge >= error_edge)
+      sb.fail("ring 300: the long frame did not start before the read error, so the case was not reached");
+    wait_written_back(1000, "full line");
+    check_no_error_bit(x, writebacks_before, flagged_before, "of a line completed after a read error");
+    simple(OP_DISABLE, x, 32'h0);
+    check_counters();
+  endtask
+
   task automatic run_selected();
     case (sb.test_name)
       "basic": run_basic();
@@ -4465,6 +4556,7 @@ module isopod_rss_tb;
       "drain_queued": run_drain_queued();
       "error_waiting_line": run_error_waiting_line();
       "error_event_held": run_error_event_held();
+      "read_error_bit": run_read_error_bit();
       default: sb.fail({"unknown test ", sb.test_name});
     endcase
     finish_run();
