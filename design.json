@@ -60,7 +60,8 @@
       "+test=drain_queued",
       "+test=error_waiting_line",
       "+test=error_event_held",
-      "+test=read_error_bit"
+      "+test=read_error_bit",
+      "+test=prefetch_doorbell"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4539,6 +4539,131 @@ module isopod_rss_tb;
     check_counters();
   endtask
 
+  //--------------------------------------------------------------------------
+  // prefetch_doorbell: a doorbell while the ring's read waits for the channel
+  //--------------------------------------------------------------------------
+
+  // With every read returned, the ring's cache holds four descriptors or all posted ones
+  task automatic check_prefetched(input int r, input string what);
+    logic [63:0] value;
+    int head;
+    int fetch;
+    int tail;
+    int expected;
+    read_pointers(r, value);
+    head = value[15:0];
+    fetch = value[31:16];
+    tail = value[47:32];
+    expected = sb.wrap16(head + ((sb.wrap16(tail - head) < 4) ? sb.wrap16(tail - head) : 4));
+    if (fetch != expected)
+      sb.fail($sformatf("ring %0d reads head %0d fetch %0d tail %0d with no read in flight; no read of count %0d followed (%0s)",
+                        r, head, fetch, tail, fetch, what));
+  endtask
+
+  task automatic run_prefetch_doorbell();
+    int rings[$];
+    int p;
+    int mark;
+    int posted;
+    int second;
+    int gap;
+    longint start;
+    sb.watchdog_cycles = 40000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    p = 128;
+    rings = '{128, 129, 256, 384};
+    write_key(MS_KEY);
+    table_for_rings(rings);
+    set_timeout(16);
+    ring_up(p, 4, 2, 0);
+    ring_up(129, 6, 2, 0);
+    ring_up(256, 6, 2, 0);
+    ring_up(384, 6, 2, 0);
+    wait_idle(1000, "ring set-up");
+
+    // Second doorbell while the first read waits for m_axi_arready
+    for (int variant = 0; variant < 3; variant++) begin
+      sb.progress($sformatf("ring 128: doorbell while its read waits for the read channel%0s",
+                            (variant == 0) ? "" : (variant == 1) ? ", behind a read of ring 129" : ", behind a read of ring 256"));
+      ar_ready_pct = 0;
+      if (variant == 1) post(129, 1);
+      if (variant == 2) post(256, 1);
+      mark = sb.ring_read_count[p];
+      post(p, 1);
+      wait_cycles(8);
+      post(p, 1);
+      if (sb.ring_read_count[p] != mark) sb.fail("ring 128: read taken before the second doorbell, so the case was not reached");
+      wait_cycles(8);
+      ar_ready_pct = 100;
+      wait_idle(1000, "reads after the doorbells");
+      wait_cycles(50);
+      check_prefetched(p, $sformatf("second doorbell while the read waited, case %0d", variant + 1));
+      for (int n = 0; n < 2; n++) sb.queue_frame(frame_to(p, 64, 0));
+      if (variant == 1) sb.queue_frame(frame_to(129, 64, 0));
+      if (variant == 2) sb.queue_frame(frame_to(256, 64, 0));
+      wait_written_back(2000, "frames of ring 128");
+    end
+
+    // A frame launches the ring's read while a check of the ring waits for the
+    // slice's fetch register, which the held reads of slices 2 and 3 keep busy
+    sb.progress("ring 128: a frame meets a doorbell with the read channel held, a second doorbell follows; 24 timings");
+    post(p, 1);
+    wait_idle(1000, "one descriptor cached");
+    wait_cycles(30);
+    check_prefetched(p, "one descriptor cached");
+    for (int offset = -16; offset < 8; offset++) begin
+      ar_ready_pct = 0;
+      post(256, 1);
+      post(384, 1);
+      start = sb.cycle;
+      sb.queue_frame(frame_to(p, 64, start + 30));
+      while (sb.cycle < start + 30 + offset) @(posedge clk);
+      sb.host_post(p, 1);
+      void'(sb.submit(sb.new_request(OP_DOORBELL, p, 32'(sb.host_tail[p]))));
+      while (sb.cycle < start + 50) @(posedge clk);
+      post(p, 1);
+      wait_cycles(10);
+      ar_ready_pct = 100;
+      wait_idle(1000, "reads after the doorbells");
+      wait_cycles(50);
+      check_prefetched(p, $sformatf("first doorbell sent %0d cycles after the frame's first beat, second while the read waited",
+                                    offset));
+      sb.queue_frame(frame_to(p, 64, 0));
+      sb.queue_frame(frame_to(256, 64, 0));
+      sb.queue_frame(frame_to(384, 64, 0));
+      wait_written_back(2000, "frames of the timing");
+    end
+
+    // One or two descriptors at a time with m_axi_arready often low
+    sb.progress("ring 128: 16 rounds of doorbells one or two at a time, read channel often not ready");
+    sb.queue_frame(frame_to(p, 64, 0));
+    wait_written_back(2000, "frames of ring 128");
+    r_latency_min = 4;
+    r_latency_max = 20;
+    for (int round = 0; round < 16; round++) begin
+      ar_ready_pct = 30;
+      posted = $urandom_range(2, 1);
+      second = $urandom_range(2, 1);
+      gap = $urandom_range(16, 0);
+      if (round % 3 == 1) post(129, 1);
+      post(p, posted);
+      wait_cycles(gap);
+      post(p, second);
+      wait_cycles($urandom_range(12, 0));
+      ar_ready_pct = 100;
+      wait_idle(1000, "reads of the round");
+      wait_cycles(50);
+      check_prefetched(p, $sformatf("round %0d, %0d then %0d posted %0d cycles apart", round, posted, second, gap));
+      for (int n = 0; n < posted + second; n++) sb.queue_frame(frame_to(p, 64, 0));
+      if (round % 3 == 1) sb.queue_frame(frame_to(129, 64, 0));
+      wait_written_back(2000, "frames of the round");
+    end
+    r_latency_min = 6;
+    r_latency_max = 6;
+    check_counters();
+  endtask
+
   task automatic run_selected();
     case (sb.test_name)
       "basic": run_basic();
@@ -4557,6 +4682,7 @@ module isopod_rss_tb;
       "error_waiting_line": run_error_waiting_line();
       "error_event_held": run_error_event_held();
       "read_error_bit": run_read_error_bit();
+      "prefetch_doorbell": run_prefetch_doorbell();
       default: sb.fail({"unknown test ", sb.test_name});
     endcase
     finish_run();
