@@ -4095,8 +4095,8 @@ module isopod_rss_tb;
   // drain_queued: frames queued in the slice across a disable and an enable
   //--------------------------------------------------------------------------
 
-  // Enable a disabled ring again, post n new descriptors and watch their buffers
-  task automatic enable_watched(input int r, input int n);
+  // Send the enable of a disabled ring and a doorbell of n new descriptors, and watch their buffers
+  function automatic void enable_watched(input int r, input int n);
     sb.host_tail[r] = 0;
     void'(sb.submit(sb.new_request(OP_ENABLE, r, 32'h0)));
     sb.host_post(r, n);
@@ -4105,8 +4105,7 @@ module isopod_rss_tb;
     watch_what = $sformatf("ring %0d: a frame that arrived before the disable is written into a buffer posted after the enable",
                            r);
     void'(sb.submit(sb.new_request(OP_DOORBELL, r, 32'(sb.host_tail[r]))));
-    wait_requests();
-  endtask
+  endfunction
 
   // Check that frames which arrived before the disable reached no buffer of the new enable
   task automatic check_queued_frames(input int r, input int ids[$], input string what);
@@ -4190,15 +4189,25 @@ module isopod_rss_tb;
       sb.progress($sformatf("disable answered %0d cycles after it was sent", waited));
     end
 
-    // Enable with 32 new descriptors, let the block read them, then return ring 20's line
+    // Enable with 32 new descriptors and return ring 20's line once the block
+    // reads the new line. The enable may wait for the queued frames, which
+    // wait for that line, so the line also returns after 300 cycles without it.
     mark = sb.ring_read_count[ring_r];
     enable_watched(ring_r, 32);
     if (held) begin
-      wait_read_of(ring_r, mark, 300);
+      waited = 0;
+      while (sb.ring_read_count[ring_r] == mark && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
       wait_cycles(10);
-      sb.progress("ring 21 enabled and its new line read; host memory returns ring 20's line");
+      if (sb.ring_read_count[ring_r] != mark)
+        sb.progress("ring 21 enabled and its new line read; host memory returns ring 20's line");
+      else
+        sb.progress("no read of ring 21 within 300 cycles of its enable; host memory returns ring 20's line");
       release_held_reads();
     end
+    wait_requests();
     wait_idle(3000, "frames after ring 20's line returned");
     wait_cycles(150);
     wait_idle(3000, "frames after ring 20's line returned");
@@ -4220,6 +4229,7 @@ module isopod_rss_tb;
       wait_accepted(ids[count - 1], 2000);
       simple(OP_DISABLE, ring_r, 32'h0);
       enable_watched(ring_r, 32);
+      wait_requests();
       wait_idle(3000, "stream after the enable");
       wait_cycles(150);
       wait_idle(3000, "stream after the enable");
