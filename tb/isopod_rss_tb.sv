@@ -4172,7 +4172,7 @@ module isopod_rss_tb;
     if (sb.data_writes_seen != 0 || sb.frames[id_a].fate >= 0)
       sb.fail("ring 20: its frame did not wait for the held line, so the case was not reached");
 
-    // Disable ring 21; the response may wait until its frames are dropped
+    // Disable ring 21, whose response may wait until its frames are dropped
     sb.progress("disable of ring 21 with its four frames queued behind ring 20");
     seq = sb.submit(sb.new_request(OP_DISABLE, ring_r, 32'h0));
     waited = 0;
@@ -4248,8 +4248,8 @@ module isopod_rss_tb;
   // line of ring e behind them, with every write response held. Only slot 3 of
   // each other line is written in the hold, since the issuer keeps at most 34
   // frames open. Answer the first write of ring e with an error alone, and
-  // hold the rest for 20 cycles. Mode 0 leaves the ring enabled, mode 1 disables it after the
-  // error, mode 2 disables it before the error.
+  // hold the rest for 20 cycles. Mode 0 leaves the ring enabled, mode 1
+  // disables it after the error and mode 2 before the error.
   task automatic error_waiting_line(input int e, input int fill[$], input int mode);
     string what;
     int ids[4];
