@@ -4217,7 +4217,7 @@ module isopod_rss_tb;
 
     // Streams of frames to ring 21 meet a disable and an enable at once
     for (int round = 0; round < 2; round++) begin
-      count = (round == 0) ? 24 : 20;
+      count = (round == 0) ? 24 : 30;
       length = (round == 0) ? 64 : 128;
       sb.progress($sformatf("stream of %0d frames of %0d bytes to ring 21, then a disable and an enable at once", count,
                             length));
