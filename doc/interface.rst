@@ -319,13 +319,15 @@ ring stops, and an event of kind 1 is sent.
 
 A write answered with ``bresp`` other than OKAY is a write error of the ring
 that the write belongs to, whether it carries frame data or a writeback. Every
-write error sends one event of kind 2 and counts in ``WRITE_ERRORS``. The
-error takes effect 2 cycles after the edge that accepts its response, also
-while ``evt_ready`` is low and its event waits. Every writeback of the ring
-whose ``m_axi_awvalid`` rises from then on, until the ring is enabled again,
-carries the write error bit in all its completions, and so does the writeback
-of the frame whose write failed. What happens to the ring depends on its state
-when the response arrives:
+write error sends one event of kind 2 and counts in ``WRITE_ERRORS``. An
+error takes effect within 2 cycles after the edge that accepts its response,
+also while ``evt_ready`` is low and its event waits. Frames, reads and
+writebacks that go out before then are handled as in the ring's earlier
+state. Every writeback of the ring that leaves after that (its
+``m_axi_awvalid`` rises 2 or more cycles after the response), until the ring
+is enabled again, carries the write error bit in all its completions, and so
+does the writeback of the frame whose write failed. What happens to the ring
+depends on its state when the response arrives:
 
 .. list-table::
    :header-rows: 1
