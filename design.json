@@ -56,12 +56,7 @@
       "+test=disable",
       "+test=reset",
       "+test=queue",
-      "+test=mixed",
-      "+test=drain_queued",
-      "+test=error_waiting_line",
-      "+test=error_event_held",
-      "+test=read_error_bit",
-      "+test=prefetch_doorbell"
+      "+test=mixed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4161,6 +4161,7 @@ module isopod_rss_tb;
     r_latency_min = 6;
     r_latency_max = 6;
     held = 1'b1;
+    count = sb.data_writes_seen;
     id_a = frame_to(ring_a, 64, 0);
     sb.queue_frame(id_a);
     for (int n = 0; n < 4; n++) begin
@@ -4169,7 +4170,7 @@ module isopod_rss_tb;
     end
     wait_accepted(ids[3], 200);
     wait_cycles(60);
-    if (sb.data_writes_seen != 0 || sb.frames[id_a].fate >= 0)
+    if (sb.data_writes_seen != count || sb.frames[id_a].fate >= 0)
       sb.fail("ring 20: its frame did not wait for the held line, so the case was not reached");
 
     // Disable ring 21, whose response may wait until its frames are dropped
@@ -4680,6 +4681,31 @@ module isopod_rss_tb;
     check_counters();
   endtask
 
+  // Let one phase of a run finish before the next one resets the block
+  task automatic end_phase(input string name);
+    wait_idle(40000, {"end of ", name});
+    sb.settle_drops();
+    if (writes_open()) sb.fail($sformatf("frames still expected at the end of %s: %s", name, open_text()));
+    sb.progress({name, " done"});
+
+    // Restore the partners' defaults for the next phase
+    rx_gap_pct = 0;
+    cfg_gap_pct = 0;
+    aw_ready_pct = 100;
+    w_ready_pct = 100;
+    ar_ready_pct = 100;
+    b_valid_pct = 100;
+    r_valid_pct = 100;
+    b_latency_min = 2;
+    b_latency_max = 2;
+    r_latency_min = 6;
+    r_latency_max = 6;
+    rsp_ready_pct = 100;
+    evt_ready_pct = 100;
+    evt_hold = 1'b0;
+    partners_alone = 1'b0;
+  endtask
+
   task automatic run_selected();
     case (sb.test_name)
       "basic": run_basic();
@@ -4687,10 +4713,26 @@ module isopod_rss_tb;
       "workload": run_workload();
       "dispatch": run_dispatch();
       "beats": run_beats();
-      "latency": run_latency();
+      "latency": begin
+        run_latency();
+        end_phase("latency");
+        run_prefetch_doorbell();
+      end
       "timeout": run_timeout();
-      "errors": run_errors();
-      "disable": run_disable();
+      "errors": begin
+        run_errors();
+        end_phase("errors");
+        run_error_waiting_line();
+        end_phase("error_waiting_line");
+        run_error_event_held();
+        end_phase("error_event_held");
+        run_read_error_bit();
+      end
+      "disable": begin
+        run_disable();
+        end_phase("disable");
+        run_drain_queued();
+      end
       "reset": run_reset();
       "queue": run_queue();
       "mixed": run_mixed();
