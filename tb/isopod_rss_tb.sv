@@ -134,6 +134,7 @@ module isopod_rss_tb;
     int errors = 0;
     int notes = 0;
     longint watchdog_cycles = 400000;
+    longint watchdog_base = 0;
 
     function void fail(input string message);
       errors++;
@@ -179,6 +180,9 @@ module isopod_rss_tb;
     int doorbell_pending[RINGS];
     bit ring_werr[RINGS];
     longint ring_werr_edge[RINGS];
+    longint ring_stop_edge[RINGS];
+    longint ring_stop_stalls[RINGS];
+    longint ar_stall_cycles;
     int ring_reads[RINGS];
     int ring_read_count[RINGS];
     longint ring_read_edge[RINGS];
@@ -1313,6 +1317,8 @@ module isopod_rss_tb;
       ring_events_pending[r]++;
       if (ring_state[r] == ST_ENABLED) begin
         ring_state[r] = ST_STOPPED;
+        ring_stop_edge[r] = cycle;
+        ring_stop_stalls[r] = ar_stall_cycles;
         drop_open_frames(r, cycle - 32, 1'b0);
       end
       if (!ring_werr[r]) begin
@@ -1365,7 +1371,12 @@ module isopod_rss_tb;
       if (read_log_on) read_log[r / 128].push_back(r);
       if (trace) $display("TRACE cycle %0d: descriptor read %016h ring %0d head %0d", cycle, ar.addr, r, ring_head[r]);
       if (idle_ring >= 0 && r != idle_ring) fail($sformatf("descriptor read of ring %0d during the idle check", r));
-      if (gen != ring_gen[r] || ring_state[r] == ST_DISABLED || ring_state[r] == ST_STOPPED)
+      // A read that the slice launched before a write error stopped the ring
+      // still goes out: 6 cycles after the response, 3 more for the other
+      // slices' reads, and the cycles that m_axi_arready was low since
+      if (gen != ring_gen[r] || ring_state[r] == ST_DISABLED
+          || (ring_state[r] == ST_STOPPED
+              && cycle > ring_stop_edge[r] + 9 + (ar_stall_cycles - ring_stop_stalls[r])))
         fail($sformatf("descriptor read of ring %0d at %016h in state %0d", r, ar.addr, ring_state[r]));
       if (ar.id != 4'(r / 128)) fail($sformatf("descriptor read of ring %0d with arid %0d", r, ar.id));
       if (m_axi_arlen != 0 || m_axi_arsize != 6 || m_axi_arburst != 1)
@@ -1750,7 +1761,8 @@ module isopod_rss_tb;
     request_t q;
     logic [63:0] data;
     sb.cycle++;
-    if (sb.cycle > sb.watchdog_cycles) begin
+    if (m_axi_arvalid && !m_axi_arready) sb.ar_stall_cycles++;
+    if (sb.cycle - sb.watchdog_base > sb.watchdog_cycles) begin
       sb.fail($sformatf("watchdog: run %0s passed %0d cycles", sb.test_name, sb.watchdog_cycles));
       $display("BENCH FAIL");
       $finish;
@@ -4681,12 +4693,50 @@ module isopod_rss_tb;
     check_counters();
   endtask
 
+  // A write error marks the writebacks of its own ring and of no other ring
+  task automatic run_error_other_rings();
+    flow_t flows[int];
+    int failed[SLICES];
+    int id;
+    int base;
+    int first_id;
+    int last_id;
+    sb.watchdog_cycles = 80000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    sb.progress("512 rings up, timeout 64");
+    all_rings_up(1, 16);
+    set_timeout(64);
+    for (int r = 0; r < RINGS; r++) flows[r] = sb.flow_to_ring(r);
+
+    // Fail the first data write of one ring in each slice
+    base = sb.events_by_kind[2];
+    for (int k = 0; k < SLICES; k++) begin
+      failed[k] = 128 * k + 17 + 31 * k;
+      sb.progress($sformatf("data write of ring %0d answered with an error", failed[k]));
+      id = frame_to(failed[k], 64, 0);
+      b_error_frame = id;
+      b_error_beat = 0;
+      sb.queue_frame(id);
+      wait_event_kind(2, base + k + 1, 2000);
+    end
+    wait_written_back(4000, "lines of the failed rings");
+
+    // Fill one line of every ring, so that every ring of a slice writes back
+    // after its slice has seen another ring's error
+    sb.progress("four frames to every ring; only the failed rings' completions may carry the write error bit");
+    queue_spread(4, 128, 64, flows, first_id, last_id);
+    wait_written_back(60000, "a line of every ring");
+    check_counters();
+  endtask
+
   // Let one phase of a run finish before the next one resets the block
   task automatic end_phase(input string name);
     wait_idle(40000, {"end of ", name});
     sb.settle_drops();
     if (writes_open()) sb.fail($sformatf("frames still expected at the end of %s: %s", name, open_text()));
     sb.progress({name, " done"});
+    sb.watchdog_base = sb.cycle;
 
     // Restore the partners' defaults for the next phase
     rx_gap_pct = 0;
@@ -4727,6 +4777,8 @@ module isopod_rss_tb;
         run_error_event_held();
         end_phase("error_event_held");
         run_read_error_bit();
+        end_phase("read_error_bit");
+        run_error_other_rings();
       end
       "disable": begin
         run_disable();
@@ -4741,6 +4793,7 @@ module isopod_rss_tb;
       "error_event_held": run_error_event_held();
       "read_error_bit": run_read_error_bit();
       "prefetch_doorbell": run_prefetch_doorbell();
+      "error_other_rings": run_error_other_rings();
       default: sb.fail({"unknown test ", sb.test_name});
     endcase
     finish_run();
