@@ -487,9 +487,12 @@ written back, so it keeps ``tail - writeback`` within the ring size. A doorbell
 never moves the tail back. Beyond that, the ring's contents and the block's
 writes are undefined: the block can take a completion for a buffer address.
 
-A disable takes the ring to Draining at once. Frames that started on the ring
-finish their writes and completions, the read in flight (if any) returns and is
-discarded, and the open line is written back. Once that writeback has its
+A disable takes the ring to Draining, and takes effect, within 60 cycles after
+its request's last beat is accepted, and within 5 when its slice is otherwise
+idle. A descriptor read started before then still goes out, and the drain
+waits for it. Frames that started on the ring finish their writes and
+completions, the read in flight (if any) returns and is discarded, and the
+open line is written back. Once that writeback has its
 response and every event of the ring has been accepted on ``evt_``, the ring
 becomes Disabled and the response is sent. No event, read or write of the ring
 follows the response. A write error during the drain leaves the ring Draining
