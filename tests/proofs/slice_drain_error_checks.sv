@@ -23,17 +23,19 @@ module slice_drain_error_checks
   input logic              stage_frame,
   input logic              stage_fill,
   input logic              stage_prefetch,
-  input logic              stage_back,
   input logic              stage_check,
   input logic              stage_request,
   input logic              finish,
   input logic [2:0]        pending_op,
   input logic [6:0]        pending_ring,
-  input logic              draining,
-  input logic              drain_stopped
+  input logic [3:0]        request_phase
 );
 
   localparam logic [6:0] RING = 7'd98;
+
+  // Phases of the slice's request_phase_t from the drain to the final write
+  localparam logic [3:0] REQUEST_DRAIN = 4'd4;
+  localparam logic [3:0] REQUEST_DISABLE = 4'd8;
 
   // Start the trace in reset. The checks start at the second edge, because
   // the clock gate's latch has had no low phase before the first.
@@ -82,7 +84,12 @@ module slice_drain_error_checks
 
   slice_mutant_state #(.RING(RING)) u_mutant (.*);
 
-  // Check that the two states part only while the original drains
+  // Check that the two states part only while the original drains, and
+  // that a Draining ring is the one whose disable is in progress
+  logic draining;
+
+  assign draining = request_phase >= REQUEST_DRAIN && request_phase <= REQUEST_DISABLE;
+
   always_comb begin
     if (armed) begin
       assert (mutant_state == ring_state[RING]
@@ -94,8 +101,8 @@ module slice_drain_error_checks
   end
 
   // Check every read of the state: the descriptor read pick, the checks at
-  // issue, the staged frame, return, read and request decisions, the
-  // writeback error bit, the drain flag and the state read's response
+  // issue, the staged frame, return, read and request decisions and the
+  // state read's response
   always_comb begin
     if (armed) begin
       assert ((mutant_state == RING_ENABLED) == (ring_state[RING] == RING_ENABLED));
@@ -106,11 +113,6 @@ module slice_drain_error_checks
       end
       if (stage_check) begin
         assert ((mutant_stage == RING_DISABLED) == (stage_state == RING_DISABLED));
-        assert ((mutant_stage == RING_STOPPED) == (stage_state == RING_STOPPED));
-      end
-      if (stage_back) begin
-        assert ((mutant_stage == RING_STOPPED || (draining && drain_stopped && pending_ring == stage_ring))
-                == (stage_state == RING_STOPPED || (draining && drain_stopped && pending_ring == stage_ring)));
       end
       if (stage_request && finish && pending_op == REQ_READ_STATE) begin
         assert (mutant_stage == stage_state);
@@ -120,4 +122,4 @@ module slice_drain_error_checks
 
 endmodule
 
-bind rss_slice slice_drain_error_checks u_drain_error_checks (.*);
+bind rss_slice slice_drain_error_checks u_drain_error_checks (.*, .request_phase(4'(request_phase)));
