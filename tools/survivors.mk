@@ -9,13 +9,13 @@ SURVIVOR_WALL_S ?= 900
         survivor-staging-landing-bad-last survivor-staging-read survivor-staging-read-bad \
         survivor-staging-read-bad-head \
         survivor-slice-drain survivor-slice-drain-bad survivor-slice-drain-bad-hold \
-        survivor-slice-drain-bad-flag survivor-slice-mutant-model survivor-slice-mutant-model-bad \
+        survivor-slice-drain-bad-final survivor-slice-mutant-model survivor-slice-mutant-model-bad \
         survivor-config-request survivor-config-request-bad
 
 # Prove the extractor with mutant 7 equal to the original extractor, and
 # see the same job refuse a mutation that changes the hash input. Prove the
 # properties of the slice, the staging buffer and the configuration unit
-# that cover mutants 29, 97, 102 and 106, and see each refused on a broken
+# that cover mutants 31, 97, 102 and 106, and see each refused on a broken
 # copy or without one of its assumptions.
 survivor-proofs: survivor-extract survivor-extract-bad \
                  survivor-slice-reset survivor-slice-reset-bad survivor-slice-reset-bad-age \
@@ -23,7 +23,7 @@ survivor-proofs: survivor-extract survivor-extract-bad \
                  survivor-staging-landing-bad-last survivor-staging-read survivor-staging-read-bad \
                  survivor-staging-read-bad-head \
                  survivor-slice-drain survivor-slice-drain-bad survivor-slice-drain-bad-hold \
-                 survivor-slice-drain-bad-flag survivor-slice-mutant-model survivor-slice-mutant-model-bad \
+                 survivor-slice-drain-bad-final survivor-slice-mutant-model survivor-slice-mutant-model-bad \
                  survivor-config-request survivor-config-request-bad
 
 survivor-extract:
@@ -38,10 +38,10 @@ survivor-extract-bad:
 SURVIVOR_PROPERTY = $(PROJECT_ROOT)/scripts/survivor_property.sh
 
 survivor-slice-reset:
-	@$(SURVIVOR_PROPERTY) survivor_29 tests/proofs/slice_reset.sby pass
+	@$(SURVIVOR_PROPERTY) survivor_31 tests/proofs/slice_reset.sby pass
 
 survivor-slice-reset-bad:
-	@$(SURVIVOR_PROPERTY) survivor_29_mutant tests/proofs/slice_reset.sby fail tests/cases/survivor_29.sed rss_slice.sv
+	@$(SURVIVOR_PROPERTY) survivor_31_mutant tests/proofs/slice_reset.sby fail tests/cases/survivor_31.sed rss_slice.sv
 
 survivor-slice-reset-bad-age:
 	@$(SURVIVOR_PROPERTY) bad_slice_age tests/proofs/slice_reset.sby fail tests/cases/slice_age_unreset.sed rss_slice.sv
@@ -79,8 +79,8 @@ survivor-slice-drain-bad:
 survivor-slice-drain-bad-hold:
 	@$(SURVIVOR_PROPERTY) bad_drain_hold tests/proofs/slice_drain_error_trace.sby fail tests/cases/drain_request_unheld.sed slice_drain_error_checks.sv
 
-survivor-slice-drain-bad-flag:
-	@$(SURVIVOR_PROPERTY) bad_drain_flag tests/proofs/slice_drain_error_trace.sby fail tests/cases/slice_drain_flag_kept.sed rss_slice.sv
+survivor-slice-drain-bad-final:
+	@$(SURVIVOR_PROPERTY) bad_drain_final tests/proofs/slice_drain_error_trace.sby fail tests/cases/slice_drain_final_skipped.sed rss_slice.sv
 
 survivor-slice-mutant-model:
 	@$(SURVIVOR_PROPERTY) survivor_106_model tests/proofs/slice_mutant_model.sby pass tests/cases/survivor_106.sed rss_slice.sv
