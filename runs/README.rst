@@ -472,17 +472,25 @@ describes the run 19 layout; on the release 1.3 layout global routing reports
   judged. Sign-off's LVS traces metal and vias to the cells' pins only,
   because the kit has no LVS deck. Timing, power and IR drop through the
   macros rest on their typical views.
-- Five mutants of the sign-off draw survive. ``make survivor-proofs`` proves
-  the extractor's (VLAN bound) equal to the original unit, and proves
-  properties of the original slice and staging buffer under which the slice-0
-  ``ring_back`` reset value and the two staging read details change no output
+- Five mutants of the sign-off draw on the mended slice survive: 7, 31, 97,
+  102 and 106. Survivor 31 is the slice-0 ``ring_back`` reset value, number 29
+  of the earlier draw. Survivor 19 of the same draw (the per-ring write-error
+  flag) is caught by a phase of the errors run. ``make survivor-proofs``
+  proves survivor 7 (the extractor's VLAN bound) equal to the original unit,
+  and proves properties of the original slice and staging buffer under which
+  survivor 31 and the two staging read details, 97 and 102, change no output
   (the extra staging read only ``stage_data`` while ``stage_valid`` is low),
   run 09. Survivor 106 (a write error turns a Draining ring Stopped) is proved
   to change no output of the slice, assuming that no write error reaches a
   Disabled ring and that a request stays on the bus until the slice takes it.
   The second assumption is proved of the configuration unit. The first is
   stated on the slice alone, and no proof covers the write issuer's delivery
-  of a ring's write errors before the slice writes Disabled (run 18). The
+  of a ring's write errors before the slice writes Disabled (run 18). On the
+  mended slice the writeback error bit follows ``ring_failed`` and reads no
+  ring state, so the proof checks that the two states part only while ring 98
+  drains and that no other read tells them apart. Its broken copy skips the
+  final Disabled write of a ring with a write error and fails at step 53 of
+  the 60-step search. All 20 targets passed with exit 0 in 201 s. The
   sign-off command counts all five as survivors.
 - The clock tree is one balanced tree with the SRAM clock pins moved onto the
   register tree, not the plan's hand-built trunk and H-tree, which missed both
