@@ -289,6 +289,17 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 558
      - 0
      - 126,848 / 18,826 um2 placed (both)
+   * - 30 release 1.5
+     - 9d204e9
+     - RTL repairs of the ring slices and the write issuer, ``scan_en``
+       timed into the SE pins; whole sign-off with the record from a clean
+       clone, SIGNOFF PASS, hand-off views
+     - +52.2
+     - 0
+     - +5.8 (FF, an input)
+     - 352
+     - 0
+     - 128,604 / 19,201 um2 placed
 
 Releases
 --------
@@ -352,6 +363,28 @@ Releases
      - SIGNOFF PASS of both configurations from a clean clone with the locked
        files, 29 and 30 passed, project checks and the ECO's equivalence
        passed, ``make handoff`` built both revisions (run 27)
+   * - 1.5
+     - 3775683
+     - A new layout of RTL that mends five ring-slice and write-issuer faults
+       (runs of the bench for each), ``ID`` version 0x13, ``scan_en`` timed
+       into every SE pin in the shift mode. Against release 1.4 (run 29):
+       setup +62.7 to +52.2 ps, hold +7.9 to +5.8 ps, port-register spread
+       17.1 to 12.1 ps, insertion 375.4 to 357.2 ps at SS and 259.7 to 244.1 ps at FF, skew 38.6 to 38.5 ps at SS and 34.8 to 26.5 ps at FF, hold buffers 2.51% to 2.34%, SLVT 9.31% to 8.44%, overflow 558
+       to 352, cell area 18,826 to 19,201 um2, power 227.1 to 227.6 mW
+     - SIGNOFF PASS from a clean clone, 27 passed with the lock check run on
+       its own, project checks passed, ``make handoff`` built (run 30)
+
+Release 1.5 is commit 3775683, a new layout of RTL that mends five
+faults of the ring slices and the write issuer, each with a phase of the bench
+that fails without it, and whose shift mode times ``scan_en`` into every SE
+pin. It carries ``ID`` version 0x13. A clean clone of commit 9d204e9 ran the
+flow, the whole sign-off with ``--record`` (SIGNOFF PASS, 27 passed, the lock
+check passed in a run of its own with the locked files), the project's checks
+and ``make handoff`` (run 30). Commit 3775683 adds the record that it wrote;
+the commits between change no input of the flow or of sign-off, and ``make
+signoff`` was not run again there. The version ECO of release 1.4 is no longer built; release 1.4 and its
+revision 1.4.1 were signed off on the main build (run 29) and never released
+from a clean clone, and both are built from commit 4fe0f62.
 
 Release 1.3.1 is commit 18a74d2, the metal revision of release 1.3. The
 version ECO of run 22 raises the ``ID`` register's version to 0x11 with five
@@ -431,36 +464,31 @@ Between release 1.1 and release 1.2 these were fixed:
 Open items
 ----------
 
-These items are open at release 1.3, and the layout of release 1.4 (run 28)
-adds six goals that it misses after six attempts: insertion at SS and FF,
-skew at SS, hold at FF, SLVT and overflow (run 28, section Goals missed). Run
-29 measured the estimates again: the latest sink reads 20.8 ps late at
-global route, from the capacitance given to the upper clock nets, and the
-SRAM-pin hold 6.4 ps high. Release 1.3 adds the four goals that it
-missed against release 1.2 (run 24, section Goals missed). Of the version
-ECO's open points (run 22, section What is open), run 25 closed the record,
-the hand-off views of its revision, the patched unit bench and the refusal of
-the hold check, and inferred the 0.2 ps of hold on the trial layout, and
-run 27 made release 1.3.1 from a clean clone. Run 26 traces the port-register spread of release 1.3 (26.5 ps
-against 47.6 ps) and gives the change for a later release. The first item below
-describes the run 19 layout; on the release 1.3 layout global routing reports
-512 tracks, most along the south edge at x = 225 to 325 um, y = 0 to 20 um
-(run 23).
+These items are open at release 1.5 (run 30). The goals that releases 1.3
+and 1.4 set against their predecessors and missed (runs 24 and 28, sections
+Goals missed) are history: release 1.5 is a new layout with its own figures.
 
-- Global routing reports 461 tracks over its adjusted capacity on the run 19
-  layout (396 on M6), and 387 after the repairs, against 469 and 427 in
-  run 12. The goal of no overflow is not met. Of the 461, 204 lie in the
-  north row at the top of the completion channels and 202 in the south row
-  beside the write issuer's data registers and the AXI write pins
-  (``doc/congestion.png``). Detailed routing is clean. When the floorplan
-  stage's repair took the 40 ps setup margin as well, the placer put those
-  registers along the south pin channel, and the south row rose to 431 tracks
-  (run 19, attempt E). What holds them there was not traced.
-- The global-route estimate reads hold at the SRAM pins 11 ps high on average,
-  because estimated wires into the macro pins carry about a third more
-  capacitance than routed ones, so the flow asks 8 ps more hold there while it
-  repairs. It also puts the latest clock sink 26 ps late. Neither cause was
-  traced further (run 19).
+- The disable's bound of 60 cycles in the interface document comes from an
+  exhaustive search of a model of the slice's issue arbitration, which
+  allows frames, fills, readouts and prefetch checks whenever their spacing
+  lets them; the model is not the RTL. Random stress runs with disables at
+  random times reached 17 cycles (run 30).
+- The bench allows a frame to be dropped as disabled only if it was accepted
+  within 32 cycles before the ring's disable. The block drops every frame
+  that starts in its slice after the disable, and a deep dispatch queue can
+  hold a frame for longer, so the bench would fail a correct block there.
+  Its twelve runs never build such a queue. Stress runs outside the bench
+  that did failed its checks, and the one failure traced came from this rule
+  (run 30).
+- Global routing reports 352 tracks over its adjusted capacity on the
+  release 1.5 layout, 302 of them on M6, along the channels of the north row
+  and at the south edge beside the write issuer (``doc/congestion.png``).
+  Detailed routing is clean. On the run 19 layout it reported 461 (396 on
+  M6), and the goal of no overflow has never been met.
+- The global-route estimate read hold at the SRAM pins 6.4 ps high and put the
+  latest clock sink 20.8 ps late on the release 1.4 layout, from the
+  capacitance it gives the double-spaced upper clock nets (run 29). It was not
+  measured again on the release 1.5 layout.
 - Sign-off's DRC runs the kit's deck on a draw of 185 of the die's 925
   windows and does not judge the markers in 17 rules that stock blocks break
   too. On the run 12 layout the release draw and the four draws of run 15
