@@ -174,7 +174,7 @@ pins. The SDFH cells have only QN, so every stage of a chain inverts.
 
 Right after the stitch, still in the global placement stage,
 ``flow/spare_cells.tcl`` places the spare modules (Specification, section
-Spare cells), 67 modules of 13 cells on the release 1.3 layout (run 23).
+Spare cells), 65 modules of 13 cells on the release 1.5 layout (run 30).
 Their flops are plain ``DFFHQNx1`` cells and stay off the chains.
 
 Once the clock tree stands, ``flow/scan_order.tcl`` stitches the chains again
@@ -199,7 +199,7 @@ the southwest corner to every flop, clock gate and SRAM clock pin:
    their nets. Left on, they get a macro tree of their own, which clocks the
    SRAMs well before the flops around them.
 #. The tree builder builds one tree for the whole clock with a skew limit of
-   15 ps (``CLOCK_MAX_SKEW``), and balances the branches behind the 189 clock
+   15 ps (``CLOCK_MAX_SKEW``), and balances the branches behind the 187 clock
    gates against the ungated ones. Its buffers are SLVT (``CLOCK_BUFFER_CELLS``),
    because with LVT buffers the far corner was reached only after about
    420 ps and with RVT buffers after about 530 ps (estimated before
@@ -231,23 +231,25 @@ difference. Kept as fixed cells under a tree built for the whole clock, the
 trunk and H-tree put the insertion delay at 546 to 573 ps. Neither met the
 targets, so the tree is now the builder's, with the SRAMs on it as above.
 
-The hand-off clock report times the routed tree on sign-off's extracted
-wires without derates. On the release 1.3 layout, in functional mode, it
-gives these figures (run 24):
+The project's clock report times the routed tree without derates. On the
+release 1.5 layout, in functional mode and on the flow's own extraction, it
+gives these figures (run 30). The shift mode reads the same.
 
 ==========================  ================  =========  ================  =========
 Sinks                       SS latency (ps)   SS skew    FF latency (ps)   FF skew
 ==========================  ================  =========  ================  =========
-Flops (23,902)              320.8 to 366.7    45.9       215.5 to 250.2    34.8
-256x128 SRAMs (24)          331.1 to 361.8    30.7       227.1 to 250.8    23.7
-256x64 SRAMs (5)            331.4 to 358.3    26.9       228.0 to 246.6    18.6
-Pointer file clocks (8)     332.5 to 362.5    30.0       228.0 to 252.3    24.3
-All flops and SRAMs         320.8 to 366.7    45.9       215.5 to 252.3    36.9
+Flops (24,486)              317.2 to 344.8    27.6       215.6 to 239.6    24.0
+256x128 SRAMs (24)          325.7 to 346.9    21.1       225.9 to 238.0    12.1
+256x64 SRAMs (5)            334.0 to 341.2    7.1        227.8 to 236.0    8.1
+Pointer file clocks (8)     333.0 to 354.1    21.1       224.9 to 240.5    15.6
+All flops and SRAMs         317.2 to 354.1    36.9       215.6 to 240.5    24.9
 ==========================  ================  =========  ================  =========
 
-Both corners meet the limits of 380 ps and 60 ps. The latest sink at SS, a
-flop behind one of the write issuer's clock gates, lies 13.3 ps under the
-insertion limit, and the skew among the flops leaves 14.1 ps.
+Both corners meet the limits of 380 ps and 60 ps. The latest sink at SS is
+the read clock of a pointer file, 25.9 ps under the insertion limit, and the
+skew over all sinks leaves 23.1 ps. The hand-off clock report, which times
+the same tree on sign-off's extracted wires, had not been made for release
+1.5 when these figures were taken, so release 1.5 has no figures of it yet.
 
 Routing
 -------
