@@ -264,36 +264,40 @@ Every stage estimates wires with the resistance and capacitance per layer
 that sign-off's extraction gives (``flow/layer_rc.tcl``, fitted over the
 extracted nets of the run 12 layout), so that the global-route estimate lies
 within 10 ps of sign-off on 99 of sign-off's 100 worst setup endpoints and 88
-of its 100 worst hold endpoints (run 19, not measured again on the release
-1.3 layout). The repair margins that follow from the gap left are derived in
+of its 100 worst hold endpoints (run 19). On the release 1.4 layout the
+global-route estimate was within 10 ps on 44 of the setup endpoints and 99 of
+the hold endpoints (run 29), and it was not measured on the release 1.5
+layout. The repair margins that follow from the gap left are derived in
 the specification (Specification, section Repair margins).
 
-Run 28, the layout of the current flow and of release 1.4, gave these
+Run 30, the layout of the current flow and of release 1.5, gave these
 figures (slack with the 5% derates, setup at SS, hold at FF where both corners
 are loaded, from the stage logs and reports):
 
 ==========================  ==========  ========  ==========  =====================================
 Stage                       Setup (ps)  TNS (ps)  Hold (ps)   Notes
 ==========================  ==========  ========  ==========  =====================================
-Placement, after repair     +23.4       0         -9.3        ideal clock, 28 hold buffers
-Clock tree, after repair    +41.7       0         +10.0       no leaf driver over its aim, 10 upper
+Placement, after repair     +48.2       0         -9.4        ideal clock, 51 hold buffers
+Clock tree, after repair    +43.9       0         +10.1       no leaf driver over its aim, 9 upper
                                                               drivers left at the builder's sizes,
-                                                              1 gate lifted, 3,584 hold buffers
-Global route, after repair  +25.2       0         +5.5        16 drivers sized with their
-                                                              siblings, 1 twin, 2,286 and then 144
-                                                              more hold buffers
-Finish (extracted)          +52.6       0         +7.2        no slew or load misses
+                                                              no gate lifted, 3,938 hold buffers
+Global route, after repair  +44.0       0         +10.0       2 drivers sized (one of them twice),
+                                                              no twin, 1,563 and then 127 more hold
+                                                              buffers
+Finish (extracted)          +46.0       0         +6.0        no slew or load misses
 ==========================  ==========  ========  ==========  =====================================
 
 The setup repair after placement also buffers the ends that miss hold on the
 ideal clock, at the SRAM data pins. The hold at the finish is that of an
-input, ``rx_tdata[494]``. Global routing left an overflow of 558 tracks over
-the adjusted capacity (491 on M6), 285 after the repairs and 279 after the
-clock drivers were sized and the repairs ran again, against 512, 276 and 209
-in run 23. Most of it lies in the south row, along the south edge at
-x = 150 to 300 um and over the easternmost south macro, and the rest at the
-top of the north row and beside the middle row's macros
-(``doc/congestion.png``). The detailed router closed with no violations.
+input, ``rx_tdata[29]``. Global routing left an overflow of 352 tracks over
+the adjusted capacity (302 on M6), 265 after the repairs and 191 after the
+clock drivers were sized and the repairs ran again, against 558, 285 and 279
+in run 28. About 60% of the 352 lie in the south row, most of them along the
+south edge at x = 225 to 325 um beside the write issuer and over the
+easternmost south macro. About a third lie at the top of the north row, in
+the mouths of its channels between x = 150 and 330 um, and the rest beside
+the middle row's macros (``doc/congestion.png``). The detailed router
+closed with no violations.
 
 The ``eco`` target takes the finished layout, times it on extracted wires at
 both corners and, where setup, hold, slew or capacitance fails, repairs it,
