@@ -702,7 +702,7 @@ and tie nets that it changes.
 Spare flops are not on a scan chain. The chains are stitched before the
 spares are placed and take only scan flops. A spare flop holds a tied 0 and
 drives nothing, so a chain would gain nothing from it, and it would break the
-balanced lengths of 1,489 and 1,490 flops, so a fix that used it would also
+balanced lengths of 1,526 and 1,527 flops, so a fix that used it would also
 have to cut it out of its chain with metal. A flop that a fix takes into use
 is therefore not scanned.
 
@@ -820,13 +820,13 @@ Cost
 
    * - Figure
      - Run 21
-     - Release 1.3 (run 24)
+     - Release 1.5 (run 30)
    * - Modules, cells
      - 61, 793 (61 flops)
-     - 67, 871 (67 flops)
+     - 65, 845 (65 flops)
    * - Cell area
      - 83.6 um2, 0.47% of the standard-cell area at placement
-     - 91.9 um2, 0.49% of the routed standard-cell area (18,848.1 um2)
+     - 89.1 um2, 0.46% of the routed standard-cell area (19,201.2 um2)
    * - Utilization of the core (366.12 x 244.08 um, 89,362.6 um2)
      - 0.094 percentage points
-     - 0.103 percentage points
+     - 0.100 percentage points
