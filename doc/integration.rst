@@ -7,11 +7,9 @@ Isopod-RSS is placed in the network controller as one hard macro,
 place the block and to join its pins, supplies, clock, reset and scan to the
 controller. What the ports do is given in *Isopod-RSS interface*.
 
-The figures come from the release run of release 1.3 (run 24) on the layout
-of run 23, which carries spare cells and a clock tree built to the clock
-transition limit. A table or a sentence that names another run takes the
-figure from that run. Positions are in um from the southwest corner of the
-die.
+The figures come from release 1.5 (run 30), its layout and its release run.
+A table or a sentence that names another run takes the figure from that run.
+Positions are in um from the southwest corner of the die.
 
 Outline
 -------
@@ -21,19 +19,19 @@ less 1.08 um on every side, and is derived in the specification
 (Specification, section Outline).
 
 =========================  ==========================================
-Figure (run 24)            Value
+Figure (run 30)            Value
 =========================  ==========================================
 Die                        368.28 x 246.24 um, 90,685.3 um2
 Core                       366.12 x 244.08 um from (1.08, 1.08)
 Core area                  89,362.6 um2
-Utilization of the core    64.4%, routed
+Utilization of the core    64.8%, routed
 =========================  ==========================================
 
 Pins
 ----
 
 The block has 2,049 signal pins and two supply pins, ``VDD`` and ``VSS``, as
-the DEF of the release 1.3 layout places them. Every signal pin is a rectangle
+the DEF of the release 1.5 layout places them. Every signal pin is a rectangle
 0.024 um wide that reaches 0.084 um into the die. Pins on the west and east
 edges are on M4, and pins on the north and south edges are on M5. The pin
 script also allows M6 and M7, but the layout put no pin on them.
@@ -82,7 +80,7 @@ script also allows M6 and M7, but the layout put no pin on them.
      - 152
      - North
      - M5
-     - x = 64.52 to 122.70
+     - x = 79.69 to 122.70
    * - Scan
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 34
@@ -99,7 +97,7 @@ Routing layers
 
 Signals inside the block route on M2 to M7. M1 carries the cells' own shapes
 and the rails. The power grid uses M1, M2 and M5 to M9, and its M8 and M9
-straps are the supply pins. The DEF of the release 1.3 layout holds no signal
+straps are the supply pins. The DEF of the release 1.5 layout holds no signal
 wire or via above M7.
 
 ==========  =================================================  ===============================
@@ -131,30 +129,33 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - Run
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
-   * - 23,939 flop and SRAM clock pins
-     - Hand-off clock report on sign-off's parasitics (no derates), run 24
-     - 320.8 / 339.7 / 366.7
-     - 215.5 / 230.6 / 252.3
-   * - 23,902 register clock pins, the 67 spare flops included
-     - Sign-off, run 24
-     - 313.8 / 332.8 / 359.3
-     - 212.2 / 226.6 / 246.0
+   * - 24,523 flop and SRAM clock pins
+     - Project's clock report on the flow's extraction (no derates), run 30
+     - 317.2 / 329.2 / 354.1
+     - 215.6 / 225.8 / 240.5
+   * - 24,486 register clock pins, the 65 spare flops included
+     - Sign-off, run 30
+     - 312.2 / 324.5 / 340.6
+     - 214.3 / 224.5 / 240.2
 
-In the release 1.3 tree the skew over all sinks is 45.9 ps at SS and 36.9 ps
-at FF. The latest sink at SS, a register behind one of the write issuer's
-clock gates, lies 13.3 ps under the 380 ps limit.
+In the release 1.5 tree the skew over all sinks is 36.9 ps at SS and 24.9 ps
+at FF on the flow's extraction. The latest sink at SS, the read clock of a
+pointer file, lies 25.9 ps under the 380 ps limit. The hand-off clock report,
+which times every sink on sign-off's parasitics, had not been made for
+release 1.5 when these figures were taken.
 
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
 register whose clock arrives nearest the mean at every corner
-(``-reference_pin``). In run 24 that was
-``u_dispatch.u_order.g_entry[31].entry[2]``, at 332.8 ps at SS. Balance the
+(``-reference_pin``). In run 30 that was
+``u_config.rsp_second[12]``, at 324.5 ps at SS. Balance the
 controller's clock spine so that the partner registers of every port are
 clocked at the block's mean arrival. The spine must therefore reach the
 ``clk`` pin earlier than those registers by the mean insertion delay at each
-corner. The 2,121 registers at the block's ports lie within 26.5 ps of the
-mean at SS (run 24, limit 47.6 ps). The latest of them,
-``u_issuer.u_b.main_data``, is also the latest register of the block.
+corner. The 2,122 registers at the block's ports lie within 12.1 ps of the
+mean at SS (run 30, limit 47.6 ps). The latest of them,
+``u_issuer.u_aw.main_valid``, is at 336.7 ps, and the latest register of the
+block at 340.6 ps.
 
 The constraints drive ``clk`` from a ``BUFx4_ASAP7_75t_L``. Both modes'
 constraints limit the transition at every pin of the clock tree to 60 ps at
