@@ -248,13 +248,13 @@ in flight, and responses to them must not arrive after it.
 
 The constraints bound the path from the pin into the synchronizer at 952 ps
 without clock latency, and drop its hold check. The release passed with
-454.4 ps of recovery slack at SS (run 24), and the crossing check found the two
+580.8 ps of recovery slack at SS (run 30), and the crossing check found the two
 reset crossings into the synchronizer.
 
 With ``scan_mode`` high the synchronizer is bypassed, and ``rst_n`` reaches the
 reset logic directly. Set ``scan_mode`` before a test and hold it through the
 test. In functional use it is 0. In the shift mode ``rst_n`` is timed like every
-other input, and its removal slack was at least 122.4 ps, at FF (run 24).
+other input, and its removal slack was at least 105.1 ps, at FF (run 30).
 
 Scan
 ----
