@@ -259,43 +259,45 @@ other input, and its removal slack was at least 105.1 ps, at FF (run 30).
 Scan
 ----
 
-The block contains 23,833 scan flops in 16 chains. The two synchronizer stages
+The block contains 24,419 scan flops in 16 chains. The two synchronizer stages
 stay plain flops, and so do the spare flops (see Spare cells). The chains are ordered by clock leaf once the clock tree
 stands: the 16 chains take whole leaves from west to east, and chain i runs
 from ``scan_in[i]`` north through the west half of its leaves and back south
 through the east half to ``scan_out[i]``, so that consecutive flops share a
-leaf wherever they can (1,204 leaf changes over the 16 chains, run 23). Both
+leaf wherever they can (1,169 leaf changes over the 16 chains, run 30). Both
 pins of a chain lie on the south edge below its part of the die. The chains as traced
-from the netlist of the release 1.3 layout (run 24):
+from the netlist of the release 1.5 layout (run 30):
 
 =====  ===================  ====================  =======  ==========================
 Chain  ``scan_in`` x (um)   ``scan_out`` x (um)   Flops    ``scan_out`` after a load
 =====  ===================  ====================  =======  ==========================
-0      10.524               12.492                1,489    Inverted
-1      33.516               35.532                1,490    Same as shifted in
-2      56.556               58.524                1,489    Inverted
-3      79.548               81.564                1,490    Same as shifted in
-4      102.588              104.556               1,489    Inverted
-5      125.580              127.596               1,490    Same as shifted in
-6      148.620              150.636               1,489    Inverted
-7      171.612              173.628               1,490    Same as shifted in
-8      194.652              196.668               1,490    Same as shifted in
-9      217.644              219.660               1,489    Inverted
-10     240.684              242.700               1,490    Same as shifted in
-11     263.724              265.692               1,489    Inverted
-12     286.716              288.732               1,490    Same as shifted in
-13     309.756              311.724               1,489    Inverted
-14     332.748              334.764               1,490    Same as shifted in
-15     355.788              357.756               1,490    Same as shifted in
+0      10.524               12.492                1,526    Same as shifted in
+1      33.516               35.532                1,526    Same as shifted in
+2      56.556               58.524                1,526    Same as shifted in
+3      79.548               81.564                1,526    Same as shifted in
+4      102.588              104.556               1,526    Same as shifted in
+5      125.580              127.596               1,527    Inverted
+6      148.620              150.636               1,526    Same as shifted in
+7      171.612              173.628               1,526    Same as shifted in
+8      194.652              196.668               1,526    Same as shifted in
+9      217.644              219.660               1,526    Same as shifted in
+10     240.684              242.700               1,527    Inverted
+11     263.724              265.692               1,526    Same as shifted in
+12     286.716              288.732               1,526    Same as shifted in
+13     309.756              311.724               1,526    Same as shifted in
+14     332.748              334.764               1,526    Same as shifted in
+15     355.788              357.756               1,527    Inverted
 =====  ===================  ====================  =======  ==========================
 
 ``scan_en`` is at x = 181.164 um and ``scan_mode`` at x = 187.164 um. A full
-load takes 1,490 shift cycles, or 14.9 us at the shift clock of 100 MHz.
+load takes 1,527 shift cycles, or 15.3 us at the shift clock of 100 MHz.
 
 ASAP7's scan flop (``SDFH``) has only a QN output, so every stage of a chain
-inverts, and the links between the flops add no inverter. Seen from the pins, a
-chain of 1,490 flops returns a bit at ``scan_out`` unchanged after 1,490 shifts,
-and a chain of 1,489 flops returns it inverted. Inside a chain, flop k counted
+inverts, and the links between the flops add no inversion. Where repair put
+inverters on a link (15 links in the release 1.5 netlist), it put them in
+pairs. Seen from the pins, a chain of 1,526 flops returns a bit at
+``scan_out`` unchanged after 1,526 shifts, and a chain of 1,527 flops returns
+it inverted. Inside a chain, flop k counted
 from ``scan_in`` captures the shifted-in bit inverted k - 1 times, so
 neighbouring flops hold opposite values. Pattern generation must take these
 inversions from the netlist.
@@ -322,16 +324,16 @@ Spare cells
 
 The layout carries spare gates for fixes made in metal and vias only. They
 are derived in the specification (Specification, section Spare cells). On
-the release 1.3 layout they are:
+the release 1.5 layout they are:
 
 =====================  ==================================================
-Figure (run 24)        Value
+Figure (run 30)        Value
 =====================  ==================================================
-Modules                67, 13 cells each, 871 cells in all
-Modules by region      ``front`` 8, ``staging`` 6, ``slice0`` 12,
-                       ``slice1`` 6, ``slice2`` 9, ``slice3`` 5,
-                       ``issuer`` 16, ``config`` 5
-Cell area              91.9 um2 (1.371 um2 a module)
+Modules                65, 13 cells each, 845 cells in all
+Modules by region      ``front`` 11, ``staging`` 6, ``slice0`` 10,
+                       ``slice1`` 6, ``slice2`` 7, ``slice3`` 6,
+                       ``issuer`` 17, ``config`` 2
+Cell area              89.1 um2 (1.371 um2 a module)
 Kinds in each module   2 ``INVx2``, 1 ``BUFx2``, 2 ``NAND2x1``,
                        2 ``NOR2x1``, 1 ``AO21x1``, 1 ``OA21x2``,
                        1 ``AO22x1``, 1 ``XOR2x1``, 1 ``DFFHQNx1``,
@@ -340,7 +342,7 @@ Names                  ``spare_<region>_m<n>_<kind>_<i>``, tie nets
                        ``spare_<region>_m<n>_tie``
 Reach                  Every standard cell of the placed layout within
                        40 um (Manhattan) of a whole module, the farthest
-                       at 35.9 um when the spares were placed (run 23)
+                       at 35.8 um when the spares were placed (run 30)
 =====================  ==================================================
 
 Every input of a spare is tied low through its module's ``TIELOx1``, every
@@ -500,7 +502,7 @@ What rests on estimates
      - What it rests on
    * - Timing through the SRAM macros
      - Typical views only, derated by 10% in the constraints. The worst setup
-       path at SS (+42.9 ps, run 24) starts at a pointer-file output.
+       path at SS (+52.2 ps, run 30) starts at a pointer-file output.
    * - Power and IR drop of the SRAM macros
      - What their typical Liberty states, plus the fixed estimates per macro
    * - Switching activity
