@@ -355,81 +355,16 @@ the cells and tie nets that it changes.
 Revisions
 ---------
 
-Release 1.4 reads version 0x10 in the ``ID`` register. Its metal revision,
-release 1.4.1, raises the version to 0x12 with five spares beside the
-configuration unit, which set bit 21 of the ``ID`` word, and changes only the
-patch's nets, on M1 to M4 and V1 to V3. Every cell, V4 and every mask above
-stay those of release 1.4 (Interface, section Registers). The ECO's database,
-netlist and GDS come from ``make version-eco`` on the release layout. On the
-release 1.4 layout the patch takes its five spares from the modules
-``spare_config_m4`` and ``spare_slice1_m4`` and changes 14 nets (run 28).
-The hold enable that it reads, ``u_config._3189_``, runs on M5 there, so it
-keeps its wires and gains a branch on M1 to M3 to the new gate.
+Release 1.5 reads version 0x13 in the ``ID`` register, which its RTL sets
+(Interface, section Registers). It has no metal revision. ``make handoff``
+builds its views into ``build/handoff/``. The head of ``MANIFEST.txt`` names
+the commit, the layout, the revision, the version as read from the RTL and
+the sha256 of the layout, and the manifest lists the hash of every view.
+Check each view against it before you take it.
 
-Releases 1.3 and 1.3.1 (version 0x11, runs 22 and 27) are built from commit
-18a74d2. Later commits build releases 1.4 and 1.4.1 only.
-
-``make handoff`` builds the views of both revisions from one commit, each set
-in a folder of its own. Take every view of a revision from its own folder.
-
-========  ======================  =======  ====================================================
-Revision  Views                   Version  Start layout named in ``MANIFEST.txt``
-========  ======================  =======  ====================================================
-1.4       ``build/handoff/``      0x10     The release layout itself (``6_final.def``)
-1.4.1     ``build/handoff_eco/``  0x12     ``build/eco/start.def``, a copy of the release layout
-========  ======================  =======  ====================================================
-
-The head of each ``MANIFEST.txt`` names the revision, the version as read from
-the RTL that the revision was built from, the commit and the sha256 of the
-start layout. The start layout of 1.4.1 must have the hash of the release 1.4
-layout, and ``make handoff`` stops where it differs, where a version cannot be
-read or where both revisions read the same version. Check the hash of every
-view against its manifest before you take it.
-
-``build/handoff_eco/COMPARISON.txt`` lists what differs between the two sets.
-``make handoff`` fails where the pins, the outline, the netlist's instances or
-any layer from V4 up differ. The figures of 1.4.1 against 1.4 come from the
-release run of 1.4.1, which has not been made yet. The same comparison of
-release 1.3.1 with release 1.3 (run 25) shows what kind of difference to
-expect:
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Release 1.3.1 against release 1.3
-   * - Abstract
-     - The same outline, pins and obstructions
-   * - GDS
-     - Shapes differ on M1 to M4 and V1 to V3 only. The routing of the patch
-       adds 191 vias and removes 108, and V4 and every layer above are the same
-   * - Netlists
-     - The same 127,234 instances with the same cells. 14 nets are connected
-       differently, five of them new (``version_eco_*``)
-   * - Parasitics
-     - 1,368 of 129,925 nets differ. They are the 14 nets and 1,354
-       neighbours whose capacitance alone changed, 1,177 of them by less than
-       0.01 fF and none by more than 0.5 fF
-   * - Timing models
-     - 2,343 of 10,073 tables differ at SS. The largest change is +1.52 ps, on
-       the clock-to-output of ``rsp_tdata[0]``, and +0.60 ps at FF and
-       +0.87 ps at TT
-   * - Constraints
-     - The same but for the register that the port delays refer to
-       (``-reference_pin``), which sign-off picks again in every run among the
-       registers nearest the mean clock arrival
-   * - Clock report
-     - The same but for the registers behind the clock gates of slice 1,
-       whose latest sink moves from 340.0 to 340.2 ps at SS. Insertion delay
-       and skew of the block stay 366.7 ps and 45.9 ps at SS
-   * - Integration figures
-     - 56 of the 6,144 rows of ``integration_figures.tsv`` (a port at a
-       corner) change, none by more than 1.3 ps
-
-A chip on release 1.4.1 keeps its floorplan and its routing over the block,
-because the abstract is the same. Replace the GDS, the netlists, the
-parasitics, the constraints and the timing models with those of
-``build/handoff_eco/``, and time the chip again.
+Releases 1.3 and 1.3.1 (versions 0x10 and 0x11) are built from commit
+18a74d2, and releases 1.4 and 1.4.1 (versions 0x10 and 0x12) from commit
+4fe0f62. The version ECO that made release 1.4.1 is no longer built.
 
 Power
 -----
@@ -571,11 +506,13 @@ Figures from the views
 
 ``make handoff`` writes the abstract (LEF), a timing model of mode ``func`` at
 SS, FF and TT (Liberty), the netlists, the sign-off parasitics and constraints,
-and the clock report of the release into ``build/handoff/`` (see Revisions for
-the metal revision). Read with a generated top in the timer, with an ideal clock at
-``clk``, zero input slew and the functional constraints' loads, the views of
-the release 1.3 layout give a die of 368.28 x 246.24 um with 2,051 pins and
-these figures (run 24):
+and the clock report of the release into ``build/handoff/``. The views of
+release 1.5 had not been made when this guide was updated, so the table
+below still gives the figures of release 1.3 (run 24), and none of them is a
+figure of the release 1.5 layout. Read with a generated top in the timer,
+with an ideal clock at ``clk``, zero input slew and the functional
+constraints' loads, the views of the release 1.3 layout gave a die of
+368.28 x 246.24 um with 2,051 pins and these figures:
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          FF          TT
