@@ -538,8 +538,8 @@ every interface, and ``integration_figures.tsv`` every port. A port with no
 arc to ``clk`` in mode ``func`` (scan enables held by case analysis, inputs that
 the block does not read, outputs that it ties) has no figure.
 
-The port slacks of sign-off on the release 1.3 layout in functional mode
-are:
+The port slacks of sign-off on the release 1.5 layout in functional mode
+(run 30), each the worst over the ports of its row, are:
 
 .. list-table::
    :header-rows: 1
@@ -550,58 +550,60 @@ are:
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - Receive stream, inputs
-     - +60.5
-     - +51.4
-     - +271.7
-     - +11.3
+     - +68.5
+     - +34.5
+     - +284.2
+     - +5.8
    * - Receive stream, output
-     - +174.3
-     - +227.5
-     - +306.7
-     - +110.7
+     - +165.0
+     - +173.2
+     - +329.8
+     - +82.2
    * - AXI4 write channels, inputs
-     - +60.7
-     - +75.7
-     - +193.5
-     - +26.5
+     - +88.8
+     - +69.4
+     - +206.7
+     - +21.1
    * - AXI4 write channels, outputs
-     - +75.0
-     - +129.0
-     - +179.0
-     - +66.8
+     - +81.2
+     - +98.9
+     - +200.1
+     - +47.7
    * - AXI4 read channels, inputs
-     - +93.5
-     - +80.7
-     - +232.1
-     - +23.2
+     - +109.4
+     - +56.7
+     - +221.0
+     - +17.4
    * - AXI4 read channels, outputs
-     - +127.5
-     - +137.2
-     - +234.3
-     - +68.3
-   * - Configuration, responses and events, inputs
-     - +74.4
-     - +72.4
-     - +242.6
-     - +25.4
-   * - Configuration, responses and events, outputs
-     - +139.5
-     - +148.6
-     - +259.9
-     - +71.7
-   * - Scan, inputs
-     - +195.1
      - +83.9
-     - +365.1
-     - +25.2
+     - +151.6
+     - +205.6
+     - +80.0
+   * - Configuration, responses and events, inputs
+     - +93.0
+     - +54.6
+     - +249.0
+     - +16.0
+   * - Configuration, responses and events, outputs
+     - +80.7
+     - +155.2
+     - +235.5
+     - +73.4
+   * - Scan, inputs
+     - +249.0
+     - +48.8
+     - +382.5
+     - +18.6
    * - Scan, outputs
-     - +276.7
-     - +91.4
-     - +402.8
-     - +47.8
+     - +288.1
+     - +100.6
+     - +405.0
+     - +43.2
 
 At SS the worst input setup paths do not end at a plain port register. They
 end at the receive registers that hold the position of the highest
-``rx_tkeep`` bit, found by a tree six levels deep (+60.5 ps), and at the
+``rx_tkeep`` bit, found by a tree six levels deep (+68.5 ps), and at the
 enable of the write data buffer's clock gate under ``m_axi_wready``
-(+60.7 ps).
+(+88.8 ps). On every interface but scan, the worst output setup path starts
+at the second stage of the reset synchronizer, which forces the valid and
+ready outputs low.
