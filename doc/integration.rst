@@ -485,14 +485,15 @@ These are the open items of the project's status as they stand after run 24.
      - Runs 09 and 18
    * - The clock tree is one balanced tree with the SRAM clock pins on the
        register tree, not the planned hand-built trunk and H-tree. On the
-       release 1.3 layout it meets both targets, with 13.3 ps to spare on
-       insertion delay at SS, under the aim of 19 ps, and 14.1 ps on skew.
-     - Run 24
-   * - Global routing reports 512 tracks over its adjusted capacity (453 on
-       M6), most of them along the south edge beside the write issuer's data
-       registers, and 209 at the end of the stage, although detailed routing
-       is clean.
-     - Run 23
+       release 1.5 layout it meets both targets on the flow's extraction, with
+       25.9 ps to spare on insertion delay at SS, more than the aim of 19 ps,
+       and 23.1 ps on skew. It was not yet timed on sign-off's parasitics.
+     - Run 30
+   * - Global routing reports 352 tracks over its adjusted capacity (302 on
+       M6), most of them along the south edge beside the write issuer and at
+       the top of the north row's channels, and 191 at the end of the stage,
+       although detailed routing is clean.
+     - Run 30
    * - With write responses delayed 300 cycles the bench measures 83 frames
        per 1,000 cycles. Plan the controller's write response time with this
        in mind (Specification, section Write issuer).
