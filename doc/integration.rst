@@ -457,9 +457,9 @@ What rests on estimates
    * - Parasitics
      - One set of RC rules serves the slow and the fast corner
    * - Clock crossings
-     - Searched in the functional mode only (run 24). The path of ``rst_n``
-       through the bypass in the shift mode is listed with a reason and not
-       verified.
+     - Searched in both modes with ``scan_en`` and ``scan_in`` taken as 0
+       (run 30). The 8,568 paths of ``rst_n`` through the bypass into the
+       registers in the shift mode are listed with a reason and not verified.
 
 Open items
 ----------
