@@ -297,9 +297,9 @@ inverts, and the links between the flops add no inversion. Where repair put
 inverters on a link (15 links in the release 1.5 netlist), it put them in
 pairs. Seen from the pins, a chain of 1,526 flops returns a bit at
 ``scan_out`` unchanged after 1,526 shifts, and a chain of 1,527 flops returns
-it inverted. Inside a chain, flop k counted
-from ``scan_in`` captures the shifted-in bit inverted k - 1 times, so
-neighbouring flops hold opposite values. Pattern generation must take these
+it inverted. Inside a chain, flop k counted from ``scan_in`` captures the
+shifted-in bit inverted k - 1 times, so neighbouring flops hold opposite
+values. Pattern generation must take these
 inversions from the netlist.
 
 ``scan_en`` drives the scan enable of every scan flop and opens every clock
