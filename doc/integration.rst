@@ -384,20 +384,20 @@ VDD    M8     10      y = 8.28 to 235.08      x = 1.08 to 367.20
 VSS    M8     10      y = 5.08 to 231.88      x = 1.08 to 367.20
 =====  =====  ======  ======================  =====================
 
-Sign-off measured 227.2 mW on the release 1.3 layout, on the workload run
+Sign-off measured 227.6 mW on the release 1.5 layout, on the workload run
 (``+test=workload``) in functional mode at TT, with ``clk`` at 952 ps. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. Leakage is 4.5 mW of the total. The logic apart from the macros takes
-29.8 mW, against 29.2 mW on the run 19 layout.
+30.3 mW, against 29.8 mW on the release 1.3 layout (run 24).
 
 =====================  ==========
-Part (run 24)          Power (mW)
+Part (run 30)          Power (mW)
 =====================  ==========
-SRAM macros            197.4
-Sequential cells       15.4
-Clock tree             9.8
-Combinational cells    4.6
-Total                  227.2
+SRAM macros            197.3
+Sequential cells       15.6
+Clock tree             10.1
+Combinational cells    4.7
+Total                  227.6
 =====================  ==========
 
 The macros' figure is the sum of two parts. Sign-off adds a fixed estimate per
@@ -405,26 +405,26 @@ macro, set in its limits (``power.macro_mw``), to what the macros' typical
 Liberty states for the same run.
 
 ======================  =====  ==================  ===============  ========================
-Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 24 (mW)
+Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 30 (mW)
 ======================  =====  ==================  ===============  ========================
-``fakeram_256x128``     24     3.0 mW              72.0             71.4
+``fakeram_256x128``     24     3.0 mW              72.0             71.3
 ``fakeram_256x64``      5      2.0 mW              10.0             14.8
 ``fakeregfile_128x64``  4      1.5 mW              6.0              23.1
-All                     33                         88.0             109.4
+All                     33                         88.0             109.3
 ======================  =====  ==================  ===============  ========================
 
 Static IR drop adds level by level. The chip's own drop from its supply down
 to the block's pins comes on top of the block's share below, so the chip's
 budget must leave that share to the block. Sign-off held each net at its ideal
 voltage over the whole length of its 15 M9 pin straps, took no source on M8,
-and loaded the grid with each instance's power from the workload run (227.2 mW
-at 0.7 V, run 24). The block's limit is 3% per rail.
+and loaded the grid with each instance's power from the workload run (227.6 mW
+at 0.7 V, run 30). The block's limit is 3% per rail.
 
 =====  =========  ==============  ===============================================
-Rail   Drop (mV)  Share of 0.7 V  Worst place (run 24)
+Rail   Drop (mV)  Share of 0.7 V  Worst place (run 30)
 =====  =========  ==============  ===============================================
-VDD    15.7       2.24%           Slice 0's pointer file, at (50.836, 143.832)
-VSS    16.2       2.31%           Slice 0's pointer file, at (50.836, 144.216)
+VDD    15.6       2.23%           Slice 0's pointer file, at (50.836, 143.832)
+VSS    16.1       2.31%           Slice 0's pointer file, at (50.836, 144.216)
 =====  =========  ==============  ===============================================
 
 What rests on estimates
