@@ -160,20 +160,20 @@ block at 340.6 ps.
 The constraints drive ``clk`` from a ``BUFx4_ASAP7_75t_L``. Both modes'
 constraints limit the transition at every pin of the clock tree to 60 ps at
 every corner (Specification, section Clock transition limit). The clock slew
-check of run 24 read these worst transitions on sign-off's parasitics, the
+check of run 30 read these worst transitions on sign-off's parasitics, the
 same in both modes:
 
 ======  ==================  ===================  ===================
 Corner  Any pin of the      Register clock pins  SRAM clock pins
         tree (ps)           (ps)                 (ps)
 ======  ==================  ===================  ===================
-SS      54.5                42.7                 38.9
-TT      52.0                36.9                 27.4
-FF      52.8                36.1                 21.3
+SS      56.4                44.8                 38.9
+TT      53.1                35.9                 27.5
+FF      52.5                31.9                 21.4
 ======  ==================  ===================  ===================
 
-The worst pin at every corner is the input of one leaf buffer
-(``clkbuf_leaf_221_clk``), driven by a ``BUFx24`` with seven loads.
+The worst pin at every corner is the input of one upper tree buffer
+(``clkbuf_7_0_0_clk``, a ``BUFx24``), driven by a ``BUFx16f`` with two loads.
 
 Port budgets
 ------------
@@ -314,8 +314,8 @@ FF (111.8 ps at SS), measured with ``report_checks`` on sign-off's parasitics
 of run 30. The functional mode holds ``scan_en`` at 0, so a change of
 ``scan_en`` must keep to the shift mode's input delays.
 
-The shift of all 16 chains was simulated on the netlist of the release 1.3
-layout (``make scan-sim``, run 24), and every chain passed. Sign-off's
+The shift of all 16 chains was simulated on the netlist of the release 1.5
+layout (``make scan-sim``, run 30), and every chain passed. Sign-off's
 equivalence check compares the netlist only with ``scan_en`` and
 ``scan_mode`` at 0, and leaves ``scan_out`` out.
 

@@ -534,10 +534,10 @@ it in three steps (run 23):
 - On the global routes, drivers of nets that read over the limit itself are
   sized the same way, and the repairs run again.
 
-On the release 1.3 layout and sign-off's extraction, the worst pin of the
-tree, the input of one leaf buffer, reads 54.5 ps at SS, 52.0 ps at TT and
-52.8 ps at FF, and the worst register clock pin 42.7, 36.9 and 36.1 ps
-(run 24).
+On the release 1.5 layout and sign-off's extraction, the worst pin of the
+tree, the input of one upper tree buffer, reads 56.4 ps at SS, 53.1 ps at TT
+and 52.5 ps at FF, and the worst register clock pin 44.8, 35.9 and 31.9 ps
+(run 30).
 
 Repair margins
 ~~~~~~~~~~~~~~
