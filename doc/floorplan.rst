@@ -231,25 +231,24 @@ difference. Kept as fixed cells under a tree built for the whole clock, the
 trunk and H-tree put the insertion delay at 546 to 573 ps. Neither met the
 targets, so the tree is now the builder's, with the SRAMs on it as above.
 
-The project's clock report times the routed tree without derates. On the
-release 1.5 layout, in functional mode and on the flow's own extraction, it
+The hand-off clock report times the routed tree on sign-off's extracted
+wires without derates. On the release 1.5 layout, in functional mode, it
 gives these figures (run 30). The shift mode reads the same.
 
 ==========================  ================  =========  ================  =========
 Sinks                       SS latency (ps)   SS skew    FF latency (ps)   FF skew
 ==========================  ================  =========  ================  =========
-Flops (24,486)              317.2 to 344.8    27.6       215.6 to 239.6    24.0
-256x128 SRAMs (24)          325.7 to 346.9    21.1       225.9 to 238.0    12.1
-256x64 SRAMs (5)            334.0 to 341.2    7.1        227.8 to 236.0    8.1
-Pointer file clocks (8)     333.0 to 354.1    21.1       224.9 to 240.5    15.6
-All flops and SRAMs         317.2 to 354.1    36.9       215.6 to 240.5    24.9
+Flops (24,486)              318.6 to 346.7    28.1       217.6 to 244.1    26.5
+256x128 SRAMs (24)          330.9 to 351.2    20.4       227.8 to 242.4    14.5
+256x64 SRAMs (5)            337.0 to 346.6    9.5        230.6 to 241.0    10.4
+Pointer file clocks (8)     339.3 to 357.2    17.9       227.3 to 243.5    16.2
+All flops and SRAMs         318.6 to 357.2    38.5       217.6 to 244.1    26.5
 ==========================  ================  =========  ================  =========
 
 Both corners meet the limits of 380 ps and 60 ps. The latest sink at SS is
-the read clock of a pointer file, 25.9 ps under the insertion limit, and the
-skew over all sinks leaves 23.1 ps. The hand-off clock report, which times
-the same tree on sign-off's extracted wires, had not been made for release
-1.5 when these figures were taken, so release 1.5 has no figures of it yet.
+the read clock of a pointer file, 22.8 ps under the insertion limit, and the
+skew over all sinks leaves 21.5 ps. On the flow's own extraction the
+project's clock report reads 354.1 ps and 36.9 ps at SS.
 
 Routing
 -------

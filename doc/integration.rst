@@ -130,19 +130,17 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
    * - 24,523 flop and SRAM clock pins
-     - Project's clock report on the flow's extraction (no derates), run 30
-     - 317.2 / 329.2 / 354.1
-     - 215.6 / 225.8 / 240.5
+     - Hand-off clock report on sign-off's parasitics (no derates), run 30
+     - 318.6 / 332.0 / 357.2
+     - 217.6 / 228.9 / 244.1
    * - 24,486 register clock pins, the 65 spare flops included
      - Sign-off, run 30
      - 312.2 / 324.5 / 340.6
      - 214.3 / 224.5 / 240.2
 
-In the release 1.5 tree the skew over all sinks is 36.9 ps at SS and 24.9 ps
-at FF on the flow's extraction. The latest sink at SS, the read clock of a
-pointer file, lies 25.9 ps under the 380 ps limit. The hand-off clock report,
-which times every sink on sign-off's parasitics, had not been made for
-release 1.5 when these figures were taken.
+In the release 1.5 tree the skew over all sinks is 38.5 ps at SS and 26.5 ps
+at FF. The latest sink at SS, the read clock of a pointer file, lies 22.8 ps
+under the 380 ps limit.
 
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
@@ -485,9 +483,9 @@ These are the open items of the project's status as they stand after run 30.
      - Runs 09 and 18
    * - The clock tree is one balanced tree with the SRAM clock pins on the
        register tree, not the planned hand-built trunk and H-tree. On the
-       release 1.5 layout it meets both targets on the flow's extraction, with
-       25.9 ps to spare on insertion delay at SS, more than the aim of 19 ps,
-       and 23.1 ps on skew. It was not yet timed on sign-off's parasitics.
+       release 1.5 layout it meets both targets, with 22.8 ps to spare on
+       insertion delay at SS, more than the aim of 19 ps, and 21.5 ps on
+       skew.
      - Run 30
    * - Global routing reports 352 tracks over its adjusted capacity (302 on
        M6), most of them along the south edge beside the write issuer and at
