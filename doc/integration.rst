@@ -505,29 +505,26 @@ Figures from the views
 
 ``make handoff`` writes the abstract (LEF), a timing model of mode ``func`` at
 SS, FF and TT (Liberty), the netlists, the sign-off parasitics and constraints,
-and the clock report of the release into ``build/handoff/``. The views of
-release 1.5 had not been made when this guide was updated, so the table
-below still gives the figures of release 1.3 (run 24), and none of them is a
-figure of the release 1.5 layout. Read with a generated top in the timer,
-with an ideal clock at ``clk``, zero input slew and the functional
-constraints' loads, the views of the release 1.3 layout gave a die of
-368.28 x 246.24 um with 2,051 pins and these figures:
+and the clock report of the release into ``build/handoff/``. Read with a
+generated top in the timer, with an ideal clock at ``clk``, zero input slew
+and the functional constraints' loads, the views of the release 1.5 layout
+give a die of 368.28 x 246.24 um with 2,051 pins and these figures (run 30):
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          FF          TT
 =====================================  ==========  ==========  ==========
-Clock latency, early / late (ps)       299.6 /     205.3 /     238.2 /
-                                       359.0       247.1       285.4
-Receive stream inputs, worst setup /   130.4 /     32.4 /      64.4 /
-hold requirement (ps)                  268.4       194.4       216.5
-AXI4 write data outputs, clock to      463.8 to    299.5 to    358.1 to
-output (ps)                            644.3       439.5       510.0
-AXI4 read address outputs, clock to    478.4 to    301.3 to    364.0 to
-output (ps)                            594.7       387.0       453.6
-Configuration response outputs,        484.3 to    304.7 to    367.3 to
-clock to output (ps)                   625.9       402.6       477.0
-Events outputs, clock to output (ps)   522.2 to    329.3 to    397.7 to
-                                       612.6       379.4       459.1
+Clock latency, early / late (ps)       298.4 /     206.4 /     238.6 /
+                                       349.5       240.3       277.5
+Receive stream inputs, worst setup /   126.2 /     18.6 /      53.4 /
+hold requirement (ps)                  274.9       199.7       223.8
+AXI4 write data outputs, clock to      424.6 to    277.5 to    329.2 to
+output (ps)                            625.4       417.1       485.2
+AXI4 read address outputs, clock to    480.2 to    311.3 to    372.2 to
+output (ps)                            627.1       412.1       487.1
+Configuration response outputs,        483.5 to    304.5 to    367.7 to
+clock to output (ps)                   672.9       426.4       512.8
+Events outputs, clock to output (ps)   510.4 to    324.3 to    393.4 to
+                                       670.9       419.6       508.2
 =====================================  ==========  ==========  ==========
 
 The model's latency is the tree's own from an ideal pin with the constraints'
