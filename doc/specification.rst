@@ -428,7 +428,8 @@ Clock, reset and test
 ---------------------
 
 The single clock ``clk`` enters at the southwest corner. The SDC names it
-``clk``, in modes ``func`` (952 ps) and ``shift`` (10 ns, ``scan_en`` = 1).
+``clk``, in modes ``func`` (952 ps) and ``shift`` (10 ns, ``scan_mode`` = 1,
+``scan_en`` free).
 Clock gates sit in each slice (per-ring flop arrays), in the issuer
 (writeback queue, write and read registers), and on the wide data registers of
 the staging buffer, dispatch and event queue, where they replace the load
