@@ -557,4 +557,6 @@ a6ccf54  4 jobs, 4 threads              17.9     10 passed, 0 failed  Three lane
 dd5b631  4 jobs, beside a record run    16.5     12 passed, 0 failed  The flow and version ECO of run 28
 61089bf  8 jobs, 8 threads              10.6     12 passed, 0 failed  The record and write-up of run 29
 9d204e9  4 jobs, beside a release run   18.0     10 passed, 0 failed  Release 1.5 (run 30), no version ECO
+a4733e2  8 jobs, beside another CI run  14.0     10 passed, 0 failed  Run 30's documents
+298d818  4 jobs, beside another CI run  19.8     10 passed, 0 failed  Run 30's write-up
 =======  =============================  =======  ===================  ==========================================
