@@ -103,6 +103,9 @@ module isopod_rss
   logic [SLICES-1:0][31:0] frame_hash;
   logic [SLICES-1:0][7:0]  frame_user;
   logic [SLICES-1:0]       frame_entered;
+  logic                    frame_accepted;
+  logic                    frame_left;
+  logic [3:0]              front_count;
 
   // Dispatch to issuer
   logic                  order_valid;
@@ -223,7 +226,8 @@ module isopod_rss
     .hdr_valid    (hdr_valid),
     .hdr_data     (hdr_data),
     .hdr_user     (hdr_user),
-    .count_frame  (count_frame)
+    .count_frame  (count_frame),
+    .frame_accepted(frame_accepted)
   );
 
   rss_extract u_extract (
@@ -274,12 +278,15 @@ module isopod_rss
     .ring_number       (ring_number),
     .ring_hash         (ring_hash),
     .ring_user         (ring_user),
+    .frame_accepted    (frame_accepted),
     .frame_valid       (frame_valid),
     .frame_ready       (frame_ready),
     .frame_ring        (frame_ring),
     .frame_hash        (frame_hash),
     .frame_user        (frame_user),
     .frame_entered     (frame_entered),
+    .frame_left        (frame_left),
+    .front_count       (front_count),
     .order_valid       (order_valid),
     .order_ready       (order_ready),
     .order_slice       (order_slice),
@@ -318,6 +325,9 @@ module isopod_rss
       .frame_hash         (frame_hash[k]),
       .frame_user         (frame_user[k]),
       .frame_entered      (frame_entered[k]),
+      .frame_accepted     (frame_accepted),
+      .frame_left         (frame_left),
+      .front_count        (front_count),
       .result_valid       (result_valid[k]),
       .result_ready       (result_ready[k]),
       .result_drop        (result_drop[k]),

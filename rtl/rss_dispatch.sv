@@ -10,6 +10,7 @@ module rss_dispatch
   input  logic [15:0]                   ring_number,
   input  logic [31:0]                   ring_hash,
   input  logic [7:0]                    ring_user,
+  input  logic                          frame_accepted,
 
   output logic [SLICES-1:0]             frame_valid,
   input  logic [SLICES-1:0]             frame_ready,
@@ -17,6 +18,8 @@ module rss_dispatch
   output logic [SLICES-1:0][31:0]       frame_hash,
   output logic [SLICES-1:0][7:0]        frame_user,
   output logic [SLICES-1:0]             frame_entered,
+  output logic                          frame_left,
+  output logic [3:0]                    front_count,
 
   output logic                          order_valid,
   input  logic                          order_ready,
@@ -180,11 +183,31 @@ module rss_dispatch
     if (reset) begin
       count_drop_no_ring <= 1'b0;
       frame_entered <= '0;
+      frame_left <= 1'b0;
     end else begin
       count_drop_no_ring <= ring_valid & ~ring_exists;
       for (int k = 0; k < SLICES; k++) begin
         frame_entered[k] <= ring_valid & ring_exists & incoming.slice == SLICE_BITS'(k);
       end
+      frame_left <= ring_valid;
+    end
+  end
+
+  // Count the frames between the receive port and dispatch: at most two in
+  // the receive registers and one a cycle in the header pipeline. The
+  // slices need them to hold an enable behind frames that are not theirs yet.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      front_count <= '0;
+    end else begin
+      front_count <= front_count + 4'(frame_accepted) - 4'(frame_left);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (front_count != '1 || !frame_accepted || frame_left);
+      assert (front_count != '0 || !frame_left);
     end
   end
 

@@ -391,8 +391,9 @@ module rss_issuer
 
   logic                  error_now;
   logic [8:0]            error_ring;
-  logic [2:0]            recent_timer;
-  logic [8:0]            recent_ring;
+  logic [ERROR_WINDOW-1:0]      recent_valid;
+  logic [ERROR_WINDOW-1:0][8:0] recent_ring;
+  logic [SLICES-1:0]            recent_hit;
   logic [LINES-1:0]      error_mark;
 
   logic [7:0]            answered;
@@ -438,7 +439,7 @@ module rss_issuer
         grant_address = writeback_address[k];
         grant_slots = writeback_slots[k];
         grant_count = writeback_count[k];
-        grant_error = writeback_error[k];
+        grant_error = writeback_error[k] | recent_hit[k];
       end
     end
     grant_ring = {2'(grant_slice), writeback_ring[grant_slice]};
@@ -468,9 +469,7 @@ module rss_issuer
     end
   end
 
-  // Mark the entries of a ring whose write failed, and writebacks of that
-  // ring accepted shortly after, before the slice's own error flag reaches
-  // its writeback register.
+  // Mark the entries of a ring whose write failed
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
       error_mark[i] = error_now & (queue_ring[i] == error_ring);
@@ -479,9 +478,7 @@ module rss_issuer
 
   always_ff @(posedge clk) begin
     if (writeback_accept) begin
-      queue_error[0] <= grant_error
-                        | (error_now & (grant_ring == error_ring))
-                        | ((recent_timer != '0) & (grant_ring == recent_ring));
+      queue_error[0] <= grant_error | (error_now & (grant_ring == error_ring));
       for (int i = 1; i < LINES; i++) begin
         queue_error[i] <= queue_error[i - 1] | error_mark[i - 1];
       end
@@ -490,19 +487,28 @@ module rss_issuer
     end
   end
 
+  // Keep the rings of the write errors of the last cycles. The slice's own
+  // error flag reaches its writeback register only at the third edge after
+  // the response, so a line offered before that is matched here against
+  // every error of the window, however many rings failed in it.
   always_ff @(posedge clk) begin
     if (reset) begin
-      recent_timer <= '0;
-    end else if (error_now) begin
-      recent_timer <= 3'(ERROR_WINDOW);
-    end else if (recent_timer != '0) begin
-      recent_timer <= recent_timer - 1'b1;
+      recent_valid <= '0;
+    end else begin
+      recent_valid <= {recent_valid[ERROR_WINDOW-2:0], error_now};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (error_now) begin
-      recent_ring <= error_ring;
+    recent_ring <= {recent_ring[ERROR_WINDOW-2:0], error_ring};
+  end
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      recent_hit[k] = 1'b0;
+      for (int j = 0; j < ERROR_WINDOW; j++) begin
+        recent_hit[k] = recent_hit[k] | (recent_valid[j] & (recent_ring[j] == {2'(k), writeback_ring[k]}));
+      end
     end
   end
 

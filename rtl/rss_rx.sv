@@ -21,7 +21,8 @@ module rss_rx (
   output logic [511:0] hdr_data,
   output logic [7:0]   hdr_user,
 
-  output logic         count_frame
+  output logic         count_frame,
+  output logic         frame_accepted
 );
 
   logic         expect_first;
@@ -91,6 +92,15 @@ module rss_rx (
       if (accept) begin
         expect_first <= rx_tlast;
       end
+    end
+  end
+
+  // Flag each first beat taken from the port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_accepted <= 1'b0;
+    end else begin
+      frame_accepted <= accept & expect_first;
     end
   end
 

@@ -14,6 +14,9 @@ module rss_slice
   input  logic [31:0]  frame_hash,
   input  logic [7:0]   frame_user,
   input  logic         frame_entered,
+  input  logic         frame_accepted,
+  input  logic         frame_left,
+  input  logic [3:0]   front_count,
 
   output logic         result_valid,
   input  logic         result_ready,
@@ -398,6 +401,9 @@ module rss_slice
   logic [5:0]  queued_next;
   logic [5:0]  ahead;
   logic [5:0]  ahead_next;
+  logic [5:0]  ahead_sum;
+  logic [3:0]  front;
+  logic [3:0]  front_next;
   logic        enable_held;
 
   // Register the write error and the tick
@@ -1382,17 +1388,21 @@ module rss_slice
   // Count the frames that dispatch holds for the slice
   assign queued_next = queued + 6'(frame_entered) - 6'(frame_start);
 
-  // Hold an enable until every frame queued for the slice at its acceptance
-  // has started. A frame that arrived before the enable then finds the ring
-  // not Enabled and is dropped, rather than taking a descriptor of the new
-  // enable.
+  // Hold an enable until every frame accepted on the receive port before it
+  // has started: those queued for the slice when it takes the enable, and
+  // those of the slice among the frames still ahead of dispatch then. Such a
+  // frame finds the ring not Enabled and is dropped, rather than taking a
+  // descriptor of the new enable. Frames reach dispatch in order, so the
+  // first front frames to leave are the ones counted.
+  assign ahead_sum = ahead + 6'(frame_entered & front != 4'd0);
+
   always_comb begin
     if (request_phase == REQUEST_IDLE && request_valid && !reply_pending) begin
       ahead_next = request_op == REQ_ENABLE ? queued_next : 6'd0;
-    end else if (frame_start && ahead != 6'd0) begin
-      ahead_next = ahead - 6'd1;
+      front_next = request_op == REQ_ENABLE ? 4'(front_count + 4'(frame_accepted) - 4'(frame_left)) : 4'd0;
     end else begin
-      ahead_next = ahead;
+      ahead_next = ahead_sum - 6'(frame_start & ahead_sum != 6'd0);
+      front_next = front - 4'(frame_left & front != 4'd0);
     end
   end
 
@@ -1400,11 +1410,13 @@ module rss_slice
     if (reset) begin
       queued <= 6'd0;
       ahead <= 6'd0;
+      front <= 4'd0;
       enable_held <= 1'b0;
     end else begin
       queued <= queued_next;
       ahead <= ahead_next;
-      enable_held <= ahead_next != 6'd0;
+      front <= front_next;
+      enable_held <= ahead_next != 6'd0 | front_next != 4'd0;
     end
   end
 

@@ -23,6 +23,7 @@ module rss_rx_tb;
   logic [511:0] hdr_data;
   logic [7:0]   hdr_user;
   logic         count_frame;
+  logic         frame_accepted;
 
   logic         hash_valid = 1'b0;
   logic [31:0]  hash_value = '0;
@@ -66,6 +67,8 @@ module rss_rx_tb;
   int    frames_seen = 0;
   int    headers_seen = 0;
   bit    sending = 1'b0;
+  bit    port_first = 1'b0;
+  bit    first_taken = 1'b0;
 
   // Drive frames of random length on rx_
   initial begin
@@ -89,6 +92,7 @@ module rss_rx_tb;
           beat.last = b == beats - 1;
           beat.bytes = beat.last ? bytes : 64;
           rx_tvalid = 1'b1;
+          port_first = beat.first;
           rx_tdata = beat.data;
           rx_tuser = beat.user;
           rx_tlast = beat.last;
@@ -118,6 +122,9 @@ module rss_rx_tb;
       if (count_frame !== hdr_valid) begin
         fail("count_frame differs from hdr_valid");
       end
+      if (frame_accepted !== first_taken) begin
+        fail("frame_accepted does not follow the first beat taken from the port");
+      end
       if (rx_beat_valid && rx_beat_ready) begin
         checks++;
         if (sent.size() == 0) begin
@@ -138,6 +145,10 @@ module rss_rx_tb;
         end
       end
     end
+  end
+
+  always @(posedge clk) begin
+    first_taken <= !reset && rx_tvalid && rx_tready && port_first;
   end
 
   // Model of the table
