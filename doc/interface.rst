@@ -514,7 +514,7 @@ Registers
    * - 0x0000
      - ``ID``
      - read
-     - ``0x0000_0000_0134_1550`` at 4 slices
+     - ``0x0000_0000_0144_1550`` at 4 slices
      - Bits 15:0 0x1550, bits 19:16 ``SLICES``, bits 27:20 version (see
        below)
    * - 0x0001
@@ -583,6 +583,9 @@ Version  ``ID`` at 4 slices           Revisions
                                       built from commit 4fe0f62 (run 28)
 0x13     ``0x0000_0000_0134_1550``    Release 1.5, a new layout with the repairs of the ring
                                       slices and the write issuer
+0x14     ``0x0000_0000_0144_1550``    Release 1.6, a new layout in which an enable also waits
+                                      for frames ahead of dispatch, and a line keeps the
+                                      write error bit after several close errors
 =======  ===========================  ========================================================
 
 Counters are 32 bits wide and wrap. A register write to a read-only address
@@ -611,7 +614,7 @@ Requests that meet
    * - Writeback against a frame completing into the same line
      - Each completion goes into exactly one writeback; a completion that arrives while a writeback of its line is being read out goes into the next one
    * - Disable against frames to the ring
-     - A frame that starts in the slice after the disable request is accepted is dropped as disabled, and so is a frame waiting there for its descriptor; a frame that started before completes. A frame whose first beat is accepted on ``rx_`` at least 3 cycles before the last beat of the ring's next enable on ``cfg_`` is dropped as disabled too, whether it was queued at the disable or arrived after it, and is never written under that enable. The enable is answered only after every frame of its slice accepted by then has started, so its response waits while such a frame is held behind a descriptor read. A frame accepted later is dropped as disabled or as empty, or written if it starts after a doorbell that follows the enable
+     - A frame that starts in the slice after the disable request is accepted is dropped as disabled, and so is a frame waiting there for its descriptor; a frame that started before completes. A frame whose first beat is accepted on ``rx_`` before the last beat of the ring's next enable on ``cfg_``, or up to 2 cycles after it, is dropped as disabled too, whether it was queued at the disable or arrived after it, and is never written under that enable. The enable is answered only after every such frame has started in its slice, so its response waits while such a frame waits in the receive registers for room in the staging buffer or is held behind a descriptor read. At a busy block the slice can take the enable later, and frames accepted up to then are dropped the same way. A frame accepted later is dropped as disabled or as empty, or written if it starts after a doorbell that follows the enable
    * - Doorbell against a write error of the ring
      - Done with status 0 if its slice checks it before the error takes effect, otherwise refused with status 3
    * - Enable of a ring that is not Disabled

@@ -162,7 +162,11 @@ Dispatch to slices
   ``frame_ring[k][6:0]``, ``frame_hash[k][31:0]``, ``frame_user[k][7:0]``. The input
   register of each slice is the register of edge E6. ``frame_entered[k]``
   (pulse) is raised in the cycle after dispatch takes a frame for slice ``k``,
-  into its queue or straight into the input register.
+  into its queue or straight into the input register. To every slice:
+  ``frame_accepted`` (pulse, the cycle after a first beat is taken on
+  ``rx_``), ``frame_left`` (pulse, the cycle after dispatch takes any frame)
+  and ``front_count[3:0]``, the number of frames taken on ``rx_`` that have
+  not reached dispatch, counted from the two pulses.
 
 Dispatch to issuer
   ``order_valid``, ``order_ready``, ``order_slice[2:0]``, ``order_drop``: one
@@ -213,8 +217,9 @@ Issuer to slices, write errors
   ``write_error_valid`` (pulse) and ``write_error_ring[8:0]``, one cycle after
   the response is accepted, whether or not its event has room. The slice of that ring stops it if it is Enabled and sets its
   write-error flag. The issuer itself marks the ring's writebacks in its
-  queue and those it accepts in the next 7 cycles, before the flag reaches
-  ``writeback_error``.
+  queue, and those it accepts in the next 7 cycles, before the flag reaches
+  ``writeback_error``. It keeps the ring of every error of those 7 cycles, so
+  errors of several rings in close succession mark each ring's lines.
 
 Events
   From the issuer: ``issuer_event_valid``, ``issuer_event_ready``,
@@ -351,11 +356,18 @@ up to two slots is stored in one cycle. A frame that waits for its descriptor
 is tried again in the cycle its descriptors are stored.
 
 The slice counts the frames that dispatch has taken for it and that have not
-started. An enable waits before its check until as many frames as that count
-held when the enable was accepted have started. Those frames start before the
+started. Dispatch also counts the frames between the receive port and itself
+(``front_count``), which are at most nine: two in the receive registers and one
+a cycle in the header pipeline. When a slice accepts an enable, it notes both
+counts. The enable waits before its check until the noted front frames have
+reached dispatch, and until the frames queued for the slice then, and those of
+the front frames that were for it, have started. Those frames start before the
 enable changes the ring, so a frame that arrived while the ring was not Enabled
-is dropped as disabled and never takes a descriptor of the enable. With no
-frame queued for the slice the enable waits no cycle.
+is dropped as disabled and never takes a descriptor of the enable. Frames
+reach dispatch in arrival order, so the first front frames to reach it are the
+noted ones. With no frame queued for the slice and none in the front end the
+enable waits no cycle. Frames stay in the receive registers while the staging
+buffer has no room, so an enable can wait there until writes resume.
 
 A write error stops the ring if it is Enabled, and sets the ring's
 write-error flag in every state. Only an enable clears the flag. The error
