@@ -1,2 +1,2 @@
 # Not a survivor: reset leaves the completion ages as they are
-820s/ring_age <= '0;/ring_age <= ring_age;/
+826s/ring_age <= '0;/ring_age <= ring_age;/
