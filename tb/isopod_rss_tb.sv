@@ -194,6 +194,7 @@ module isopod_rss_tb;
     int ring_werr_writebacks[RINGS];
     int ring_last_wb_slots[RINGS];
     int ring_last_wb_first[RINGS];
+    longint ring_enable_edge[RINGS];
     // Frames a run knows to wait in their slice for a descriptor
     bit frame_waiting[int];
     int generation_serial = 0;
@@ -463,6 +464,7 @@ module isopod_rss_tb;
       f.not_before = not_before;
       f.accept_edge = -1;
       f.last_edge = -1;
+      f.wb_edge = -1;
       f.tuser = {2'(transport), 2'(network), flow.vlan, 3'(flow.function_number)};
       f.length = length;
       f.beats = (length + 63) / 64;
@@ -926,6 +928,7 @@ module isopod_rss_tb;
 
     function void request_accepted(inout request_t q);
       q.accept_edge = cycle;
+      if (q.op == OP_ENABLE && q.index < RINGS) ring_enable_edge[q.index] = cycle;
       q.expected_status = status_for(q);
       if (q.index < RINGS) q.state_before = ring_state[q.index];
       if (q.op == OP_DISABLE && q.expected_status == 0 && q.index < RINGS) begin
@@ -1271,6 +1274,8 @@ module isopod_rss_tb;
           fail($sformatf("writeback of ring %0d slot %0d (frame %0d) sent before its data writes had their responses",
                          r, first + k, id));
         slot = w.data[128 * (first + k) +: 128];
+        frames[id].wb_edge = aw.first_edge;
+        frames[id].wb_werr = slot[49];
         if (k == 0) werr_seen = slot[49];
         if (slot[49] != werr_seen) fail($sformatf("writeback of ring %0d mixes write error bits", r));
         if (slot[49] && !werr_allowed) fail($sformatf("completion of frame %0d on ring %0d carries the write error bit", id, r));
@@ -1564,6 +1569,9 @@ module isopod_rss_tb;
   bit r_active = 1'b0;
   int b_error_frame = -1;
   int b_error_beat = 0;
+  longint b_error_due = 0;
+  int b_next_error_frame = -1;
+  int b_next_error_gap = 1;
   int r_error_ring = -1;
   longint aw_start = -1;
   longint evt_start = -1;
@@ -1722,11 +1730,18 @@ module isopod_rss_tb;
       end
       b.id = aw.id;
       b.resp = 2'b00;
+      b.due = sb.cycle + longint'($urandom_range(b_latency_max, b_latency_min));
       if (aw.kind == KIND_DATA && aw.frame >= 0 && aw.frame == b_error_frame && aw.beat == b_error_beat) begin
         b.resp = 2'b10;
         b_error_frame = -1;
+        b_error_due = b.due;
       end
-      b.due = sb.cycle + longint'($urandom_range(b_latency_max, b_latency_min));
+      // Answer the second failed write a set number of cycles after the first
+      if (aw.kind == KIND_DATA && aw.frame >= 0 && aw.frame == b_next_error_frame && aw.beat == 0 && b_error_frame < 0) begin
+        b.resp = 2'b10;
+        b.due = b_error_due + b_next_error_gap;
+        b_next_error_frame = -1;
+      end
       b.aw = aw;
       b_fifo.push_back(b);
     end
@@ -1967,6 +1982,7 @@ module isopod_rss_tb;
     cfg_tvalid = 1'b0;
     if (!cfg_active) begin
       if (sb.cfg_queue.size() == 0) return;
+      if (sb.cfg_queue[0].not_before > sb.cycle + 1) return;
       cfg_current = sb.cfg_queue.pop_front();
       cfg_active = 1'b1;
       cfg_beat = 0;

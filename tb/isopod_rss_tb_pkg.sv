@@ -242,6 +242,8 @@ package isopod_rss_tb_pkg;
     longint acked_edge;
     longint aw_first_edge;
     longint w_last_edge;
+    longint wb_edge;
+    bit wb_werr;
     bit expect_hash_known;
     logic [31:0] expect_hash;
   } frame_t;
@@ -321,6 +323,7 @@ package isopod_rss_tb_pkg;
     logic [63:0] read_value;
     bit strict_state;
     longint accept_edge;
+    longint not_before;
   } request_t;
 
   typedef struct {
