@@ -4746,6 +4746,120 @@ module isopod_rss_tb;
     check_counters();
   endtask
 
+  //--------------------------------------------------------------------------
+  // error_pair: a write error of another ring follows closely
+  //--------------------------------------------------------------------------
+
+  // Ring a has `opened` completions waiting when a frame of ring a and one of
+  // ring b arrive back to back. Both data writes are answered with SLVERR, ring
+  // b's `gap` cycles after ring a's, and the first `latency` cycles after its
+  // write. The writeback that carries ring a's failed frame (its full line, or
+  // with a partial line the disable's drain) must carry the write error bit, as
+  // must every later writeback of the ring. Mode 1 holds the events, and mode 2
+  // sends a third frame of ring a right behind, into the next line.
+  task automatic error_pair(input int a, input int b, input int gap, input int latency, input int opened,
+                            input int mode);
+    string what;
+    int ids[3];
+    frame_t failed;
+    int writebacks_before;
+    int flagged_before;
+    int waited;
+    longint measured;
+    longint lead;
+    what = $sformatf("ring %0d failing %0d %0s after ring %0d, %0s", b, gap, (gap == 1) ? "cycle" : "cycles", a,
+                     (opened == 3) ? "line completed by the failed frame" : "partial line drained by a disable");
+    if (mode == 1) what = {what, ", events held"};
+    if (mode == 2) what = {what, ", a later frame into the next line"};
+    sb.progress($sformatf("ring %0d: write error, then %0s", a, what));
+    ring_up(a, 6, 2, 16);
+    ring_up(b, 6, 2, 16);
+
+    // Open the line of ring a
+    for (int k = 0; k < opened; k++) sb.queue_frame(frame_to(a, 64, 0));
+    wait_idle(1000, $sformatf("first frames of ring %0d", a));
+    if (sb.ring_completions[a].size() != opened)
+      sb.fail($sformatf("ring %0d: %0d completions wait, expected %0d, so the case was not reached", a,
+                        sb.ring_completions[a].size(), opened));
+    writebacks_before = sb.ring_writebacks[a];
+    flagged_before = sb.ring_werr_writebacks[a];
+
+    // Send both frames back to back and fail both writes
+    ids[0] = frame_to(a, 64, 0);
+    ids[1] = frame_to(b, 64, 0);
+    ids[2] = frame_to(a, 64, 0);
+    b_error_frame = ids[0];
+    b_error_beat = 0;
+    b_next_error_frame = ids[1];
+    b_next_error_gap = gap;
+    b_latency_min = latency;
+    b_latency_max = latency + ((latency == 3) ? 1 : 0);
+    evt_hold = (mode == 1);
+    sb.queue_frame(ids[0]);
+    sb.queue_frame(ids[1]);
+    if (mode == 2) sb.queue_frame(ids[2]);
+    waited = 0;
+    while (!(sb.ring_werr[a] && sb.ring_werr[b]) && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!sb.ring_werr[a] || !sb.ring_werr[b]) begin
+      sb.fail($sformatf("ring %0d or %0d: a failed write was never answered", a, b));
+    end else begin
+      measured = sb.ring_werr_edge[b] - sb.ring_werr_edge[a];
+      if (measured != gap)
+        sb.fail($sformatf("ring %0d's error answered %0d cycles after ring %0d's, not %0d, so the case was not reached",
+                          b, measured, a, gap));
+    end
+    if (mode == 1) begin
+      wait_cycles(40);
+      evt_hold = 1'b0;
+    end
+    wait_idle(1000, $sformatf("write errors of rings %0d and %0d", a, b));
+    b_latency_min = 3;
+    b_latency_max = 4;
+    if (opened != 3 || mode == 2) simple(OP_DISABLE, a, 32'h0);
+
+    // The failed frame's writeback and every later one of ring a carry the bit
+    failed = sb.frames[ids[0]];
+    lead = failed.wb_edge - sb.ring_werr_edge[a];
+    if (failed.fate != FATE_WRITE || failed.wb_edge < 0)
+      sb.fail($sformatf("ring %0d: no writeback of the frame whose write failed (%0s)", a, what));
+    else if (!failed.wb_werr)
+      sb.fail($sformatf("ring %0d: the writeback of counts %0d to %0d, which holds the completion of the frame whose write failed, raised m_axi_awvalid %0d cycles after that SLVERR response without the write error bit (%0s)",
+                        a, failed.count & ~3, failed.count, lead, what));
+    if (sb.ring_werr_writebacks[a] - flagged_before != sb.ring_writebacks[a] - writebacks_before)
+      sb.fail($sformatf("ring %0d: %0d of %0d writebacks after its write error carry the write error bit (%0s)", a,
+                        sb.ring_werr_writebacks[a] - flagged_before, sb.ring_writebacks[a] - writebacks_before, what));
+    sb.progress($sformatf("ring %0d: %0d of %0d writebacks after the error carry the write error bit, the failed frame's %0d cycles after the response",
+                          a, sb.ring_werr_writebacks[a] - flagged_before, sb.ring_writebacks[a] - writebacks_before,
+                          lead));
+    if (opened == 3 && mode != 2) simple(OP_DISABLE, a, 32'h0);
+    simple(OP_DISABLE, b, 32'h0);
+  endtask
+
+  task automatic run_error_pair();
+    int rings[$];
+    sb.watchdog_cycles = 30000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    rings = '{50, 60, 307};
+    write_key(MS_KEY);
+    table_for_rings(rings);
+    set_timeout(0);
+    b_latency_min = 3;
+    b_latency_max = 4;
+    for (int gap = 1; gap <= 4; gap++) error_pair(50, 307, gap, 3, 3, 0);
+
+    // Same slice, whose second write leaves later, so the first response waits longer
+    for (int gap = 1; gap <= 2; gap++) error_pair(50, 60, gap, 8, 3, 0);
+    error_pair(50, 307, 1, 3, 3, 1);
+    error_pair(50, 60, 1, 8, 3, 1);
+    error_pair(50, 307, 1, 3, 1, 0);
+    error_pair(50, 307, 1, 3, 3, 2);
+    check_counters();
+  endtask
+
   // Let one phase of a run finish before the next one resets the block
   task automatic end_phase(input string name);
     wait_idle(40000, {"end of ", name});
@@ -4795,6 +4909,8 @@ module isopod_rss_tb;
         run_read_error_bit();
         end_phase("read_error_bit");
         run_error_other_rings();
+        end_phase("error_other_rings");
+        run_error_pair();
       end
       "disable": begin
         run_disable();
@@ -4810,6 +4926,7 @@ module isopod_rss_tb;
       "read_error_bit": run_read_error_bit();
       "prefetch_doorbell": run_prefetch_doorbell();
       "error_other_rings": run_error_other_rings();
+      "error_pair": run_error_pair();
       default: sb.fail({"unknown test ", sb.test_name});
     endcase
     finish_run();
