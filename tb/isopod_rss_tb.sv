@@ -4860,6 +4860,225 @@ module isopod_rss_tb;
     check_counters();
   endtask
 
+  //--------------------------------------------------------------------------
+  // Frames of a disabled ring across its next enable
+  //--------------------------------------------------------------------------
+
+  // Send a ring's enable with its beat at the given edge or later
+  function automatic int enable_at(input int r, input longint first_edge);
+    request_t q;
+    q = sb.new_request(OP_ENABLE, r, 32'h0);
+    q.not_before = first_edge;
+    return sb.submit(q);
+  endfunction
+
+  // Post n descriptors after an enable and watch their buffers
+  task automatic post_watched(input int r, input int n, input string what);
+    sb.host_tail[r] = 0;
+    sb.host_post(r, n);
+    watch_clear();
+    watch_posted(r, 0);
+    watch_what = what;
+    simple(OP_DOORBELL, r, 32'(sb.host_tail[r]));
+  endtask
+
+  // Frames accepted at least 3 cycles before the enable's beat must be dropped as disabled
+  task automatic check_enable_drops(input int r, input int ids[$], input string what);
+    longint lead;
+
+    // Give a write that the model does not expect time to show
+    wait_cycles(150);
+    wait_idle(3000, $sformatf("frames of ring %0d after its enable (%0s)", r, what));
+    foreach (ids[i]) begin
+      lead = sb.ring_enable_edge[r] - sb.frames[ids[i]].accept_edge;
+      if (sb.frames[ids[i]].accept_edge < 0)
+        sb.fail($sformatf("frame %0d to ring %0d never accepted (%0s)", ids[i], r, what));
+      else if (lead < 3)
+        sb.fail($sformatf("frame %0d to ring %0d accepted %0d cycles before the enable, not 3 or more, so the case was not reached",
+                          ids[i], r, lead));
+      else if (sb.frames[ids[i]].fate != FATE_DISABLED)
+        sb.fail($sformatf("frame %0d to ring %0d, accepted %0d cycles before the enable while the ring was Disabled, ended with fate %0d, expected a drop as disabled (%0s)",
+                          ids[i], r, lead, sb.frames[ids[i]].fate, what));
+    end
+    if (watch_writes > 0)
+      sb.fail($sformatf("ring %0d: %0d data writes into buffers posted after the enable (first to %016h at cycle %0d), and every frame of the ring sent since its disable was accepted 3 or more cycles before the enable (%0s)",
+                        r, watch_writes, watch_first_address, watch_first_edge, what));
+    sb.progress($sformatf("ring %0d: first frame accepted %0d cycles before the enable, %0d writes into the new enable (%0s)",
+                          r, sb.ring_enable_edge[r] - sb.frames[ids[0]].accept_edge, watch_writes, what));
+    watch_clear();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // enable_block_full: frames of a disabled ring wait in the receive registers across its enable
+  //--------------------------------------------------------------------------
+
+  // Ring 424 fills the block with the write channels held, and two frames of
+  // disabled ring 297 wait behind it. The enable and a doorbell of ring 297
+  // follow, lead cycles after the second frame, before the channels open.
+  task automatic enable_block_full(input int lead);
+    int ids[$];
+    int probe;
+    int seq;
+    int waited;
+    bit held;
+    string what;
+    what = $sformatf("block full, enable %0d cycles after the second frame", lead);
+    sb.progress($sformatf("ring 297 disabled, two of its frames wait in the receive registers, %0s", what));
+    simple(OP_DISABLE, 297, 32'h0);
+
+    // Fill the block with the write channels held
+    aw_ready_pct = 0;
+    w_ready_pct = 0;
+    held = 1'b1;
+    for (int n = 0; n < 34; n++) sb.queue_frame(frame_to(424, 64, 0));
+    for (int n = 0; n < 2; n++) begin
+      ids.push_back(frame_to(297, 64, 0));
+      sb.queue_frame(ids[n]);
+    end
+    probe = frame_to(424, 64, 0);
+    sb.queue_frame(probe);
+    wait_accepted(ids[1], 500);
+
+    // Enable, which may wait for the held frames
+    seq = enable_at(297, sb.frames[ids[1]].accept_edge + lead);
+    waited = 0;
+    while (!sb.answer_status.exists(seq) && waited < lead + 120) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!sb.answer_status.exists(seq)) begin
+      sb.progress("enable not answered with the write channels held; channels released");
+      if (sb.frames[probe].accept_edge >= 0)
+        sb.fail("ring 424: a frame beyond the receive registers was accepted with the write channels held, so the case was not reached");
+      aw_ready_pct = 100;
+      w_ready_pct = 100;
+      held = 1'b0;
+      wait_answer(seq);
+    end
+    sb.progress($sformatf("enable answered %0d cycles after its beat", sb.cycle - sb.ring_enable_edge[297]));
+    post_watched(297, 40, "ring 297: a frame accepted while the ring was Disabled, 3 or more cycles before its enable, is written into a buffer posted after the enable");
+
+    // Open the write channels
+    if (held) begin
+      wait_cycles(20);
+      if (sb.frames[probe].accept_edge >= 0)
+        sb.fail("ring 424: a frame beyond the receive registers was accepted with the write channels held, so the case was not reached");
+      aw_ready_pct = 100;
+      w_ready_pct = 100;
+    end
+    wait_idle(3000, $sformatf("frames after the write channels opened (%0s)", what));
+    check_enable_drops(297, ids, what);
+    wait_written_back(2000, "lines of ring 424");
+    post(424, 35);
+    check_counters();
+  endtask
+
+  task automatic run_enable_block_full();
+    int rings[$];
+    int leads[4];
+    sb.watchdog_cycles = 30000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    rings = '{297, 424};
+    leads = '{3, 10, 40, 265};
+    write_key(MS_KEY);
+    table_for_rings(rings);
+    set_timeout(50);
+    ring_up(424, 7, 1, 64);
+    ring_up(297, 6, 1, 8);
+    for (int n = 0; n < 2; n++) sb.queue_frame(frame_to(297, 64, 0));
+    wait_written_back(2000, "ring set-up");
+    foreach (leads[i]) enable_block_full(leads[i]);
+    simple(OP_DISABLE, 297, 32'h0);
+    check_ring_registers(297, 1'b1);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // enable_frame_queued: a frame of a disabled ring queued behind a held read across its enable
+  //--------------------------------------------------------------------------
+
+  // A frame of ring 286 waits for a descriptor line that host memory holds,
+  // and a frame of disabled ring 287 in the same slice queues behind it. The
+  // enable of ring 287 follows lead cycles after that frame, then a doorbell,
+  // then the line of ring 286 returns.
+  task automatic enable_frame_queued(input int lead);
+    int ids[$];
+    int waiting;
+    int mark;
+    int seq;
+    int waited;
+    bit held;
+    string what;
+    what = $sformatf("frame held behind a read, enable %0d cycles after it", lead);
+    sb.progress($sformatf("ring 287 disabled, its frame queued behind ring 286's held read, %0s", what));
+
+    // Hold ring 286's next line and queue a frame of the ring behind it
+    r_latency_min = 1000000;
+    r_latency_max = 1000000;
+    mark = sb.ring_read_count[286];
+    post(286, 1);
+    wait_read_of(286, mark, 200);
+    r_latency_min = 6;
+    r_latency_max = 6;
+    held = 1'b1;
+    waiting = frame_to(286, 64, 0);
+    sb.queue_frame(waiting);
+    wait_accepted(waiting, 200);
+    wait_cycles(20);
+    if (sb.frames[waiting].fate >= 0)
+      sb.fail("ring 286: its frame did not wait for the held line, so the case was not reached");
+
+    // Frame of ring 287, then its enable
+    ids.push_back(frame_to(287, 64, 0));
+    sb.queue_frame(ids[0]);
+    wait_accepted(ids[0], 200);
+    seq = enable_at(287, sb.frames[ids[0]].accept_edge + lead);
+    waited = 0;
+    while (!sb.answer_status.exists(seq) && waited < lead + 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!sb.answer_status.exists(seq)) begin
+      sb.progress("enable not answered while the frame waits; host memory returns ring 286's line");
+      release_held_reads();
+      held = 1'b0;
+      wait_answer(seq);
+    end
+    sb.progress($sformatf("enable answered %0d cycles after its beat", sb.cycle - sb.ring_enable_edge[287]));
+    post_watched(287, 8, "ring 287: a frame accepted while the ring was Disabled, 3 or more cycles before its enable, is written into a buffer posted after the enable");
+
+    // Return the held line after the doorbell
+    if (held) begin
+      wait_cycles(10);
+      release_held_reads();
+    end
+    wait_idle(2000, $sformatf("frames after the line returned (%0s)", what));
+    check_enable_drops(287, ids, what);
+    simple(OP_DISABLE, 287, 32'h0);
+    wait_written_back(1000, "line of ring 286");
+    check_counters();
+  endtask
+
+  task automatic run_enable_frame_queued();
+    int rings[$];
+    int leads[5];
+    sb.watchdog_cycles = 30000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    rings = '{286, 287};
+    leads = '{3, 4, 6, 12, 30};
+    write_key(MS_KEY);
+    table_for_rings(rings);
+    set_timeout(50);
+    ring_up(286, 4, 1, 0);
+    ring_up(287, 6, 1, 8);
+    for (int n = 0; n < 2; n++) sb.queue_frame(frame_to(287, 64, 0));
+    wait_written_back(2000, "ring set-up");
+    simple(OP_DISABLE, 287, 32'h0);
+    foreach (leads[i]) enable_frame_queued(leads[i]);
+    check_ring_registers(286, 1'b1);
+  endtask
+
   // Let one phase of a run finish before the next one resets the block
   task automatic end_phase(input string name);
     wait_idle(40000, {"end of ", name});
@@ -4916,6 +5135,10 @@ module isopod_rss_tb;
         run_disable();
         end_phase("disable");
         run_drain_queued();
+        end_phase("drain_queued");
+        run_enable_block_full();
+        end_phase("enable_block_full");
+        run_enable_frame_queued();
       end
       "reset": run_reset();
       "queue": run_queue();
@@ -4927,6 +5150,8 @@ module isopod_rss_tb;
       "prefetch_doorbell": run_prefetch_doorbell();
       "error_other_rings": run_error_other_rings();
       "error_pair": run_error_pair();
+      "enable_block_full": run_enable_block_full();
+      "enable_frame_queued": run_enable_frame_queued();
       default: sb.fail({"unknown test ", sb.test_name});
     endcase
     finish_run();
