@@ -197,6 +197,9 @@ module isopod_rss_tb;
     longint ring_enable_edge[RINGS];
     // Frames a run knows to wait in their slice for a descriptor
     bit frame_waiting[int];
+    // Outcomes a run sets for one frame, whatever the ring state at its accept
+    int forced_frame = -1;
+    int forced_fates[$];
     int generation_serial = 0;
     int region_owner[longint];
     int region_gen[longint];
@@ -629,6 +632,12 @@ module isopod_rss_tb;
         add_ring_candidates(f, table_entry(index, 1'b0), h);
         if (meet_table) add_ring_candidates(f, table_entry(index, 1'b1), h);
       end
+      if (id == forced_frame && f.candidates > 0) begin
+        index = f.cand_ring[0];
+        h = f.cand_hash[0];
+        f.candidates = 0;
+        foreach (forced_fates[i]) add_candidate(f, index, h, forced_fates[i]);
+      end
       for (int c = 0; c < f.candidates; c++) begin
         if (f.cand_fate[c] == FATE_WRITE) ring_reserved[f.cand_ring[c]]++;
       end
@@ -705,6 +714,23 @@ module isopod_rss_tb;
       frames[id] = f;
       ring_completions[r].push_back(id);
       active_writes.push_back(id);
+    endfunction
+
+    // Close an open frame with the drop that the block counted
+    function void resolve_open(input int id, input int fate);
+      frame_t f;
+      for (int i = 0; i < pending_frames.size(); i++) begin
+        if (pending_frames[i] == id) begin
+          pending_frames.delete(i);
+          break;
+        end
+      end
+      f = frames[id];
+      release_reservations(f);
+      f.fate = fate;
+      if (fate == FATE_DISABLED) count_disabled++;
+      else if (fate == FATE_EMPTY) count_empty++;
+      frames[id] = f;
     endfunction
 
     function bit frame_has_write(input int id);
@@ -5079,6 +5105,112 @@ module isopod_rss_tb;
     check_ring_registers(286, 1'b1);
   endtask
 
+  //--------------------------------------------------------------------------
+  // enable_bound: one frame of a disabled ring at a set offset from its enable
+  //--------------------------------------------------------------------------
+
+  task automatic read_value(input int address, output logic [63:0] value);
+    int seq;
+    seq = sb.submit(sb.new_request(OP_READ, address, 32'h0));
+    wait_answer(seq);
+    value = sb.answer_data.exists(seq) ? sb.answer_data[seq] : 64'h0;
+  endtask
+
+  // The frame's only beat is accepted offset cycles after the enable's beat.
+  // Up to 2 cycles after it the frame must be dropped as disabled, and later
+  // every outcome is allowed, so the model then takes the one the block counts.
+  task automatic enable_bound(input int r, input int offset);
+    int id;
+    int seq;
+    longint enable_edge;
+    longint answer_edge;
+    longint reached;
+    logic [63:0] disabled_before;
+    logic [63:0] empty_before;
+    logic [63:0] disabled_after;
+    logic [63:0] empty_after;
+    bit written;
+    string sign;
+    string outcome;
+    sign = (offset >= 0) ? "+" : "-";
+    read_value(REG_DROP_DISABLED, disabled_before);
+    read_value(REG_DROP_EMPTY, empty_before);
+
+    // Schedule the enable's beat and the frame's beat
+    enable_edge = sb.cycle + 8;
+    id = frame_to(r, 64, enable_edge + offset);
+    sb.forced_frame = id;
+    sb.forced_fates.delete();
+    sb.forced_fates.push_back(FATE_DISABLED);
+    if (offset > 2) sb.forced_fates.push_back(FATE_WRITE);
+    sb.queue_frame(id);
+    seq = enable_at(r, enable_edge);
+    wait_answer(seq);
+    answer_edge = sb.cycle;
+    wait_accepted(id, 100);
+
+    // Check the edges reached
+    reached = sb.frames[id].accept_edge - sb.ring_enable_edge[r];
+    sb.progress($sformatf("offset %0s%0d: enable beat accepted at cycle %0d, frame at cycle %0d (offset %0d), enable answered at cycle %0d",
+                          sign, (offset < 0) ? -offset : offset, sb.ring_enable_edge[r], sb.frames[id].accept_edge,
+                          reached, answer_edge));
+    if (sb.ring_enable_edge[r] != enable_edge || reached != offset)
+      sb.fail($sformatf("ring %0d: frame accepted %0d cycles after the enable's beat (edges %0d and %0d), meant %0d at edge %0d, so the case was not reached",
+                        r, reached, sb.frames[id].accept_edge, sb.ring_enable_edge[r], offset, enable_edge));
+
+    // Post descriptors after the answer
+    sb.host_tail[r] = 0;
+    sb.host_post(r, 4);
+    watch_clear();
+    if (offset <= 2) begin
+      watch_posted(r, 0);
+      watch_what = $sformatf("ring %0d: a frame accepted %0d cycles from the enable's beat is written into a buffer posted after the enable",
+                             r, offset);
+    end
+    simple(OP_DOORBELL, r, 32'(sb.host_tail[r]));
+    wait_cycles(100);
+
+    // Classify by the drop counters and the writes seen
+    read_value(REG_DROP_DISABLED, disabled_after);
+    read_value(REG_DROP_EMPTY, empty_after);
+    written = sb.frames[id].fate == FATE_WRITE || watch_writes > 0;
+    if (written) outcome = "written";
+    else if (disabled_after[31:0] == disabled_before[31:0] + 1 && empty_after[31:0] == empty_before[31:0])
+      outcome = "dropped as disabled";
+    else if (empty_after[31:0] == empty_before[31:0] + 1 && disabled_after[31:0] == disabled_before[31:0])
+      outcome = "dropped as empty";
+    else
+      outcome = $sformatf("not written, DROP_DISABLED rose by %0d and DROP_EMPTY by %0d",
+                          disabled_after[31:0] - disabled_before[31:0], empty_after[31:0] - empty_before[31:0]);
+    $display("enable_bound: offset %0s%0d: %0s", sign, (offset < 0) ? -offset : offset, outcome);
+    if (offset <= 2 && outcome != "dropped as disabled")
+      sb.fail($sformatf("ring %0d: frame accepted %0d cycles from the enable's beat, while the ring was Disabled, was %0s, expected a drop as disabled",
+                        r, offset, outcome));
+    if (sb.frames[id].fate < 0 && !written)
+      sb.resolve_open(id, (outcome == "dropped as empty") ? FATE_EMPTY : FATE_DISABLED);
+    sb.forced_frame = -1;
+
+    wait_written_back(2000, $sformatf("frame at offset %0d", offset));
+    watch_clear();
+    simple(OP_DISABLE, r, 32'h0);
+  endtask
+
+  task automatic run_enable_bound();
+    int rings[$];
+    sb.watchdog_cycles = 30000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    rings = '{297};
+    write_key(MS_KEY);
+    table_for_rings(rings);
+    set_timeout(16);
+    ring_up(297, 6, 1, 0);
+    simple(OP_DISABLE, 297, 32'h0);
+    for (int offset = -3; offset <= 5; offset++) enable_bound(297, offset);
+    check_counters();
+    check_ring_registers(297, 1'b1);
+  endtask
+
   // Let one phase of a run finish before the next one resets the block
   task automatic end_phase(input string name);
     wait_idle(40000, {"end of ", name});
@@ -5139,6 +5271,8 @@ module isopod_rss_tb;
         run_enable_block_full();
         end_phase("enable_block_full");
         run_enable_frame_queued();
+        end_phase("enable_frame_queued");
+        run_enable_bound();
       end
       "reset": run_reset();
       "queue": run_queue();
@@ -5152,6 +5286,7 @@ module isopod_rss_tb;
       "error_pair": run_error_pair();
       "enable_block_full": run_enable_block_full();
       "enable_frame_queued": run_enable_frame_queued();
+      "enable_bound": run_enable_bound();
       default: sb.fail({"unknown test ", sb.test_name});
     endcase
     finish_run();
