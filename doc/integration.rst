@@ -353,7 +353,7 @@ the cells and tie nets that it changes.
 Revisions
 ---------
 
-Release 1.5 reads version 0x13 in the ``ID`` register, which its RTL sets
+Release 1.6 reads version 0x14 in the ``ID`` register, which its RTL sets
 (Interface, section Registers). It has no metal revision. ``make handoff``
 builds its views into ``build/handoff/``. The head of ``MANIFEST.txt`` names
 the commit, the layout, the revision, the version as read from the RTL and
