@@ -114,8 +114,9 @@ proc grow_clock_drivers {slow {siblings 0}} {
       lappend done $inst
       puts "Sized [$inst getName] from $master to $next ([format %.1f $worst] ps)"
       incr grown
+      if {!$siblings || ![string match BUF* $size]} continue
       set output [[$inst findITerm Y] getNet]
-      if {!$siblings || $output eq "NULL" || [is_leaf_net $output]} continue
+      if {$output eq "NULL" || [is_leaf_net $output]} continue
 
       # Grow the upper buffers beside it by a step each
       foreach other [upper_siblings $inst] {
@@ -156,10 +157,15 @@ proc grow_clock_drivers {slow {siblings 0}} {
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect [[$inst findITerm A] getNet]
     [$twin findITerm Y] connect $twin_net
+    # Free a spare flop, which is dont_touch against repair, for its move
     foreach load $far {
       set iterm [lindex $load 0]
+      set load_inst [$iterm getInst]
+      set held [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $twin_net
+      $load_inst setDoNotTouch $held
     }
     $twin setLocation $x $y
     $twin setPlacementStatus PLACED

@@ -52,3 +52,6 @@ if {[llength $unbuffered]} {
 # repair waits for the clock tree.
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Cover the cells that repair placed beyond the spare modules' reach
+source $::env(FLOW_SCRIPTS)/spare_topup.tcl

@@ -1,0 +1,138 @@
+# Spare modules for cells placed out of reach by repair
+
+# Repair after the spare modules were planned adds buffers, some of them far
+# out along long port nets at the die's edge (a reset buffer 42.7 um from the
+# nearest module in run 31). Give each such cell a module of its own.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set reach [expr {round(($::env(SPARE_DISTANCE_UM) - $::env(SPARE_MARGIN_UM)) * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Find each module's centre and the highest module number of each region
+set points [dict create]
+set highest [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([a-z0-9]+)_m([0-9]+)_} [$inst getName] -> region number]} continue
+  dict lappend points "$region $number" [$inst getLocation]
+  if {![dict exists $highest $region] || $number > [dict get $highest $region]} {
+    dict set highest $region $number
+  }
+}
+set centres {}
+dict for {key locations} $points {
+  set sum_x 0
+  set sum_y 0
+  foreach location $locations {
+    incr sum_x [lindex $location 0]
+    incr sum_y [lindex $location 1]
+  }
+  set count [llength $locations]
+  lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [lindex $key 0]]
+}
+
+# Collect the standard cells beyond reach of every module
+proc nearest_centre {centres x y} {
+  set best {}
+  set best_distance -1
+  foreach centre $centres {
+    lassign $centre cx cy
+    set d [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best_distance < 0 || $d < $best_distance} {
+      set best $centre
+      set best_distance $d
+    }
+  }
+  return [list $best $best_distance]
+}
+
+set far {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+  if {[string match spare_* [$inst getName]]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [nearest_centre $centres $x $y] centre gap
+  if {$gap > $reach} { lappend far [list $x $y $gap] }
+}
+
+# Split the module's cells over two rows of about equal width
+set module_cells {}
+foreach item $::env(SPARE_MODULE) {
+  lassign [split $item :] kind cell count
+  set master [$db findMaster $cell$::env(SPARE_MASTER_SUFFIX)]
+  if {$master eq "NULL"} { utl::error FLW 44 "no spare master $cell$::env(SPARE_MASTER_SUFFIX)" }
+  for {set index 1} {$index <= $count} {incr index} { lappend module_cells [list $kind $index $master] }
+}
+set row_width {0 0}
+set row_cells {{} {}}
+foreach item [lsort -decreasing -command {apply {{a b} {
+  expr {[[lindex $a 2] getWidth] - [[lindex $b 2] getWidth]}
+}}} $module_cells] {
+  set row [expr {[lindex $row_width 0] <= [lindex $row_width 1] ? 0 : 1}]
+  lset row_width $row [expr {[lindex $row_width $row] + [[lindex $item 2] getWidth]}]
+  set cells [lindex $row_cells $row]
+  lappend cells $item
+  lset row_cells $row $cells
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+
+# Build a module at the farthest cell until every cell is within reach, in
+# the region of the module nearest to it
+set added 0
+while {[llength $far]} {
+  set far [lsort -integer -decreasing -index 2 $far]
+  lassign [lindex $far 0] mx my
+  lassign [nearest_centre $centres $mx $my] nearest
+  set region [lindex $nearest 2]
+  dict incr highest $region
+  set module "spare_${region}_m[dict get $highest $region]"
+
+  set tie_net [odb::dbNet_create $block "${module}_tie"]
+  set row_y [expr {[$core yMin] + (($my - [$core yMin]) / $row_height) * $row_height}]
+  if {$row_y + 2 * $row_height > [$core yMax]} { set row_y [expr {$row_y - $row_height}] }
+  for {set row 0} {$row < 2} {incr row} {
+    set x [expr {$mx - [lindex $row_width $row] / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [lindex $row_width $row]))}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {$row_y + $row * $row_height}]
+    foreach item [lindex $row_cells $row] {
+      lassign $item kind index master
+      set inst [odb::dbInst_create $block $master "${module}_${kind}_$index"]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [$master getWidth]}]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "OUTPUT" && [$master getType] eq "CORE_TIELOW"} {
+          $iterm connect $tie_net
+        } elseif {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "CLOCK"} {
+          $iterm connect $clock_net
+        } elseif {[$mterm getIoType] eq "INPUT"} {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setDoNotTouch 1
+    }
+  }
+  $tie_net setDoNotTouch 1
+  incr added
+  puts [format "Spare module %s added at %.1f %.1f um, %.1f um from the nearest module" $module \
+    [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}] [expr {double([lindex $far 0 2]) / $dbu}]]
+
+  # Keep the cells that the new module leaves out of reach
+  lappend centres [list $mx $my $region]
+  set still {}
+  foreach cell $far {
+    lassign $cell x y
+    set gap [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$gap > $reach} { lappend still [list $x $y [expr {min($gap, [lindex $cell 2])}]] }
+  }
+  set far $still
+}
+puts "Spare modules added after repair: $added"
