@@ -27,9 +27,9 @@ RTL_FILES = $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.arg
 
 SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(FLOW_SDC)
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(addprefix $(PROJECT_ROOT)/flow/,pins.tcl macros.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
-PLACE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,layer_rc.tcl post_global_place.tcl scan_stitch.tcl spare_cells.tcl place_repair.tcl)
+PLACE_INPUTS     = $(FLOW_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,layer_rc.tcl post_global_place.tcl scan_stitch.tcl spare_cells.tcl spare_topup.tcl place_repair.tcl)
 CTS_INPUTS       = $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/clock_tree.tcl $(PROJECT_ROOT)/flow/clock_drivers.tcl $(PROJECT_ROOT)/flow/scan_order.tcl $(PROJECT_ROOT)/flow/post_cts.tcl
-ROUTE_INPUTS     = $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/clock_drivers.tcl $(PROJECT_ROOT)/flow/global_route.tcl $(PROJECT_ROOT)/flow/post_global_route.tcl
+ROUTE_INPUTS     = $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/clock_drivers.tcl $(PROJECT_ROOT)/flow/global_route.tcl $(PROJECT_ROOT)/flow/post_global_route.tcl $(PROJECT_ROOT)/flow/post_detail_route.tcl
 FINAL_INPUTS     = $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/final_report.tcl
 
 # Run a stage when the content of its inputs or of the stage before it has
