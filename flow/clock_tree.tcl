@@ -42,6 +42,32 @@ foreach inst [$block getInsts] {
 }
 puts "Freed [llength $::spare_flops] spare flops for the tree builder"
 
+# Move each clock gate to the middle of the registers that it clocks. The
+# placer leaves a gate beside its enable logic: the write channel's data
+# gate stood 86 um east of its registers, its branch doubled back, and its
+# registers were the latest sinks at 422 ps (run 31).
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[$gclk getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {$sinks == 0} continue
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  incr moved
+}
+detailed_placement
+puts "Moved $moved clock gates to the middle of their registers"
+
 # Build one tree from the clock pin, gated branches balanced against the
 # rest, with SLVT buffers to keep the far corner under the insertion limit
 # Aim the leaves at 37.5 ps, the libraries' own pace. Left to the clock path's
