@@ -1,0 +1,160 @@
+Run 31: release 1.6, the enable's wait over the front end and the issuer's error window
+=========================================================================================
+
+Release 1.6 mends two faults that the repairs of release 1.5 left in the
+same causes, and carries ``ID`` version 0x14.
+
+RTL repairs
+-----------
+
+Each repair has a phase in a run of the top-level testbench that fails on the
+RTL of release 1.5 (commit d87662c) and passes on the mended RTL, seeds 1
+and 2. The phases follow the last phase of an existing run, because sign-off
+allows a bench of at most twelve runs, and each can also run alone by its
+name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause and mend
+     - Phase (run), message on release 1.5
+   * - A line of a ring whose write failed left without the write error bit
+       when another ring's write failed one cycle later
+     - The slice's error flag reaches ``writeback_error`` only at the third
+       edge after the response, and the issuer covered that gap by marking
+       lines of the failed ring taken within 7 cycles. It kept one ring, which
+       the next error replaced. It now keeps the ring of every error of the
+       last 7 cycles (``recent_valid``, ``recent_ring``) and matches each
+       slice's offered line against all of them, before the arbiter's grant
+     - ``error_pair`` (``errors``): completion of frame 0 on ring 50 lacks the
+       write error bit
+   * - A frame taken on ``rx_`` before a ring's enable, but still in the
+       receive registers or the header pipeline, was written under the enable
+     - The slice counted a frame only once dispatch took it. Dispatch now
+       counts the frames between the receive port and itself
+       (``front_count``, at most nine), and a slice that takes an enable
+       notes that count and holds the enable until those frames have reached
+       dispatch and the ones of its own have started
+     - ``enable_block_full`` (``disable``): ring 297: a frame accepted while
+       the ring was Disabled, 3 or more cycles before its enable, is written
+       into a buffer posted after the enable; ``enable_frame_queued``
+       (``disable``), the same message for ring 287 at a lead of 3 cycles
+
+The interface document follows both mends: section Errors is unchanged,
+and section Requests that meet now reads that a frame accepted on ``rx_``
+before the last beat of the ring's next enable, or up to 2 cycles after it,
+is dropped as disabled (it read at least 3 cycles before). The bound comes
+from the phase ``enable_bound`` (``disable``), which sends one frame at each
+offset from the enable's beat at an idle block and checks the accept edges
+to the cycle:
+
+=======  ====================  ===================
+Offset   Mended RTL            Release 1.5
+=======  ====================  ===================
+-3       dropped as disabled   dropped as disabled
+-2 to 0  dropped as disabled   dropped as empty
++1, +2   dropped as disabled   dropped as empty
++3 to 5  dropped as empty      dropped as empty
+=======  ====================  ===================
+
+The mended bound is met with no margin: the slice takes the enable at the
+third edge after its beat, and counts every frame accepted one edge before
+that. No frame was written at any offset on either RTL, so the phase's path
+for a frame written after a later doorbell has not run. Seeds 1 and 2 give
+the same log for this run.
+
+Of the defect-1 cases that ``error_pair`` drives (second error 1 to 4
+cycles after the first, in another slice or the same one, with events held,
+a line drained by a disable, and a later line), only the second error one
+cycle later in another slice fails on release 1.5; the others pass there,
+so the random case with events held in the same slice is not reproduced.
+
+The receive unit bench checks ``frame_accepted`` against the first beats it
+drives, and fails with the flag taken from every beat. The ten other runs
+end at the same cycle as before. The workload run gives 799 frames per 1,000
+cycles on each of seeds 1 to 8 on the mended RTL (commit 6925d38).
+
+Mutants
+-------
+
+A mutant run on the mended RTL before the new phases (``signoff run --only
+mutants``, 1,037 s) left the survivors of release 1.5 under the same numbers
+(7, 31, 97, 102 and 106). The slice's new lines moved the mutations that the
+survivor proofs and three bad cases name by 6 lines; with their addresses
+updated, ``make survivor-proofs`` passed 20 of 20 targets (142 s).
+
+Layout
+------
+
+The first layout of the mended RTL, with the flow of release 1.5, passed 21
+of sign-off's checks in a partial run (timing, layout, decks and logic;
+setup +45.3 ps at SS, hold +9.2 ps at FF), but missed three targets of the
+project's own checks. The clock slew check read 61.2 ps at one tree pin, the
+clock report read 380.0 ps of insertion at SS on the flow's parasitics, with
+no margin left for sign-off's extraction (release 1.5 read 354.1 there), and
+the floorplan check in CI failed the spare target: a reset buffer that
+repair placed at the die's south edge stood 42.7 um from the nearest spare
+module.
+
+===  ======================================================  ==========  =============  ============
+Try  Flow                                                    Slew (SS)   Insertion      Spares
+===  ======================================================  ==========  =============  ============
+a    Release 1.5's                                           61.2 ps     380.0 ps       42.7 um
+b    Clock sizing at global route in four rounds             60.6 ps     not measured   42.7 um
+c    Sizing aimed at 92% of the limit, four rounds           passed      not measured   42.7 um
+i    c, spare top-up, clock repair after routing             not run     428.9 ps       36.0 um
+j    a, spare top-up, clock repair after routing             passed      422.2 ps       36.0 um
+k    j, with the spare flops hung on leaves after the tree   not run     423.5 ps       36.0 um
+l    j, with each clock gate moved among its registers       56.9 ps     362.7 ps       36.0 um
+===  ======================================================  ==========  =============  ============
+
+Slew is the worst clock-tree pin of ``make clock-slew`` on sign-off's
+parasitics, against 60 ps. Insertion is the latest sink of ``make
+clock-report`` on the flow's parasitics at SS, against 380 ps; the hand-off
+figure on sign-off's parasitics read 3.1 ps above it in release 1.5. Spares
+is the floorplan check's farthest cell from a module, against 40 um. Try l
+was built at 4 threads in a folder of its own; the release run builds it
+again at 8.
+
+Three repairs landed, and the sizing at 92% of the limit (try c) was taken
+back, because with the spare top-up it raised the insertion further (try i).
+
+- The place stage adds a spare module at every cell that repair left beyond
+  the planner's reach of 36 um (five on this layout), so the farthest cell
+  is 36.0 um from a module.
+- The route stage extracts the routed wires and mends each clock tree load
+  over 93% of the transition limit, with a repeater halfway along a wire
+  longer than 40 um or else a larger driver. The estimates before routing
+  had read those long wires up to 14% faster than sign-off; the extraction
+  reads them within 6%.
+- Before the tree is built, each of the 187 clock gates is moved to the mean
+  location of the registers it clocks. In try j the write channel's data
+  gate stood 86 um east of its registers, beside its enable logic, and its
+  branch ran west and doubled back over 15 stages, so those registers were
+  the latest sinks at 422.2 ps (``make clock-path``). With the gates moved,
+  the clock report reads 362.7 ps of insertion and 50.3 ps of skew at SS,
+  and a mean arrival of 326.9 ps (329.2 ps in release 1.5).
+
+Try k, which hung every spare flop on a leaf after the tree instead of
+making it a sink, left the insertion at 423.5 ps and raised the skew to
+231.6 ps, and was dropped.
+
+Release run
+-----------
+
+A clean clone of commit 3526ec5 ran ``make final`` (249 s, ``6_final.def``
+sha256 f404557f..., the same file as try l), then ``signoff run
+signoff/isopod_rss.toml --record -j 8``. At the time of writing it has
+passed 22 checks (setup +56.7 ps at SS, hold +8.2 ps at FF, mutants with the
+survivors of release 1.5, 7, 31, 97, 102 and 106), and its clocks check, the
+project's checks and ``make handoff`` are still running.
+
+What was not run
+----------------
+
+``make correlation`` was not run on this layout. The record
+``runs/signoff.csv`` keeps the rows of release 1.5 until the release run
+ends.
+The reference model does not time the enable against the front end, so
+its tests cover only the new ``ID`` value of this change.
