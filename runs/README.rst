@@ -300,6 +300,18 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 352
      - 0
      - 128,604 / 19,201 um2 placed
+   * - 31 release 1.6
+     - 3526ec5
+     - RTL mends of the enable over the front end and of the issuer's error
+       window; spare top-up, clock slew repair after routing, clock gates
+       among their registers; whole sign-off with the record from a clean
+       clone, SIGNOFF PASS, hand-off views
+     - +56.7
+     - 0
+     - +8.2 (FF)
+     - 488
+     - 0
+     - 129,998 / 19,334 um2 placed
 
 Releases
 --------
