@@ -145,10 +145,27 @@ Release run
 
 A clean clone of commit 3526ec5 ran ``make final`` (249 s, ``6_final.def``
 sha256 f404557f..., the same file as try l), then ``signoff run
-signoff/isopod_rss.toml --record -j 8``. At the time of writing it has
-passed 22 checks (setup +56.7 ps at SS, hold +8.2 ps at FF, mutants with the
-survivors of release 1.5, 7, 31, 97, 102 and 106), and its clocks check, the
-project's checks and ``make handoff`` are still running.
+signoff/isopod_rss.toml --record -j 8`` (5,578 s, beside a CI run). The
+whole sign-off ended:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 1841 s
+   PASS  slack        45 of 45 items passed, 2201 s
+   PASS  mutants      2 of 2 items passed, 5077 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS isopod_rss: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone has no locked files beside it, so the lock check was not
+applicable there; run alone with the locked files linked beside the clone
+(``--only lock``), it passed 3 of 3. Setup is +56.7 ps at SS and hold
++8.2 ps at FF. The mutants are caught at 93.3% over all modules and 85% in
+control logic, with the survivors of release 1.5 (7, 31, 97, 102 and 106),
+and coverage is 99.7% of lines and 99.4% of branches.
+
+The project's checks and ``make handoff`` then ran side by side; at the
+time of writing they have not ended.
 
 What was not run
 ----------------
