@@ -164,8 +164,54 @@ applicable there; run alone with the locked files linked beside the clone
 control logic, with the survivors of release 1.5 (7, 31, 97, 102 and 106),
 and coverage is 99.7% of lines and 99.4% of branches.
 
-The project's checks and ``make handoff`` then ran side by side; at the
-time of writing they have not ended.
+The project's checks (``scripts/signoff_extra.sh``, 963 s) and ``make
+handoff`` then ran side by side. The project's checks passed on the release
+clone's build:
+
+.. code-block:: text
+
+   clock-report   PASS   200 s
+   path-report    PASS   381 s
+   clock-slew     PASS   370 s
+   scan-sim       PASS     9 s
+   xprop          PASS     3 s
+
+The clock report on the flow's extraction reads 362.7 ps of insertion and
+50.3 ps of skew at SS (246.2 and 40.5 ps at FF); the latest sink is a
+register, and the SRAM clock pins at most 355.2 ps. The clock slew check's worst pin is the input of the twin
+``clock_twin_0`` behind a staging queue's gate, 56.9 ps at SS (48.9 ps at TT
+and 48.3 ps at FF), over 1,788 tree cells; register clock pins reach 44.0 ps
+and SRAM clock pins 38.6 ps at SS. The path report counts 6,761 hold buffers,
+2.84% of the cell area (675 on scan links), and 2.95% with every cell of the
+HB masters; SLVT cells are 9.33% of 129,998. All 16 scan chains shifted on
+the release netlist. HANDOFF_31
+
+Before and after
+----------------
+
+=====================================  ==============  ==============
+Figure                                 Release 1.5     Release 1.6
+=====================================  ==============  ==============
+Setup at SS (sign-off)                 +52.2 ps        +56.7 ps
+Hold at FF (sign-off)                  +5.8 ps         +8.2 ps
+Insertion, SS (flow's extraction)      354.1 ps        362.7 ps
+Skew, SS (flow's extraction)           36.9 ps         50.3 ps
+Clock transition, worst pin at SS      56.4 ps         56.9 ps
+Hold buffers of cell area              2.34%           2.84%
+SLVT share of cells                    8.44%           9.33%
+Global-route overflow                  352 tracks      488 tracks
+Cell area, placed cells                19,201 um2      19,334 um2
+Placed cells                           128,604         129,998
+Synthesized cells                      107,511         107,501
+Spare modules, farthest cell           65, 35.8 um     70, 36.0 um
+Power on the workload, TT              227.6 mW        227.5 mW
+Static IR drop, worst rail             2.31%           2.31%
+Mutants caught, all and control        93.3%, 85%      93.3%, 85%
+Timed endpoints                        130,493         130,893
+=====================================  ==============  ==============
+
+The skew rose by 13.4 ps and the hold buffers by half a point of cell area;
+the cause of either was not traced.
 
 What was not run
 ----------------

@@ -385,6 +385,18 @@ Releases
        to 352, cell area 18,826 to 19,201 um2, power 227.1 to 227.6 mW
      - SIGNOFF PASS from a clean clone, 27 passed with the lock check run on
        its own, project checks passed, ``make handoff`` built (run 30)
+   * - 1.6
+     - fba1fbc
+     - A new layout of RTL that mends the enable's count of frames ahead of
+       dispatch and the issuer's window of write errors (a phase of the bench
+       for each), ``ID`` version 0x14; spare modules added after repair,
+       clock slew repair after routing, clock gates among their registers.
+       Against release 1.5: setup +52.2 to +56.7 ps, hold +5.8 to +8.2 ps,
+       clock transition 56.4 to 56.9 ps, hold buffers 2.34% to 2.84%, SLVT
+       8.44% to 9.33%, overflow 352 to 488, cell area 19,201 to 19,334 um2,
+       power 227.6 to 227.5 mW
+     - SIGNOFF PASS from a clean clone of 3526ec5, 27 passed with the lock
+       check run on its own, project checks passed (run 31)
 
 Release 1.5 is commit 3775683, a new layout of RTL that mends five
 faults of the ring slices and the write issuer, each with a phase of the bench
@@ -476,9 +488,21 @@ Between release 1.1 and release 1.2 these were fixed:
 Open items
 ----------
 
-These items are open at release 1.5 (run 30). The goals that releases 1.3
+These items are open at release 1.6 (run 31). The goals that releases 1.3
 and 1.4 set against their predecessors and missed (runs 24 and 28, sections
-Goals missed) are history: release 1.5 is a new layout with its own figures.
+Goals missed) are history: releases 1.5 and 1.6 are new layouts with their
+own figures.
+
+- The bench checks the write error bit on a ring's later writebacks with a
+  grace of 40 cycles after the error, where the interface allows 2. It
+  treats a ring as Enabled only from its enable's response, so a frame
+  accepted between the enable's beat and its response is expected only as
+  dropped, and the phase ``enable_bound`` has never seen a frame after the
+  bound written. Seeds 1 and 2 give the same log in the ``disable`` and
+  ``basic`` runs. Of the ``error_pair`` cases only a second error one cycle
+  later in another slice fails on release 1.5 (run 31).
+- The reference model does not time an enable against the frames ahead of
+  dispatch (run 31).
 
 - The disable's bound of 60 cycles in the interface document comes from an
   exhaustive search of a model of the slice's issue arbitration, which
@@ -571,4 +595,6 @@ dd5b631  4 jobs, beside a record run    16.5     12 passed, 0 failed  The flow a
 9d204e9  4 jobs, beside a release run   18.0     10 passed, 0 failed  Release 1.5 (run 30), no version ECO
 a4733e2  8 jobs, beside another CI run  14.0     10 passed, 0 failed  Run 30's documents
 298d818  4 jobs, beside another CI run  19.8     10 passed, 0 failed  Run 30's write-up
+5e60985  4 jobs, beside a sign-off run  25.6     10 passed, 0 failed  Spare top-up and routed clock repair
+3526ec5  4 jobs, beside a release run   25.5     10 passed, 0 failed  Release 1.6 flow (run 31)
 =======  =============================  =======  ===================  ==========================================
