@@ -174,8 +174,12 @@ pins. The SDFH cells have only QN, so every stage of a chain inverts.
 
 Right after the stitch, still in the global placement stage,
 ``flow/spare_cells.tcl`` places the spare modules (Specification, section
-Spare cells), 65 modules of 13 cells on the release 1.5 layout (run 30).
-Their flops are plain ``DFFHQNx1`` cells and stay off the chains.
+Spare cells). Setup repair after placement adds buffers, some of them far out
+along the port nets at the die's edge, and ``flow/spare_topup.tcl`` then
+builds a module at every standard cell that is still more than 36 um from
+one. On the release 1.6 layout (run 31) the first step placed 65 modules of
+13 cells and the second added 5, 70 in all. Their flops are plain
+``DFFHQNx1`` cells and stay off the chains.
 
 Once the clock tree stands, ``flow/scan_order.tcl`` stitches the chains again
 by clock leaf, before hold repair. A link between flops under one leaf net
@@ -198,6 +202,10 @@ the southwest corner to every flop, clock gate and SRAM clock pin:
    and 256x64 macros, ``wclk`` and ``rclk`` of the pointer files) are taken off
    their nets. Left on, they get a macro tree of their own, which clocks the
    SRAMs well before the flops around them.
+#. Each of the 187 clock gates is moved to the mean location of the
+   registers that it clocks, and legalized. The placer leaves a gate beside
+   its enable logic, and a branch that runs out to a distant gate and back
+   made the gate's registers the latest sinks of the tree.
 #. The tree builder builds one tree for the whole clock with a skew limit of
    15 ps (``CLOCK_MAX_SKEW``), and balances the branches behind the 187 clock
    gates against the ungated ones. Its buffers are SLVT (``CLOCK_BUFFER_CELLS``),
@@ -222,6 +230,13 @@ the southwest corner to every flop, clock gate and SRAM clock pin:
    A rule of twice the width was tried too, but the router wrote 16 mm of
    that wire back at the least width, because the cuts under it would have
    had to be as wide as the metal.
+#. After detailed routing, the routed wires are extracted, and every load of
+   the tree over 93% of the limit is mended with a repeater halfway along a
+   wire longer than 40 um, or else with a larger driver or a twin
+   (``flow/post_detail_route.tcl``). The changed nets are then routed again.
+   The estimates before routing read some long clock wires up to 14% faster
+   than sign-off. On the release 1.6 layout this step added 9 repeaters and
+   gave two ``BUFx24`` drivers a twin each (run 31).
 
 An own trunk to the centre of the block with an H-tree of 16 taps, and the
 tree builder run on the tap nets and the gated nets, was tried first. The
@@ -265,38 +280,43 @@ extracted nets of the run 12 layout), so that the global-route estimate lies
 within 10 ps of sign-off on 99 of sign-off's 100 worst setup endpoints and 88
 of its 100 worst hold endpoints (run 19). On the release 1.4 layout the
 global-route estimate was within 10 ps on 44 of the setup endpoints and 99 of
-the hold endpoints (run 29), and it was not measured on the release 1.5
-layout. The repair margins that follow from the gap left are derived in
-the specification (Specification, section Repair margins).
+the hold endpoints (run 29), and it was measured on neither the release 1.5
+nor the release 1.6 layout. The repair margins that follow from the gap left
+are derived in the specification (Specification, section Repair margins).
 
-Run 30, the layout of the current flow and of release 1.5, gave these
+Run 31, the layout of the current flow and of release 1.6, gave these
 figures (slack with the 5% derates, setup at SS, hold at FF where both corners
 are loaded, from the stage logs and reports):
 
 ==========================  ==========  ========  ==========  =====================================
 Stage                       Setup (ps)  TNS (ps)  Hold (ps)   Notes
 ==========================  ==========  ========  ==========  =====================================
-Placement, after repair     +48.2       0         -9.4        ideal clock, 51 hold buffers
-Clock tree, after repair    +43.9       0         +10.1       no leaf driver over its aim, 9 upper
+Placement, after repair     +44.5       0         -8.8        ideal clock, 41 hold buffers, 5 spare
+                                                              modules added
+Clock tree, after repair    +44.2       0         +10.0       no leaf driver over its aim, 13 upper
                                                               drivers left at the builder's sizes,
-                                                              no gate lifted, 3,938 hold buffers
-Global route, after repair  +44.0       0         +10.0       2 drivers sized (one of them twice),
-                                                              no twin, 1,563 and then 127 more hold
-                                                              buffers
-Finish (extracted)          +46.0       0         +6.0        no slew or load misses
+                                                              no gate lifted, 3,507 hold buffers
+Global route, after repair  +38.5       0         +10.0       4 drivers sized twice and 3 beside
+                                                              them, no twin, 3,092 and then 129
+                                                              more hold buffers
+Finish (extracted)          +47.2       0         +8.8        9 clock repeaters and 2 twins after
+                                                              detailed routing, no slew or load
+                                                              misses
 ==========================  ==========  ========  ==========  =====================================
 
 The setup repair after placement also buffers the ends that miss hold on the
-ideal clock, at the SRAM data pins. The hold at the finish is that of an
-input, ``rx_tdata[29]``. Global routing left an overflow of 352 tracks over
-the adjusted capacity (302 on M6), 265 after the repairs and 191 after the
-clock drivers were sized and the repairs ran again, against 558, 285 and 279
-in run 28. About 60% of the 352 lie in the south row, most of them along the
-south edge at x = 225 to 325 um beside the write issuer and over the
-easternmost south macro. About a third lie at the top of the north row, in
-the mouths of its channels between x = 150 and 330 um, and the rest beside
-the middle row's macros (``doc/congestion.png``). The detailed router
-closed with no violations.
+ideal clock, at the SRAM data pins. The hold at the finish is that of a
+scan link between two data registers of the write channel
+(``u_issuer.u_w.main_data[117]`` to ``main_data[123]``). Global routing left
+an overflow of 488 tracks over the adjusted capacity (367 on M6), 395 after
+the repairs and 343 after the clock drivers were sized and the repairs ran
+again, against 352, 265 and 191 in run 30. Nearly half of the 488 lie in the
+north row, most of them at its top, in the mouths of its channels between
+x = 200 and 295 um. About 40% lie in the south row, along the south edge at
+x = 195 to 310 um beside the write issuer and over the easternmost south
+macro, and the rest beside the middle row's macros, most of them at slice
+1's (``doc/congestion.png``). The detailed router closed with no violations,
+also after the clock repair.
 
 The ``eco`` target takes the finished layout, times it on extracted wires at
 both corners and, where setup, hold, slew or capacitance fails, repairs it,
