@@ -530,7 +530,7 @@ worst register pin of release 1.2 sees 37.6 ps at TT and 44.7 ps at SS).
 Release 1.2 met the limit at every register and SRAM clock pin (44.7 ps and
 38.4 ps at SS at most), but not at 22 tree cell inputs at the far ends of six
 long upper nets of the tree, which reached 81.5 ps at SS. The flow now meets
-it in three steps (run 23):
+it in four steps, the first three since run 23 and the last since run 31:
 
 - The tree builder may use ``BUFx16f`` and ``BUFx24`` besides the four
   smaller buffers, and its leaves keep the libraries' aim of 37.5 ps
@@ -546,6 +546,12 @@ it in three steps (run 23):
   M6 and M7 and come out up to 30% slower than estimated.
 - On the global routes, drivers of nets that read over the limit itself are
   sized the same way, and the repairs run again.
+- After detailed routing, the routed wires are extracted, and every load of
+  the tree over 93% of the limit gets a repeater halfway along a wire longer
+  than 40 um, or else a larger driver or a twin. The changed nets are then
+  routed again (``flow/post_detail_route.tcl``). Before routing, some long
+  clock wires were estimated up to 14% faster than sign-off, and one or two
+  tree pins of every layout tried came out at 60.6 to 61.4 ps at SS.
 
 On the release 1.5 layout and sign-off's extraction, the worst pin of the
 tree, the input of one upper tree buffer, reads 56.4 ps at SS, 53.1 ps at TT
@@ -715,7 +721,7 @@ and tie nets that it changes.
 Spare flops are not on a scan chain. The chains are stitched before the
 spares are placed and take only scan flops. A spare flop holds a tied 0 and
 drives nothing, so a chain would gain nothing from it, and it would break the
-balanced lengths of 1,526 and 1,527 flops, so a fix that used it would also
+balanced lengths of 1,531 and 1,532 flops, so a fix that used it would also
 have to cut it out of its chain with metal. A flop that a fix takes into use
 is therefore not scanned.
 
@@ -768,6 +774,13 @@ those cells. Last, modules whose every cell has another module within reach
 are dropped, fewest cells first, keeping 2 in each region. The 4 um between
 36 and 40 um is left for legalization and repair, which move cells after the
 spares are placed. Every step is deterministic.
+
+Setup repair after placement adds buffers after the spares are placed, some
+of them far out along port nets at the die's edge (a reset buffer 42.7 um
+from the nearest module in run 31). Once the repair is done,
+``flow/spare_topup.tcl`` builds a module at every standard cell that is still
+beyond 36 um of one, the farthest cell first, in the region of the nearest
+module. On the release 1.6 layout it added 5 modules (run 31).
 
 .. list-table::
    :header-rows: 1
@@ -833,13 +846,13 @@ Cost
 
    * - Figure
      - Run 21
-     - Release 1.5 (run 30)
+     - Release 1.6 (run 31)
    * - Modules, cells
      - 61, 793 (61 flops)
-     - 65, 845 (65 flops)
+     - 70, 910 (70 flops)
    * - Cell area
      - 83.6 um2, 0.47% of the standard-cell area at placement
-     - 89.1 um2, 0.46% of the routed standard-cell area (19,201.2 um2)
+     - 95.9 um2, 0.50% of the routed standard-cell area (19,334.1 um2)
    * - Utilization of the core (366.12 x 244.08 um, 89,362.6 um2)
      - 0.094 percentage points
-     - 0.100 percentage points
+     - 0.107 percentage points
