@@ -31,7 +31,7 @@ Pins
 ----
 
 The block has 2,049 signal pins and two supply pins, ``VDD`` and ``VSS``, as
-the DEF of the release 1.5 layout places them. Every signal pin is a rectangle
+the DEF of the release 1.6 layout places them. Every signal pin is a rectangle
 0.024 um wide that reaches 0.084 um into the die. Pins on the west and east
 edges are on M4, and pins on the north and south edges are on M5. The pin
 script also allows M6 and M7, but the layout put no pin on them.
@@ -80,7 +80,7 @@ script also allows M6 and M7, but the layout put no pin on them.
      - 152
      - North
      - M5
-     - x = 79.69 to 122.70
+     - x = 54.64 to 122.70
    * - Scan
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 34
@@ -97,7 +97,7 @@ Routing layers
 
 Signals inside the block route on M2 to M7. M1 carries the cells' own shapes
 and the rails. The power grid uses M1, M2 and M5 to M9, and its M8 and M9
-straps are the supply pins. The DEF of the release 1.5 layout holds no signal
+straps are the supply pins. The DEF of the release 1.6 layout holds no signal
 wire or via above M7.
 
 ==========  =================================================  ===============================
@@ -257,44 +257,44 @@ other input, and its removal slack was at least 105.1 ps, at FF (run 30).
 Scan
 ----
 
-The block contains 24,419 scan flops in 16 chains. The two synchronizer stages
+The block contains 24,499 scan flops in 16 chains. The two synchronizer stages
 stay plain flops, and so do the spare flops (see Spare cells). The chains are ordered by clock leaf once the clock tree
 stands: the 16 chains take whole leaves from west to east, and chain i runs
 from ``scan_in[i]`` north through the west half of its leaves and back south
 through the east half to ``scan_out[i]``, so that consecutive flops share a
-leaf wherever they can (1,169 leaf changes over the 16 chains, run 30). Both
+leaf wherever they can (1,217 leaf changes over the 16 chains, run 31). Both
 pins of a chain lie on the south edge below its part of the die. The chains as traced
-from the netlist of the release 1.5 layout (run 30):
+from the netlist of the release 1.6 layout (run 31):
 
 =====  ===================  ====================  =======  ==========================
 Chain  ``scan_in`` x (um)   ``scan_out`` x (um)   Flops    ``scan_out`` after a load
 =====  ===================  ====================  =======  ==========================
-0      10.524               12.492                1,526    Same as shifted in
-1      33.516               35.532                1,526    Same as shifted in
-2      56.556               58.524                1,526    Same as shifted in
-3      79.548               81.564                1,526    Same as shifted in
-4      102.588              104.556               1,526    Same as shifted in
-5      125.580              127.596               1,527    Inverted
-6      148.620              150.636               1,526    Same as shifted in
-7      171.612              173.628               1,526    Same as shifted in
-8      194.652              196.668               1,526    Same as shifted in
-9      217.644              219.660               1,526    Same as shifted in
-10     240.684              242.700               1,527    Inverted
-11     263.724              265.692               1,526    Same as shifted in
-12     286.716              288.732               1,526    Same as shifted in
-13     309.756              311.724               1,526    Same as shifted in
-14     332.748              334.764               1,526    Same as shifted in
-15     355.788              357.756               1,527    Inverted
+0      10.524               12.492                1,531    Inverted
+1      33.516               35.532                1,531    Inverted
+2      56.556               58.524                1,531    Inverted
+3      79.548               81.564                1,531    Inverted
+4      102.588              104.556               1,531    Inverted
+5      125.580              127.596               1,532    Same as shifted in
+6      148.620              150.636               1,531    Inverted
+7      171.612              173.628               1,531    Inverted
+8      194.652              196.668               1,531    Inverted
+9      217.644              219.660               1,531    Inverted
+10     240.684              242.700               1,532    Same as shifted in
+11     263.724              265.692               1,531    Inverted
+12     286.716              288.732               1,531    Inverted
+13     309.756              311.724               1,531    Inverted
+14     332.748              334.764               1,531    Inverted
+15     355.788              357.756               1,532    Same as shifted in
 =====  ===================  ====================  =======  ==========================
 
 ``scan_en`` is at x = 181.164 um and ``scan_mode`` at x = 187.164 um. A full
-load takes 1,527 shift cycles, or 15.3 us at the shift clock of 100 MHz.
+load takes 1,532 shift cycles, or 15.3 us at the shift clock of 100 MHz.
 
 ASAP7's scan flop (``SDFH``) has only a QN output, so every stage of a chain
 inverts, and the links between the flops add no inversion. Where repair put
-inverters on a link (15 links in the release 1.5 netlist), it put them in
-pairs. Seen from the pins, a chain of 1,526 flops returns a bit at
-``scan_out`` unchanged after 1,526 shifts, and a chain of 1,527 flops returns
+inverters on a link (21 links in the release 1.6 netlist), it put them in
+pairs. Seen from the pins, a chain of 1,532 flops returns a bit at
+``scan_out`` unchanged after 1,532 shifts, and a chain of 1,531 flops returns
 it inverted. Inside a chain, flop k counted from ``scan_in`` captures the
 shifted-in bit inverted k - 1 times, so neighbouring flops hold opposite
 values. Pattern generation must take these
@@ -305,7 +305,7 @@ gate. ``scan_mode`` only selects the reset bypass. In functional use both are
 held at 0, and ``scan_out`` follows the last flop of each chain, so those pins
 toggle. The shift mode is timed at a 10 ns period with ``scan_mode`` at 1 and
 ``scan_en`` free, so it times the shift paths, the capture paths and the
-``scan_en`` network into all 24,419 SE pins and every clock gate, with inputs
+``scan_en`` network into all 24,499 SE pins and every clock gate, with inputs
 4 ns and 0 ns after the mean clock arrival. From ``scan_en`` to the SE pins
 the worst setup slack is 3,541.5 ps at SS and the worst hold slack 42.9 ps at
 FF (111.8 ps at SS), measured with ``report_checks`` on sign-off's parasitics
@@ -322,25 +322,25 @@ Spare cells
 
 The layout carries spare gates for fixes made in metal and vias only. They
 are derived in the specification (Specification, section Spare cells). On
-the release 1.5 layout they are:
+the release 1.6 layout they are:
 
 =====================  ==================================================
-Figure (run 30)        Value
+Figure (run 31)        Value
 =====================  ==================================================
-Modules                65, 13 cells each, 845 cells in all
-Modules by region      ``front`` 11, ``staging`` 6, ``slice0`` 10,
-                       ``slice1`` 6, ``slice2`` 7, ``slice3`` 6,
-                       ``issuer`` 17, ``config`` 2
-Cell area              89.1 um2 (1.371 um2 a module)
+Modules                70, 13 cells each, 910 cells in all
+Modules by region      ``front`` 10, ``staging`` 6, ``slice0`` 13,
+                       ``slice1`` 10, ``slice2`` 3, ``slice3`` 10,
+                       ``issuer`` 16, ``config`` 2
+Cell area              95.9 um2 (1.371 um2 a module)
 Kinds in each module   2 ``INVx2``, 1 ``BUFx2``, 2 ``NAND2x1``,
                        2 ``NOR2x1``, 1 ``AO21x1``, 1 ``OA21x2``,
                        1 ``AO22x1``, 1 ``XOR2x1``, 1 ``DFFHQNx1``,
                        1 ``TIELOx1``, all ``_ASAP7_75t_L``
 Names                  ``spare_<region>_m<n>_<kind>_<i>``, tie nets
                        ``spare_<region>_m<n>_tie``
-Reach                  Every standard cell of the placed layout within
+Reach                  Every standard cell of the routed layout within
                        40 um (Manhattan) of a whole module, the farthest
-                       at 35.8 um when the spares were placed (run 30)
+                       at 38.5 um (run 31)
 =====================  ==================================================
 
 Every input of a spare is tied low through its module's ``TIELOx1``, every
