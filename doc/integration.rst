@@ -456,7 +456,7 @@ What rests on estimates
      - One set of RC rules serves the slow and the fast corner
    * - Clock crossings
      - Searched in both modes with ``scan_en`` and ``scan_in`` taken as 0
-       (run 30). The 8,568 paths of ``rst_n`` through the bypass into the
+       (run 31). The 8,594 paths of ``rst_n`` through the bypass into the
        registers in the shift mode are listed with a reason and not verified.
 
 Open items
