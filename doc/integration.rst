@@ -133,10 +133,10 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - Hand-off clock report on sign-off's parasitics (no derates), run 30
      - 318.6 / 332.0 / 357.2
      - 217.6 / 228.9 / 244.1
-   * - 24,486 register clock pins, the 65 spare flops included
-     - Sign-off, run 30
-     - 312.2 / 324.5 / 340.6
-     - 214.3 / 224.5 / 240.2
+   * - 24,571 register clock pins, the 70 spare flops included
+     - Sign-off, run 31
+     - 310.4 / 323.9 / 357.5
+     - 205.8 / 222.4 / 246.3
 
 In the release 1.5 tree the skew over all sinks is 38.5 ps at SS and 26.5 ps
 at FF. The latest sink at SS, the read clock of a pointer file, lies 22.8 ps
@@ -145,8 +145,8 @@ under the 380 ps limit.
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
 register whose clock arrives nearest the mean at every corner
-(``-reference_pin``). In run 30 that was
-``u_config.rsp_second[12]``, at 324.5 ps at SS. Balance the
+(``-reference_pin``). In run 31 that was
+``u_config.rsp_second[32]``, at 323.9 ps at SS. Balance the
 controller's clock spine so that the partner registers of every port are
 clocked at the block's mean arrival. The spine must therefore reach the
 ``clk`` pin earlier than those registers by the mean insertion delay at each
@@ -246,13 +246,13 @@ in flight, and responses to them must not arrive after it.
 
 The constraints bound the path from the pin into the synchronizer at 952 ps
 without clock latency, and drop its hold check. The release passed with
-580.8 ps of recovery slack at SS (run 30), and the crossing check found the two
+703.2 ps of recovery slack at SS (run 31), and the crossing check found the two
 reset crossings into the synchronizer.
 
 With ``scan_mode`` high the synchronizer is bypassed, and ``rst_n`` reaches the
 reset logic directly. Set ``scan_mode`` before a test and hold it through the
 test. In functional use it is 0. In the shift mode ``rst_n`` is timed like every
-other input, and its removal slack was at least 105.1 ps, at FF (run 30).
+other input, and its removal slack was at least 51.8 ps, at FF (run 31).
 
 Scan
 ----
@@ -307,9 +307,9 @@ toggle. The shift mode is timed at a 10 ns period with ``scan_mode`` at 1 and
 ``scan_en`` free, so it times the shift paths, the capture paths and the
 ``scan_en`` network into all 24,499 SE pins and every clock gate, with inputs
 4 ns and 0 ns after the mean clock arrival. From ``scan_en`` to the SE pins
-the worst setup slack is 3,541.5 ps at SS and the worst hold slack 42.9 ps at
-FF (111.8 ps at SS), measured with ``report_checks`` on sign-off's parasitics
-of run 30. The functional mode holds ``scan_en`` at 0, so a change of
+the worst setup slack is 3,453.3 ps at SS and the worst hold slack 31.7 ps at
+FF (94.1 ps at SS), as sign-off's timing of the shift mode gives them
+(run 31). The functional mode holds ``scan_en`` at 0, so a change of
 ``scan_en`` must keep to the shift mode's input delays.
 
 The shift of all 16 chains was simulated on the netlist of the release 1.5
@@ -435,7 +435,7 @@ What rests on estimates
      - What it rests on
    * - Timing through the SRAM macros
      - Typical views only, derated by 10% in the constraints. The worst setup
-       path at SS (+52.2 ps, run 30) starts at a pointer-file output.
+       path at SS (+56.7 ps, run 31) starts at a pointer-file output.
    * - Power and IR drop of the SRAM macros
      - What their typical Liberty states, plus the fixed estimates per macro
    * - Switching activity
@@ -534,8 +534,8 @@ every interface, and ``integration_figures.tsv`` every port. A port with no
 arc to ``clk`` in mode ``func`` (scan enables held by case analysis, inputs that
 the block does not read, outputs that it ties) has no figure.
 
-The port slacks of sign-off on the release 1.5 layout in functional mode
-(run 30), each the worst over the ports of its row, are:
+The port slacks of sign-off on the release 1.6 layout in functional mode
+(run 31), each the worst over the ports of its row, are:
 
 .. list-table::
    :header-rows: 1
@@ -546,60 +546,61 @@ The port slacks of sign-off on the release 1.5 layout in functional mode
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - Receive stream, inputs
-     - +68.5
-     - +34.5
-     - +284.2
-     - +5.8
+     - +65.7
+     - +55.5
+     - +286.8
+     - +14.4
    * - Receive stream, output
-     - +165.0
-     - +173.2
-     - +329.8
-     - +82.2
+     - +169.9
+     - +241.6
+     - +324.1
+     - +123.6
    * - AXI4 write channels, inputs
-     - +88.8
-     - +69.4
-     - +206.7
-     - +21.1
+     - +89.7
+     - +58.4
+     - +202.2
+     - +26.8
    * - AXI4 write channels, outputs
-     - +81.2
-     - +98.9
-     - +200.1
-     - +47.7
+     - +104.8
+     - +127.6
+     - +190.9
+     - +60.6
    * - AXI4 read channels, inputs
-     - +109.4
-     - +56.7
-     - +221.0
-     - +17.4
+     - +128.2
+     - +58.4
+     - +224.4
+     - +20.0
    * - AXI4 read channels, outputs
-     - +83.9
-     - +151.6
-     - +205.6
-     - +80.0
+     - +124.8
+     - +155.1
+     - +230.3
+     - +73.5
    * - Configuration, responses and events, inputs
-     - +93.0
-     - +54.6
-     - +249.0
-     - +16.0
+     - +109.8
+     - +69.3
+     - +257.3
+     - +28.1
    * - Configuration, responses and events, outputs
-     - +80.7
-     - +155.2
-     - +235.5
-     - +73.4
+     - +132.1
+     - +157.6
+     - +265.9
+     - +76.1
    * - Scan, inputs
-     - +249.0
-     - +48.8
-     - +382.5
-     - +18.6
+     - +173.5
+     - +68.6
+     - +370.6
+     - +20.7
    * - Scan, outputs
-     - +288.1
-     - +100.6
-     - +405.0
-     - +43.2
+     - +278.9
+     - +101.7
+     - +407.2
+     - +39.4
 
 At SS the worst input setup paths do not end at a plain port register. They
 end at the receive registers that hold the position of the highest
-``rx_tkeep`` bit, found by a tree six levels deep (+68.5 ps), and at the
+``rx_tkeep`` bit, found by a tree six levels deep (+65.7 ps), and at the
 enable of the write data buffer's clock gate under ``m_axi_wready``
-(+88.8 ps). On every interface but scan, the worst output setup path starts
-at the second stage of the reset synchronizer, which forces the valid and
-ready outputs low.
+(+89.7 ps). On the receive stream and the configuration interface, the worst
+output setup path starts at the second stage of the reset synchronizer,
+which forces the valid and ready outputs low. On the AXI4 channels it starts
+at an output register (``m_axi_wdata[104]`` and ``m_axi_araddr[14]``).
