@@ -382,20 +382,20 @@ VDD    M8     10      y = 8.28 to 235.08      x = 1.08 to 367.20
 VSS    M8     10      y = 5.08 to 231.88      x = 1.08 to 367.20
 =====  =====  ======  ======================  =====================
 
-Sign-off measured 227.6 mW on the release 1.5 layout, on the workload run
+Sign-off measured 227.5 mW on the release 1.6 layout, on the workload run
 (``+test=workload``) in functional mode at TT, with ``clk`` at 952 ps. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. Leakage is 4.5 mW of the total. The logic apart from the macros takes
-30.3 mW, against 29.8 mW on the release 1.3 layout (run 24).
+30.2 mW, against 30.3 mW on the release 1.5 layout (run 30).
 
 =====================  ==========
-Part (run 30)          Power (mW)
+Part (run 31)          Power (mW)
 =====================  ==========
 SRAM macros            197.3
 Sequential cells       15.6
-Clock tree             10.1
+Clock tree             9.8
 Combinational cells    4.7
-Total                  227.6
+Total                  227.5
 =====================  ==========
 
 The macros' figure is the sum of two parts. Sign-off adds a fixed estimate per
@@ -403,9 +403,9 @@ macro, set in its limits (``power.macro_mw``), to what the macros' typical
 Liberty states for the same run.
 
 ======================  =====  ==================  ===============  ========================
-Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 30 (mW)
+Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 31 (mW)
 ======================  =====  ==================  ===============  ========================
-``fakeram_256x128``     24     3.0 mW              72.0             71.3
+``fakeram_256x128``     24     3.0 mW              72.0             71.4
 ``fakeram_256x64``      5      2.0 mW              10.0             14.8
 ``fakeregfile_128x64``  4      1.5 mW              6.0              23.1
 All                     33                         88.0             109.3
