@@ -415,14 +415,14 @@ Static IR drop adds level by level. The chip's own drop from its supply down
 to the block's pins comes on top of the block's share below, so the chip's
 budget must leave that share to the block. Sign-off held each net at its ideal
 voltage over the whole length of its 15 M9 pin straps, took no source on M8,
-and loaded the grid with each instance's power from the workload run (227.6 mW
-at 0.7 V, run 30). The block's limit is 3% per rail.
+and loaded the grid with each instance's power from the workload run (227.5 mW
+at 0.7 V, run 31). The block's limit is 3% per rail.
 
 =====  =========  ==============  ===============================================
-Rail   Drop (mV)  Share of 0.7 V  Worst place (run 30)
+Rail   Drop (mV)  Share of 0.7 V  Worst place (run 31)
 =====  =========  ==============  ===============================================
 VDD    15.6       2.23%           Slice 0's pointer file, at (50.836, 143.832)
-VSS    16.1       2.31%           Slice 0's pointer file, at (50.836, 144.216)
+VSS    16.2       2.31%           Slice 0's pointer file, at (50.836, 144.216)
 =====  =========  ==============  ===============================================
 
 What rests on estimates
