@@ -487,11 +487,11 @@ These are the open items of the project's status as they stand after run 30.
        insertion delay at SS, more than the aim of 19 ps, and 21.5 ps on
        skew.
      - Run 30
-   * - Global routing reports 352 tracks over its adjusted capacity (302 on
-       M6), most of them along the south edge beside the write issuer and at
-       the top of the north row's channels, and 191 at the end of the stage,
+   * - Global routing reports 488 tracks over its adjusted capacity (367 on
+       M6), most of them at the top of the north row's channels and along the
+       south edge beside the write issuer, and 343 at the end of the stage,
        although detailed routing is clean.
-     - Run 30
+     - Run 31
    * - With write responses delayed 300 cycles the bench measures 83 frames
        per 1,000 cycles. Plan the controller's write response time with this
        in mind (Specification, section Write issuer).
