@@ -443,7 +443,7 @@ What rests on estimates
    * - DRC
      - The kit's deck on a draw of 185 of the die's 925 windows in each
        sign-off run. Markers in the 17 rules that stock blocks break too are
-       not judged. The release run of release 1.5 (run 30) judged a draw of
+       not judged. The release run of release 1.6 (run 31) judged a draw of
        its layout, and five draws of the run 12 layout judged 447 windows
        (run 15). None found a marker outside the stock rules. The macros are
        black boxes, taken as their LEF pins.
@@ -474,7 +474,7 @@ These are the open items of the project's status as they stand after run 30.
        windows that hold standard cells and few of those over the macros.
        LVS traces metal and vias only. Timing, power and IR drop through the
        macros rest on their typical views (see above).
-     - Runs 15 and 30
+     - Runs 15 and 31
    * - Five mutants survive (extractor VLAN bound, slice 0 ``ring_back``
        reset value, two staging read details, a write error on a slice-1 ring
        that is not Enabled). Proofs show that each changes no output of its
