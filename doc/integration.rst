@@ -19,12 +19,12 @@ less 1.08 um on every side, and is derived in the specification
 (Specification, section Outline).
 
 =========================  ==========================================
-Figure (run 30)            Value
+Figure (run 31)            Value
 =========================  ==========================================
 Die                        368.28 x 246.24 um, 90,685.3 um2
 Core                       366.12 x 244.08 um from (1.08, 1.08)
 Core area                  89,362.6 um2
-Utilization of the core    64.8%, routed
+Utilization of the core    65.0%, routed
 =========================  ==========================================
 
 Pins
@@ -150,10 +150,10 @@ register whose clock arrives nearest the mean at every corner
 controller's clock spine so that the partner registers of every port are
 clocked at the block's mean arrival. The spine must therefore reach the
 ``clk`` pin earlier than those registers by the mean insertion delay at each
-corner. The 2,122 registers at the block's ports lie within 12.1 ps of the
-mean at SS (run 30, limit 47.6 ps). The latest of them,
-``u_issuer.u_aw.main_valid``, is at 336.7 ps, and the latest register of the
-block at 340.6 ps.
+corner. The 2,122 registers at the block's ports lie within 30.3 ps of the
+mean at SS (run 31, limit 47.6 ps). The latest of them,
+``u_issuer.u_w.main_data[262]``, is at 354.2 ps, and the latest register of
+the block at 357.5 ps.
 
 The constraints drive ``clk`` from a ``BUFx4_ASAP7_75t_L``. Both modes'
 constraints limit the transition at every pin of the clock tree to 60 ps at
