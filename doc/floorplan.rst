@@ -263,7 +263,7 @@ All flops and SRAMs         318.6 to 357.2    38.5       217.6 to 244.1    26.5
 Both corners meet the limits of 380 ps and 60 ps. The latest sink at SS is
 the read clock of a pointer file, 22.8 ps under the insertion limit, and the
 skew over all sinks leaves 21.5 ps. On the flow's own extraction the
-project's clock report reads 354.1 ps and 36.9 ps at SS.
+project's clock report reads 362.7 ps and 50.3 ps at SS (run 31).
 
 Routing
 -------
