@@ -158,20 +158,22 @@ the block at 357.5 ps.
 The constraints drive ``clk`` from a ``BUFx4_ASAP7_75t_L``. Both modes'
 constraints limit the transition at every pin of the clock tree to 60 ps at
 every corner (Specification, section Clock transition limit). The clock slew
-check of run 30 read these worst transitions on sign-off's parasitics, the
+check of run 31 read these worst transitions on sign-off's parasitics, the
 same in both modes:
 
 ======  ==================  ===================  ===================
 Corner  Any pin of the      Register clock pins  SRAM clock pins
         tree (ps)           (ps)                 (ps)
 ======  ==================  ===================  ===================
-SS      56.4                44.8                 38.9
-TT      53.1                35.9                 27.5
-FF      52.5                31.9                 21.4
+SS      56.9                44.0                 38.6
+TT      48.9                39.2                 27.2
+FF      48.3                37.8                 21.1
 ======  ==================  ===================  ===================
 
-The worst pin at every corner is the input of one upper tree buffer
-(``clkbuf_7_0_0_clk``, a ``BUFx24``), driven by a ``BUFx16f`` with two loads.
+At SS the worst pins are the output of the clock gate of a staging queue
+(``u_staging.g_queue[1]``) and the input of the ``BUFx24`` twin that it
+drives, which the clock repair after routing added. At TT and FF the worst
+pin is the input of an upper tree buffer (a ``BUFx12f``).
 
 Port budgets
 ------------

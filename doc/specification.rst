@@ -553,10 +553,11 @@ it in four steps, the first three since run 23 and the last since run 31:
   clock wires were estimated up to 14% faster than sign-off, and one or two
   tree pins of every layout tried came out at 60.6 to 61.4 ps at SS.
 
-On the release 1.5 layout and sign-off's extraction, the worst pin of the
-tree, the input of one upper tree buffer, reads 56.4 ps at SS, 53.1 ps at TT
-and 52.5 ps at FF, and the worst register clock pin 44.8, 35.9 and 31.9 ps
-(run 30).
+On the release 1.6 layout and sign-off's extraction, the worst pin of the
+tree reads 56.9 ps at SS, at the output of a staging queue's clock gate and
+the input of the twin that it drives, and 48.9 ps at TT and 48.3 ps at FF,
+at the inputs of upper tree buffers. The worst register clock pin reads 44.0,
+39.2 and 37.8 ps (run 31).
 
 Repair margins
 ~~~~~~~~~~~~~~
