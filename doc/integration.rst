@@ -314,8 +314,8 @@ FF (94.1 ps at SS), as sign-off's timing of the shift mode gives them
 (run 31). The functional mode holds ``scan_en`` at 0, so a change of
 ``scan_en`` must keep to the shift mode's input delays.
 
-The shift of all 16 chains was simulated on the netlist of the release 1.5
-layout (``make scan-sim``, run 30), and every chain passed. Sign-off's
+The shift of all 16 chains was simulated on the netlist of the release 1.6
+layout (``make scan-sim``, run 31), and every chain passed. Sign-off's
 equivalence check compares the netlist only with ``scan_en`` and
 ``scan_mode`` at 0, and leaves ``scan_out`` out.
 
