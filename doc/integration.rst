@@ -7,7 +7,7 @@ Isopod-RSS is placed in the network controller as one hard macro,
 place the block and to join its pins, supplies, clock, reset and scan to the
 controller. What the ports do is given in *Isopod-RSS interface*.
 
-The figures come from release 1.5 (run 30), its layout and its release run.
+The figures come from release 1.6 (run 31), its layout and its release run.
 A table or a sentence that names another run takes the figure from that run.
 Positions are in um from the southwest corner of the die.
 
