@@ -247,22 +247,22 @@ trunk and H-tree put the insertion delay at 546 to 573 ps. Neither met the
 targets, so the tree is now the builder's, with the SRAMs on it as above.
 
 The hand-off clock report times the routed tree on sign-off's extracted
-wires without derates. On the release 1.5 layout, in functional mode, it
-gives these figures (run 30). The shift mode reads the same.
+wires without derates. On the release 1.6 layout, in functional mode, it
+gives these figures (run 31). The shift mode reads the same.
 
 ==========================  ================  =========  ================  =========
 Sinks                       SS latency (ps)   SS skew    FF latency (ps)   FF skew
 ==========================  ================  =========  ================  =========
-Flops (24,486)              318.6 to 346.7    28.1       217.6 to 244.1    26.5
-256x128 SRAMs (24)          330.9 to 351.2    20.4       227.8 to 242.4    14.5
-256x64 SRAMs (5)            337.0 to 346.6    9.5        230.6 to 241.0    10.4
-Pointer file clocks (8)     339.3 to 357.2    17.9       227.3 to 243.5    16.2
-All flops and SRAMs         318.6 to 357.2    38.5       217.6 to 244.1    26.5
+Flops (24,571)              316.7 to 367.0    50.3       209.5 to 251.2    41.6
+256x128 SRAMs (24)          332.9 to 351.0    18.1       223.5 to 240.8    17.3
+256x64 SRAMs (5)            339.0 to 344.6    5.6        225.4 to 239.6    14.2
+Pointer file clocks (8)     339.7 to 360.7    21.0       228.8 to 241.8    13.0
+All flops and SRAMs         316.7 to 367.0    50.3       209.5 to 251.2    41.6
 ==========================  ================  =========  ================  =========
 
 Both corners meet the limits of 380 ps and 60 ps. The latest sink at SS is
-the read clock of a pointer file, 22.8 ps under the insertion limit, and the
-skew over all sinks leaves 21.5 ps. On the flow's own extraction the
+a flop, 13.0 ps under the insertion limit, and the skew over all sinks leaves
+9.7 ps. On the flow's own extraction the
 project's clock report reads 362.7 ps and 50.3 ps at SS (run 31).
 
 Routing
