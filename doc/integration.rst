@@ -129,18 +129,17 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - Run
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
-   * - 24,523 flop and SRAM clock pins
-     - Hand-off clock report on sign-off's parasitics (no derates), run 30
-     - 318.6 / 332.0 / 357.2
-     - 217.6 / 228.9 / 244.1
+   * - 24,608 flop and SRAM clock pins
+     - Hand-off clock report on sign-off's parasitics (no derates), run 31
+     - 316.7 / 330.9 / 367.0
+     - 209.5 / 226.4 / 251.2
    * - 24,571 register clock pins, the 70 spare flops included
      - Sign-off, run 31
      - 310.4 / 323.9 / 357.5
      - 205.8 / 222.4 / 246.3
 
-In the release 1.5 tree the skew over all sinks is 38.5 ps at SS and 26.5 ps
-at FF. The latest sink at SS, the read clock of a pointer file, lies 22.8 ps
-under the 380 ps limit.
+In the release 1.6 tree the skew over all sinks is 50.3 ps at SS and 41.6 ps
+at FF. The latest sink at SS, a flop, lies 13.0 ps under the 380 ps limit.
 
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
@@ -464,7 +463,7 @@ What rests on estimates
 Open items
 ----------
 
-These are the open items of the project's status as they stand after run 30.
+These are the open items of the project's status as they stand after run 31.
 
 .. list-table::
    :header-rows: 1
@@ -485,10 +484,10 @@ These are the open items of the project's status as they stand after run 30.
      - Runs 09 and 18
    * - The clock tree is one balanced tree with the SRAM clock pins on the
        register tree, not the planned hand-built trunk and H-tree. On the
-       release 1.5 layout it meets both targets, with 22.8 ps to spare on
-       insertion delay at SS, more than the aim of 19 ps, and 21.5 ps on
+       release 1.6 layout it meets both targets, with 13.0 ps to spare on
+       insertion delay at SS, less than the aim of 19 ps, and 9.7 ps on
        skew.
-     - Run 30
+     - Run 31
    * - Global routing reports 488 tracks over its adjusted capacity (367 on
        M6), most of them at the top of the north row's channels and along the
        south edge beside the write issuer, and 343 at the end of the stage,
@@ -509,24 +508,24 @@ Figures from the views
 SS, FF and TT (Liberty), the netlists, the sign-off parasitics and constraints,
 and the clock report of the release into ``build/handoff/``. Read with a
 generated top in the timer, with an ideal clock at ``clk``, zero input slew
-and the functional constraints' loads, the views of the release 1.5 layout
-give a die of 368.28 x 246.24 um with 2,051 pins and these figures (run 30):
+and the functional constraints' loads, the views of the release 1.6 layout
+give a die of 368.28 x 246.24 um with 2,051 pins and these figures (run 31):
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          FF          TT
 =====================================  ==========  ==========  ==========
-Clock latency, early / late (ps)       298.4 /     206.4 /     238.6 /
-                                       349.5       240.3       277.5
-Receive stream inputs, worst setup /   126.2 /     18.6 /      53.4 /
-hold requirement (ps)                  274.9       199.7       223.8
-AXI4 write data outputs, clock to      424.6 to    277.5 to    329.2 to
-output (ps)                            625.4       417.1       485.2
-AXI4 read address outputs, clock to    480.2 to    311.3 to    372.2 to
-output (ps)                            627.1       412.1       487.1
-Configuration response outputs,        483.5 to    304.5 to    367.7 to
-clock to output (ps)                   672.9       426.4       512.8
-Events outputs, clock to output (ps)   510.4 to    324.3 to    393.4 to
-                                       670.9       419.6       508.2
+Clock latency, early / late (ps)       296.6 /     198.3 /     232.4 /
+                                       359.4       247.4       285.9
+Receive stream inputs, worst setup /   136.6 /     22.4 /      60.0 /
+hold requirement (ps)                  254.8       189.5       208.2
+AXI4 write data outputs, clock to      454.5 to    289.5 to    347.8 to
+output (ps)                            606.3       423.2       485.8
+AXI4 read address outputs, clock to    483.2 to    303.1 to    368.5 to
+output (ps)                            587.2       385.1       453.8
+Configuration response outputs,        486.0 to    305.5 to    370.9 to
+clock to output (ps)                   610.2       386.4       465.1
+Events outputs, clock to output (ps)   508.5 to    326.9 to    391.4 to
+                                       606.5       394.4       467.5
 =====================================  ==========  ==========  ==========
 
 The model's latency is the tree's own from an ideal pin with the constraints'
