@@ -184,7 +184,24 @@ and 48.3 ps at FF), over 1,788 tree cells; register clock pins reach 44.0 ps
 and SRAM clock pins 38.6 ps at SS. The path report counts 6,761 hold buffers,
 2.84% of the cell area (675 on scan links), and 2.95% with every cell of the
 HB masters; SLVT cells are 9.33% of 129,998. All 16 scan chains shifted on
-the release netlist. HANDOFF_31
+the release netlist.
+
+``make handoff`` built the views in 1,549 s; its manifest names commit
+3526ec5, revision 1.6 and version 0x14 read from the RTL. Its clock report
+on sign-off's parasitics without derates reads, in mode ``func``:
+
+.. code-block:: text
+
+   func   SS     all                       24608    316.7    330.9    367.0     13.0     50.3      9.7         0
+   func   FF     all                       24608    209.5    226.4    251.2    128.8     41.6     18.4         0
+   worst insertion delay               367.0 ps   limit 380 ps, margin 13.0 ps (func SS flops)
+   worst skew within a group            50.3 ps   limit 60 ps, margin 9.7 ps (func SS flops)
+
+The floorplan check on the routed ``6_final.def`` reads the farthest cell at
+38.5 um from a spare module (36.0 um at placement). On the release 1.5
+layout the same check fails at 40.5 um on the routed DEF (``clkbuf_0_clk``),
+though its placement held 35.8 um; release 1.5's figure was that of the
+placement.
 
 Before and after
 ----------------
@@ -194,8 +211,8 @@ Figure                                 Release 1.5     Release 1.6
 =====================================  ==============  ==============
 Setup at SS (sign-off)                 +52.2 ps        +56.7 ps
 Hold at FF (sign-off)                  +5.8 ps         +8.2 ps
-Insertion, SS (flow's extraction)      354.1 ps        362.7 ps
-Skew, SS (flow's extraction)           36.9 ps         50.3 ps
+Insertion, SS and FF (hand-off)        357.2, 244.1    367.0, 251.2
+Skew, SS and FF (hand-off)             38.5, 26.5      50.3, 41.6
 Clock transition, worst pin at SS      56.4 ps         56.9 ps
 Hold buffers of cell area              2.34%           2.84%
 SLVT share of cells                    8.44%           9.33%
@@ -210,7 +227,7 @@ Mutants caught, all and control        93.3%, 85%      93.3%, 85%
 Timed endpoints                        130,493         130,893
 =====================================  ==============  ==============
 
-The skew rose by 13.4 ps and the hold buffers by half a point of cell area;
+The skew rose by 11.8 ps at SS and the hold buffers by half a point of cell area;
 the cause of either was not traced.
 
 What was not run
