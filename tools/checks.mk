@@ -259,6 +259,7 @@ check-cases: check-netlist cell-models
 	echo "cases: handoff abstract check, integration reading and comparison of abstracts"; \
 	if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/handoff.mk handoff-cases HANDOFF_CASES=$(CASES_BUILD)/handoff; \
 	then refused=$$((refused + 1)); else echo "cases: a handoff check passed a bad input"; fi; \
+	test -r $(FLOW_BUILD)/results/early.def || { echo "cases: no placed layout at $(FLOW_BUILD)/results/early.def (make early-def)"; exit 1; }; \
 	for case in staging_banks_unpaired moved_pin spares_issuer_moved; do \
 	  echo "cases: floorplan check on the placement with $$case.sed applied"; \
 	  sed -f $(PROJECT_ROOT)/tests/cases/$$case.sed $(FLOW_BUILD)/results/early.def > $(CASES_BUILD)/$$case.def; \
