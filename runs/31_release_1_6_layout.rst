@@ -233,8 +233,15 @@ the cause of either was not traced.
 What was not run
 ----------------
 
-``make correlation`` was not run on this layout. The record
-``runs/signoff.csv`` keeps the rows of release 1.5 until the release run
-ends.
-The reference model does not time the enable against the front end, so
-its tests cover only the new ``ID`` value of this change.
+``make correlation`` (the flow's estimates against sign-off) was not run on
+this layout. The reference model does not time the enable against the
+front end, so its tests cover only the new ``ID`` value of this change.
+
+``make check-cases`` ran in the release clone after the hand-off. Its first
+pass counted 11 of 11 bad inputs refused, but the clone had no placed
+``early.def``, so the three floorplan cases had crashed on an empty DEF
+rather than refused their edits. The target now stops with a message when
+that file is missing (seen to stop once in the clone), and after ``make
+early-def`` it refused 11 of 11 for their own reasons: the floorplan check
+failed the swapped staging banks, the moved ``rx_tdata[0]`` pin and the
+moved spare modules (farthest cell 93.7 um).
