@@ -597,4 +597,5 @@ a4733e2  8 jobs, beside another CI run  14.0     10 passed, 0 failed  Run 30's d
 298d818  4 jobs, beside another CI run  19.8     10 passed, 0 failed  Run 30's write-up
 5e60985  4 jobs, beside a sign-off run  25.6     10 passed, 0 failed  Spare top-up and routed clock repair
 3526ec5  4 jobs, beside a release run   25.5     10 passed, 0 failed  Release 1.6 flow (run 31)
+ffc23f4  8 jobs, beside check-cases     23.2     10 passed, 0 failed  Release 1.6 write-up and case guard
 =======  =============================  =======  ===================  ==========================================
