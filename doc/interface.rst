@@ -274,7 +274,9 @@ completed are never written, so a descriptor that the host has posted again is
 never overwritten before it is used.
 
 A writeback is sent only after every data write of the frames in it has its
-write response. When the writeback's own response returns, the block sends one
+write response. Its W beat is never presented on ``m_axi_w`` before its address
+is presented on ``m_axi_aw``, while the W beat of a frame's data write can be
+presented first. When the writeback's own response returns, the block sends one
 event for it.
 
 Timeout
@@ -514,7 +516,7 @@ Registers
    * - 0x0000
      - ``ID``
      - read
-     - ``0x0000_0000_0144_1550`` at 4 slices
+     - ``0x0000_0000_0154_1550`` at 4 slices
      - Bits 15:0 0x1550, bits 19:16 ``SLICES``, bits 27:20 version (see
        below)
    * - 0x0001
@@ -586,6 +588,9 @@ Version  ``ID`` at 4 slices           Revisions
 0x14     ``0x0000_0000_0144_1550``    Release 1.6, a new layout in which an enable also waits
                                       for frames ahead of dispatch, and a line keeps the
                                       write error bit after several close errors
+0x15     ``0x0000_0000_0154_1550``    Release 1.7, a new layout in which a writeback that
+                                      waits in the write data register takes the write
+                                      error bit of a later error
 =======  ===========================  ========================================================
 
 Counters are 32 bits wide and wrap. A register write to a read-only address

@@ -220,6 +220,8 @@ Issuer to slices, write errors
   queue, and those it accepts in the next 7 cycles, before the flag reaches
   ``writeback_error``. It keeps the ring of every error of those 7 cycles, so
   errors of several rings in close succession mark each ring's lines.
+  Writebacks already read out of the queue are marked in the write data
+  register until their beat is presented.
 
 Events
   From the issuer: ``issuer_event_valid``, ``issuer_event_ready``,
@@ -427,11 +429,17 @@ repository) measured a stall of 3,349 cycles in its window of 12,221, against
 about 3,340 from the formula.
 
 The issuer holds one write response and looks up its ring in the next cycle.
-A write error is then counted, marked in the writeback queue and sent to the
-slices at once. Its kind 2 event, and the event of a writeback's response, go
+A write error is then counted, marked in the writeback queue and in the write
+data register, and sent to the slices at once. Its kind 2 event, and the event of a writeback's response, go
 to the event register if it has room, and otherwise wait in a held-event
 register of two entries, the error first. ``m_axi_bready`` is low while events
 are held, so no response waits for its lookup behind them.
+
+The write address and data registers hold two writes each. The data beat of a
+writeback is held back until its address is presented, because the write
+error bit of its completions must follow every error up to that cycle. The
+data register keeps the ring of each writeback that it holds and sets the bit
+at its output while the beat waits. A data beat of a frame is never held.
 
 The read channel serves the slices in turn (``arid`` is the slice number), and
 each return goes to the slice that its ``rid`` names.

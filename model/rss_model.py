@@ -367,7 +367,7 @@ class RssModel:
 
     def register_value(self, address):
         if address == ID:
-            return 0x1550 | (self.slices << 16) | (0x14 << 20)
+            return 0x1550 | (self.slices << 16) | (0x15 << 20)
         if address == TIMEOUT:
             return self.timeout_period
         if address in self.counters:

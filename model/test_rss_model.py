@@ -210,7 +210,7 @@ def test_ring_number_beyond_the_slices_is_dropped():
 def test_register_reads():
     model = m.RssModel()
     response = model.request([m.header(m.REGISTER_READ, tag=9, index=m.ID)])
-    assert response == [m.REGISTER_READ | (9 << 8), 0x01441550]
+    assert response == [m.REGISTER_READ | (9 << 8), 0x01541550]
     response = model.request([m.header(m.REGISTER_READ, index=m.TIMEOUT)])
     assert response[1] == 4096
 

@@ -44,7 +44,7 @@ module rss_config
   input  logic                    count_write_error
 );
 
-  localparam logic [63:0] ID_VALUE = {32'd0, 4'd0, 8'h14, 4'(SLICES), 16'h1550};
+  localparam logic [63:0] ID_VALUE = {32'd0, 4'd0, 8'h15, 4'(SLICES), 16'h1550};
   localparam logic [15:0] TIMEOUT_RESET = 16'd4096;
 
   localparam logic [3:0] OP_READ = 4'd1;

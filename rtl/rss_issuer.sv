@@ -571,6 +571,16 @@ module rss_issuer
   logic [519:0]          w_out;
   logic                  aw_out_valid;
   logic                  w_out_valid;
+  logic [1:0]            aw_entries;
+  logic [1:0]            w_entries;
+  logic                  w_hold;
+  logic                  w_advance;
+  logic [8:0]            w_spare_ring;
+  logic [8:0]            w_main_ring;
+  logic                  w_spare_error;
+  logic                  w_main_error;
+  logic                  w_spare_hit;
+  logic                  w_main_hit;
   logic [6:0]            in_flight;
   logic                  response_taken;
   sent_frame_t           sent_frame;
@@ -605,9 +615,41 @@ module rss_issuer
     .in_ready (w_in_ready),
     .in_data  (w_beat),
     .out_valid(w_out_valid),
-    .out_ready(m_axi_wready),
+    .out_ready(m_axi_wready & ~w_hold),
     .out_data (w_out)
   );
+
+  // Hold a writeback's data beat until its address is presented. Both
+  // registers hold the newest writes, so the data register's head has its
+  // address presented or taken when it holds at least as many writes.
+  assign aw_entries = {1'b0, aw_out_valid} + {1'b0, ~aw_in_ready};
+  assign w_entries = {1'b0, w_out_valid} + {1'b0, ~w_in_ready};
+  assign w_hold = w_out_valid & w_out[7] & (w_entries < aw_entries);
+  assign w_advance = ~w_out_valid | (m_axi_wready & ~w_hold);
+
+  // Follow the ring of each writeback in the data register, and mark a write
+  // error of that ring until the beat is presented. The queue marks errors
+  // only up to the cycle in which the line is read out.
+  assign w_spare_hit = error_now & (w_spare_ring == error_ring);
+  assign w_main_hit = error_now & (w_main_ring == error_ring);
+
+  always_ff @(posedge clk) begin
+    if (w_in_ready) begin
+      w_spare_ring <= queue_ring[queue_head];
+      w_spare_error <= error_mark[queue_head];
+    end else begin
+      w_spare_error <= w_spare_error | w_spare_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_advance) begin
+      w_main_ring <= w_in_ready ? queue_ring[queue_head] : w_spare_ring;
+      w_main_error <= w_in_ready ? error_mark[queue_head] : (w_spare_error | w_spare_hit);
+    end else if (w_hold) begin
+      w_main_error <= w_main_error | w_main_hit;
+    end
+  end
 
   assign m_axi_awid = 4'd0;
   assign m_axi_awaddr = {aw_out, 6'd0};
@@ -615,7 +657,14 @@ module rss_issuer
   assign m_axi_awsize = 3'd6;
   assign m_axi_awburst = 2'd1;
   assign m_axi_awvalid = aw_out_valid & ~reset;
-  assign m_axi_wdata = w_out[519:8];
+
+  // Set the write error bit of each slot of a marked writeback
+  always_comb begin
+    m_axi_wdata = w_out[519:8];
+    for (int s = 0; s < 4; s++) begin
+      m_axi_wdata[128 * s + 49] = w_out[8 + 128 * s + 49] | (w_main_error & w_out[7] & w_out[s]);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -623,7 +672,7 @@ module rss_issuer
     end
   end
   assign m_axi_wlast = 1'b1;
-  assign m_axi_wvalid = w_out_valid & ~reset;
+  assign m_axi_wvalid = w_out_valid & ~w_hold & ~reset;
 
   // Bound the writes without a response
   assign credit_ok = (in_flight < 7'(OUTSTANDING_LIMIT));
@@ -915,7 +964,9 @@ module rss_issuer
   assign m_axi_arburst = 2'd1;
 
   // Hold one return at a time. The ready is the empty register, so the read
-  // channel runs at a beat every two cycles, well above the descriptor rate.
+  // channel takes a beat every two cycles. Sustained 64-byte frames spread
+  // over every ring ask for about that many reads, so reads can queue in the
+  // memory then.
   assign m_axi_rready = ~r_valid & ~reset;
 
   always_ff @(posedge clk) begin

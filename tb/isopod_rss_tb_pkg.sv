@@ -42,7 +42,7 @@ package isopod_rss_tb_pkg;
   localparam int REG_RING_POINTERS = 'h1000;
   localparam int REG_RING_STATE = 'h2000;
 
-  localparam logic [63:0] ID_VALUE = 64'h0000_0000_0144_1550;
+  localparam logic [63:0] ID_VALUE = 64'h0000_0000_0154_1550;
 
   // Usual RSS key, key byte 0 in bits 319:312
   localparam logic [319:0] MS_KEY = 320'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa;

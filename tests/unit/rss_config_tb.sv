@@ -326,7 +326,7 @@ module rss_config_tb;
 
     // Read the fixed registers
     $display("Register reads");
-    read_register("ID", 16'h0000, 64'h0000_0000_0144_1550);
+    read_register("ID", 16'h0000, 64'h0000_0000_0154_1550);
     read_register("TIMEOUT", 16'h0001, 64'd4096);
     for (int c = 0; c < 7; c++) begin
       read_register($sformatf("counter %0d", c), 16'h0010 + 16'(c), 64'd0);
@@ -526,7 +526,7 @@ module rss_config_tb;
     $display("Requests without stalls");
     stall_percent = 0;
     for (int n = 0; n < 4; n++) begin
-      read_register("ID fast", 16'h0000, 64'h0000_0000_0144_1550);
+      read_register("ID fast", 16'h0000, 64'h0000_0000_0154_1550);
       simple("write TIMEOUT fast", '{header(4'd2, 8'h60, 16'h0001, 32'(n))}, 4'd0);
     end
 
