@@ -1250,6 +1250,7 @@ module isopod_rss_tb;
       bit werr_required;
       bit werr_allowed;
       bit werr_seen;
+      longint rise;
       longint slot_address;
       r = aw.ring;
       lines = ring_size(r) / 4;
@@ -1286,7 +1287,11 @@ module isopod_rss_tb;
                        ring_completions[r].size()));
         n = ring_completions[r].size();
       end
-      werr_required = ring_werr[r] && ring_werr_edge[r] + 40 < aw.first_edge;
+      // The bit is due once m_axi_awvalid rose 2 or more cycles after the
+      // ring's first error response. It rose one edge before the first edge
+      // that saw it high.
+      rise = aw.first_edge - 1 - ring_werr_edge[r];
+      werr_required = ring_werr[r] && rise >= 2;
       werr_allowed = ring_werr[r] && ring_werr_edge[r] < aw.first_edge;
       for (int k = 0; k < n; k++) begin
         f = frames[ring_completions[r][k]];
@@ -1305,7 +1310,9 @@ module isopod_rss_tb;
         if (k == 0) werr_seen = slot[49];
         if (slot[49] != werr_seen) fail($sformatf("writeback of ring %0d mixes write error bits", r));
         if (slot[49] && !werr_allowed) fail($sformatf("completion of frame %0d on ring %0d carries the write error bit", id, r));
-        if (!slot[49] && werr_required) fail($sformatf("completion of frame %0d on ring %0d lacks the write error bit", id, r));
+        if (!slot[49] && werr_required)
+          fail($sformatf("completion of frame %0d on ring %0d lacks the write error bit (m_axi_awvalid rose %0d cycles after the error response of cycle %0d)",
+                         id, r, rise, ring_werr_edge[r]));
         match = 1'b0;
         for (int h = 0; h < f.hash_count; h++) begin
           expected = completion_of(f, f.hash_option[h], slot[49]);
