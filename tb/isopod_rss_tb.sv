@@ -1607,6 +1607,8 @@ module isopod_rss_tb;
   int b_next_error_gap = 1;
   int r_error_ring = -1;
   longint aw_start = -1;
+  longint w_start = -1;
+  bit w_ahead = 1'b0;
   longint evt_start = -1;
 
   //--------------------------------------------------------------------------
@@ -1667,6 +1669,7 @@ module isopod_rss_tb;
     rsp_hold = 1'b0;
     evt_hold_seen = 1'b0;
     aw_start = -1;
+    w_start = -1;
     evt_start = -1;
     rx_taken = 1'b0;
     cfg_taken = 1'b0;
@@ -1753,6 +1756,9 @@ module isopod_rss_tb;
       w = w_fifo.pop_front();
       sb.writes_seen++;
       sb.check_write_fields(aw, w);
+      if (aw.kind == KIND_WB && w.ahead_of_address)
+        sb.fail($sformatf("writeback of ring %0d to %016h: W beat presented on m_axi_w from cycle %0d, before its address on m_axi_aw from cycle %0d",
+                          aw.ring, aw.addr, w.first_edge, aw.first_edge));
       if (aw.kind == KIND_DATA) begin
         sb.data_writes_seen++;
         sb.data_address(aw, w);
@@ -1839,6 +1845,13 @@ module isopod_rss_tb;
           sb.read_return(r_current, m_axi_rdata, m_axi_rresp);
         end
 
+        // Note a W beat that shows before its own address. W beats follow
+        // the AW order, so its address is the first one not yet paired.
+        if (m_axi_wvalid && w_start < 0) begin
+          w_start = sb.cycle;
+          w_ahead = !(aw_fifo.size() > 0 || (w_fifo.size() == 0 && m_axi_awvalid));
+        end
+
         // Write addresses
         if (m_axi_awvalid && aw_start < 0) aw_start = sb.cycle;
         if (m_axi_awvalid && m_axi_awready) begin
@@ -1870,6 +1883,9 @@ module isopod_rss_tb;
           w.strb = m_axi_wstrb;
           w.last = m_axi_wlast;
           w.stamp = sb.cycle;
+          w.first_edge = w_start;
+          w.ahead_of_address = w_ahead;
+          w_start = -1;
           w_fifo.push_back(w);
         end
         pair_writes();

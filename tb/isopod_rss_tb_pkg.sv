@@ -278,6 +278,8 @@ package isopod_rss_tb_pkg;
     logic [63:0] strb;
     logic last;
     longint stamp;
+    longint first_edge;
+    bit ahead_of_address;
   } w_t;
 
   typedef struct {
