@@ -1567,6 +1567,11 @@ module isopod_rss_tb;
   bit evt_hold = 1'b0;
   bit partners_alone = 1'b0;
 
+  // First edges at which m_axi_awready and m_axi_wready may be high
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+  longint aw_ready_from = 0;
+  longint w_ready_from = 0;
+
   // Reset bookkeeping
   bit reset_seen = 1'b0;
   int edges_since_release = 1000;
@@ -2101,8 +2106,8 @@ module isopod_rss_tb;
         rsp_tready = 1'b0;
         evt_ready = 1'b0;
       end else begin
-        m_axi_awready = chance(aw_ready_pct);
-        m_axi_wready = chance(w_ready_pct);
+        m_axi_awready = sb.cycle + 1 >= aw_ready_from && chance(aw_ready_pct);
+        m_axi_wready = sb.cycle + 1 >= w_ready_from && chance(w_ready_pct);
         m_axi_arready = chance(ar_ready_pct);
         rsp_tready = chance(rsp_ready_pct);
         evt_ready = !evt_hold && chance(evt_ready_pct);
@@ -4910,6 +4915,151 @@ module isopod_rss_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // writeback_stalled: a due writeback waits behind a stalled write while its
+  // ring's write error arrives
+  //--------------------------------------------------------------------------
+
+  task automatic wait_acked(input int id, input int cap);
+    int n;
+    n = 0;
+    while (sb.frames[id].acked < sb.frames[id].write_beats) begin
+      @(posedge clk);
+      n++;
+      if (n > cap) begin
+        sb.fail($sformatf("frame %0d: write responses not taken after %0d cycles", id, cap));
+        return;
+      end
+    end
+  endtask
+
+  // Ring e fills its line with counts 0 to 3 and writes count 4, all responses
+  // held. A data write of ring x then stands on m_axi_aw with m_axi_awready
+  // low, and on m_axi_w too unless only the address is stalled. Counts 0 to 3
+  // are answered OKAY, so the line's writeback is due and waits behind that
+  // write. Count 4 is answered SLVERR `lead` cycles before the edge that takes
+  // ring x's address, and the writeback can rise on m_axi_awvalid only at that
+  // edge or later.
+  task automatic writeback_stalled(input int e, input int x, input bit address_only, input int lead);
+    string what;
+    string seen;
+    int ids[5];
+    int other;
+    int mark;
+    int waited;
+    int writebacks_before;
+    int flagged;
+    int r;
+    int gen;
+    bit found;
+    longint release_edge;
+    longint error_edge;
+    longint rise_edge;
+    longint rise;
+    what = address_only ? "first in line with only the address stalled" : "second in line behind a stalled address and data";
+    sb.progress($sformatf("ring %0d: writeback %0s, count 4 failing %0d %0s before the release", e, what, lead,
+                          (lead == 1) ? "cycle" : "cycles"));
+    ring_up(e, 6, 2, 16);
+    ring_up(x, 6, 2, 16);
+    writebacks_before = sb.ring_writebacks[e];
+
+    // Write counts 0 to 4 with their responses held
+    b_valid_pct = 0;
+    mark = sb.data_writes_seen;
+    for (int k = 0; k < 4; k++) begin
+      ids[k] = frame_to(e, 64, 0);
+      sb.queue_frame(ids[k]);
+    end
+    wait_data_writes(mark + 4, 500);
+    wait_cycles(40);
+    ids[4] = frame_to(e, 64, 0);
+    sb.queue_frame(ids[4]);
+    wait_data_writes(mark + 5, 500);
+    wait_cycles(20);
+
+    // Stall the write channels under a data write of ring x
+    aw_ready_from = NEVER;
+    if (!address_only) w_ready_from = NEVER;
+    other = frame_to(x, 64, 0);
+    sb.queue_frame(other);
+    waited = 0;
+    while (!(m_axi_awvalid && aw_start >= 0) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (!m_axi_awvalid || sb.ring_of_address(m_axi_awaddr, r, gen) || (!address_only && !m_axi_wvalid))
+      sb.fail($sformatf("ring %0d: no data write stands on the stalled write channels, so the case was not reached", x));
+
+    // Answer counts 0 to 3 and hold count 4's SLVERR
+    found = 1'b0;
+    foreach (b_fifo[i]) begin
+      if (b_fifo[i].aw.kind == KIND_DATA && b_fifo[i].aw.frame == ids[4]) begin
+        b_fifo[i].resp = 2'b10;
+        b_fifo[i].due = NEVER;
+        found = 1'b1;
+      end
+    end
+    if (!found) sb.fail($sformatf("ring %0d: no held response of count 4", e));
+    b_valid_pct = 100;
+    wait_acked(ids[3], 200);
+    wait_cycles(5);
+
+    // Time the error response and the edge that takes ring x's address
+    release_edge = sb.cycle + 30;
+    error_edge = release_edge - lead;
+    foreach (b_fifo[i]) begin
+      if (b_fifo[i].aw.kind == KIND_DATA && b_fifo[i].aw.frame == ids[4]) b_fifo[i].due = error_edge;
+    end
+    aw_ready_from = release_edge;
+    w_ready_from = release_edge;
+    wait_writebacks(e, writebacks_before + 1, 300);
+    aw_ready_from = 0;
+    w_ready_from = 0;
+
+    // All four completions carry the bit if m_axi_awvalid rose 2 or more cycles after the response
+    if (!sb.ring_werr[e] || sb.ring_werr_edge[e] != error_edge)
+      sb.fail($sformatf("ring %0d: count 4's SLVERR response not taken at cycle %0d, so the case was not reached", e,
+                        error_edge));
+    rise_edge = sb.frames[ids[0]].wb_edge - 1;
+    if (rise_edge < release_edge)
+      sb.fail($sformatf("ring %0d: the writeback rose at cycle %0d, before the release at %0d, so it did not wait", e,
+                        rise_edge, release_edge));
+    flagged = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (sb.frames[ids[k]].wb_edge != sb.frames[ids[0]].wb_edge)
+        sb.fail($sformatf("ring %0d: count %0d was not written back with count 0", e, k));
+      if (sb.frames[ids[k]].wb_werr) flagged++;
+    end
+    rise = rise_edge - sb.ring_werr_edge[e];
+    if (rise >= 2 && flagged < 4)
+      sb.fail($sformatf("ring %0d: the writeback of counts 0 to 3, %0s, raised m_axi_awvalid %0d cycles after count 4's SLVERR response with the write error bit in %0d of its 4 completions",
+                        e, what, rise, flagged));
+    seen = $sformatf("ring %0d: m_axi_awvalid rose %0d %0s after the response, write error bit in %0d of 4 completions", e,
+                     rise, (rise == 1) ? "cycle" : "cycles", flagged);
+    if (rise < 2) seen = {seen, " (either value is allowed)"};
+    sb.progress(seen);
+    wait_idle(1000, $sformatf("ring %0d after the release", e));
+    simple(OP_DISABLE, e, 32'h0);
+    simple(OP_DISABLE, x, 32'h0);
+  endtask
+
+  task automatic run_writeback_stalled();
+    int rings[$];
+    int leads[$];
+    sb.watchdog_cycles = 20000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    rings = '{444, 61};
+    write_key(MS_KEY);
+    table_for_rings(rings);
+    set_timeout(0);
+    leads = '{23, 11, 2, 1, 0};
+    foreach (leads[i]) writeback_stalled(444, 61, 1'b0, leads[i]);
+    foreach (leads[i]) writeback_stalled(444, 61, 1'b1, leads[i]);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Frames of a disabled ring across its next enable
   //--------------------------------------------------------------------------
 
@@ -5285,6 +5435,8 @@ module isopod_rss_tb;
         run_error_other_rings();
         end_phase("error_other_rings");
         run_error_pair();
+        end_phase("error_pair");
+        run_writeback_stalled();
       end
       "disable": begin
         run_disable();
@@ -5307,6 +5459,7 @@ module isopod_rss_tb;
       "prefetch_doorbell": run_prefetch_doorbell();
       "error_other_rings": run_error_other_rings();
       "error_pair": run_error_pair();
+      "writeback_stalled": run_writeback_stalled();
       "enable_block_full": run_enable_block_full();
       "enable_frame_queued": run_enable_frame_queued();
       "enable_bound": run_enable_bound();
