@@ -106,3 +106,37 @@ if {[llength $nets]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 puts "Clock slew repair after routing: $repeaters repeaters, $resized drivers grown, [llength $nets] nets routed again"
+
+# Route the nets of the router's last violations again. A via pair of one
+# net over the north macro row kept a cut spacing violation through every
+# iteration of the router (first layout of ID version 0x15), and goes once
+# the net is routed afresh beside the nets that now stand.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+for {set round 1} {$round <= 2} {incr round} {
+  set violations 0
+  set repair_nets {}
+  set report_file [open $drc_report]
+  foreach line [split [read $report_file] \n] {
+    if {[string match "violation type:*" $line]} { incr violations }
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach token [regexp -all -inline {net:\S+} $line] {
+      set net [$block findNet [string range $token 4 end]]
+      if {$net eq "NULL"} { utl::error FLW 46 "router violation names an unknown net, $token" }
+      lappend repair_nets $net
+    }
+  }
+  close $report_file
+  if {$violations == 0} break
+  set repair_nets [lsort -unique $repair_nets]
+  if {![llength $repair_nets]} {
+    puts "Router violations left: $violations, none of them on a net"
+    break
+  }
+  puts "Router violations left: $violations, round $round routes again: [join [lmap net $repair_nets {$net getName}] {, }]"
+  global_route -start_incremental
+  foreach net $repair_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}

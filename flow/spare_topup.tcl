@@ -80,6 +80,73 @@ foreach item [lsort -decreasing -command {apply {{a b} {
 }
 
 set clock_net [[$block findBTerm clk] getNet]
+set module_width [tcl::mathfunc::max {*}$row_width]
+
+# Note the occupied spans of every row, macros with their halos and
+# placement blockages included, to put each module on free sites. A module
+# dropped onto a full channel between macros is spread by legalization
+# (31.2 um across in the first layout of this version).
+# Cells are not yet legalized, so each one counts in the row of its centre.
+set boxes {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  } elseif {[[$inst getMaster] getType] eq "BLOCK" || [$inst isFixed]} {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    set row_y [expr {[$core yMin] + (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_height * $row_height}]
+    lappend boxes [list [$box xMin] $row_y [$box xMax] [expr {$row_y + $row_height}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set occupied [dict create]
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1
+  set first [expr {max(0, ($y0 - [$core yMin]) / $row_height)}]
+  set last [expr {($y1 - 1 - [$core yMin]) / $row_height}]
+  for {set row $first} {$row <= $last} {incr row} { dict lappend occupied $row [list $x0 $x1] }
+}
+
+# Find the free spot for a module nearest to a point, within reach of it
+proc free_spot {occupied core row_height site_width module_width span limit mx my} {
+  set rows [expr {([$core yMax] - [$core yMin]) / $row_height}]
+  set centre_row [expr {($my - [$core yMin]) / $row_height}]
+  set best {}
+  set best_distance -1
+  for {set row [expr {max(0, $centre_row - $span)}]} {$row <= min($rows - 2, $centre_row + $span)} {incr row} {
+    set spans {}
+    foreach r [list $row [expr {$row + 1}]] {
+      if {[dict exists $occupied $r]} { lappend spans {*}[dict get $occupied $r] }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    lappend spans [list [$core xMax] [$core xMax]]
+    set free_from [$core xMin]
+    foreach taken $spans {
+      lassign $taken x0 x1
+      set gap_end [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_width) * $site_width}]
+      if {$gap_end - $free_from >= $module_width} {
+        set x [expr {max($free_from, min($mx - $module_width / 2, $gap_end - $module_width))}]
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+        set y [expr {[$core yMin] + $row * $row_height}]
+        set distance [expr {abs($x + $module_width / 2 - $mx) + abs($y + $row_height - $my)}]
+        if {$distance <= $limit && ($best_distance < 0 || $distance < $best_distance)} {
+          set best [list $x $y]
+          set best_distance $distance
+        }
+      }
+      set edge [expr {[$core xMin] + (($x1 - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+      set free_from [expr {max($free_from, $edge)}]
+    }
+  }
+  return $best
+}
+set span [expr {$reach / $row_height}]
 
 # Build a module at the farthest cell until every cell is within reach, in
 # the region of the module nearest to it
@@ -93,12 +160,14 @@ while {[llength $far]} {
   set module "spare_${region}_m[dict get $highest $region]"
 
   set tie_net [odb::dbNet_create $block "${module}_tie"]
-  set row_y [expr {[$core yMin] + (($my - [$core yMin]) / $row_height) * $row_height}]
-  if {$row_y + 2 * $row_height > [$core yMax]} { set row_y [expr {$row_y - $row_height}] }
+  set spot [free_spot $occupied $core $row_height $site_width $module_width $span $reach $mx $my]
+  if {$spot eq ""} { utl::error FLW 45 "no free sites for $module within reach of its cell" }
+  lassign $spot module_x row_y
+  foreach row [list [expr {($row_y - [$core yMin]) / $row_height}] [expr {($row_y - [$core yMin]) / $row_height + 1}]] {
+    dict lappend occupied $row [list $module_x [expr {$module_x + $module_width}]]
+  }
   for {set row 0} {$row < 2} {incr row} {
-    set x [expr {$mx - [lindex $row_width $row] / 2}]
-    set x [expr {max([$core xMin], min($x, [$core xMax] - [lindex $row_width $row]))}]
-    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set x $module_x
     set y [expr {$row_y + $row * $row_height}]
     foreach item [lindex $row_cells $row] {
       lassign $item kind index master
@@ -122,15 +191,18 @@ while {[llength $far]} {
   }
   $tie_net setDoNotTouch 1
   incr added
-  puts [format "Spare module %s added at %.1f %.1f um, %.1f um from the nearest module" $module \
-    [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}] [expr {double([lindex $far 0 2]) / $dbu}]]
+  set cx [expr {$module_x + $module_width / 2}]
+  set cy [expr {$row_y + $row_height}]
+  puts [format "Spare module %s added at %.1f %.1f um for a cell at %.1f %.1f um, %.1f um from the nearest module" \
+    $module [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [expr {double($mx) / $dbu}] \
+    [expr {double($my) / $dbu}] [expr {double([lindex $far 0 2]) / $dbu}]]
 
   # Keep the cells that the new module leaves out of reach
-  lappend centres [list $mx $my $region]
+  lappend centres [list $cx $cy $region]
   set still {}
   foreach cell $far {
     lassign $cell x y
-    set gap [expr {abs($x - $mx) + abs($y - $my)}]
+    set gap [expr {abs($x - $cx) + abs($y - $cy)}]
     if {$gap > $reach} { lappend still [list $x $y [expr {min($gap, [lindex $cell 2])}]] }
   }
   set far $still
