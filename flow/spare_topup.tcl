@@ -48,16 +48,54 @@ proc nearest_centre {centres x y} {
   return [list $best $best_distance]
 }
 
+# Take a cell that global placement left over a macro to the nearest edge of
+# the macro, where legalization will put it. Three of the four cells that
+# called for a module on the first layout of ID version 0x15 lay over
+# staging or descriptor macros. Macros that abut in a row count as one.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set merged {}
+foreach box [lsort -integer -index 0 $macro_boxes] {
+  lassign $box x0 y0 x1 y1
+  set index [lsearch -exact -index 3 $merged $y1]
+  if {$index >= 0} {
+    lassign [lindex $merged $index] mx0 my0 mx1 my1
+    if {$my0 == $y0 && $x0 - $mx1 < 2 * $dbu} {
+      lset merged $index [list $mx0 $my0 [expr {max($mx1, $x1)}] $my1]
+      continue
+    }
+  }
+  lappend merged $box
+}
+proc off_macros {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+    set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+  }
+  return [list $x $y]
+}
+
 set far {}
+set projected 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
   if {[string match spare_* [$inst getName]]} continue
   if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-  lassign [$inst getLocation] x y
+  lassign [$inst getLocation] cell_x cell_y
+  lassign [off_macros $merged $cell_x $cell_y] x y
+  if {$x != $cell_x || $y != $cell_y} { incr projected }
   lassign [nearest_centre $centres $x $y] centre gap
   if {$gap > $reach} { lappend far [list $x $y $gap] }
 }
+puts "Cells over macros, judged at the macro edge: $projected"
 
 # Split the module's cells over two rows of about equal width
 set module_cells {}
@@ -82,23 +120,21 @@ foreach item [lsort -decreasing -command {apply {{a b} {
 set clock_net [[$block findBTerm clk] getNet]
 set module_width [tcl::mathfunc::max {*}$row_width]
 
-# Note the occupied spans of every row, macros with their halos and
-# placement blockages included, to put each module on free sites. A module
-# dropped onto a full channel between macros is spread by legalization
-# (31.2 um across in the first layout of this version).
-# Cells are not yet legalized, so each one counts in the row of its centre.
+# Note the spans of every row that legalization cannot use: macros with
+# their halos, fixed cells and placement blockages. A module dropped onto
+# a macro, where global placement had left the far cell, was spread 31.2 um
+# across by legalization (first layout of ID version 0x15). Movable cells
+# are left out, since legalization moves them around a module anyway.
 set boxes {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK" && ![$inst isFixed]} continue
   set box [$inst getBBox]
   set halo [$inst getHalo]
   if {$halo ne "NULL"} {
     lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
       [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
-  } elseif {[[$inst getMaster] getType] eq "BLOCK" || [$inst isFixed]} {
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } else {
-    set row_y [expr {[$core yMin] + (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_height * $row_height}]
-    lappend boxes [list [$box xMin] $row_y [$box xMax] [expr {$row_y + $row_height}]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 foreach blockage [$block getBlockages] {
