@@ -88,7 +88,7 @@ export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/clock_tree.tcl
 # without the two more levels, and 22 to 37 ps of insertion, that it took
 # with BUFx12f the largest (run 23)
 export CLOCK_BUFFER_CELLS  = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CLOCK_MAX_SKEW      = 15
+export CLOCK_MAX_SKEW      = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 10

@@ -61,8 +61,8 @@ foreach inst [$block getInsts] {
 set merged {}
 foreach box [lsort -integer -index 0 $macro_boxes] {
   lassign $box x0 y0 x1 y1
-  set index [lsearch -exact -index 3 $merged $y1]
-  if {$index >= 0} {
+  set index [lindex [lsearch -all -exact -index 3 $merged $y1] end]
+  if {$index ne ""} {
     lassign [lindex $merged $index] mx0 my0 mx1 my1
     if {$my0 == $y0 && $x0 - $mx1 < 2 * $dbu} {
       lset merged $index [list $mx0 $my0 [expr {max($mx1, $x1)}] $my1]
