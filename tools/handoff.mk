@@ -15,7 +15,7 @@ HANDOFF_MODES    ?= func shift
 HANDOFF_THREADS  ?= 4
 HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_TOP      := isopod_rss
-HANDOFF_RELEASE  ?= 1.6
+HANDOFF_RELEASE  ?= 1.7
 HANDOFF_REVISION ?= $(HANDOFF_RELEASE)
 # The configuration whose layout this revision was patched from, if any
 HANDOFF_BASE_CONFIG ?=
