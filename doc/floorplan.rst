@@ -176,10 +176,13 @@ Right after the stitch, still in the global placement stage,
 ``flow/spare_cells.tcl`` places the spare modules (Specification, section
 Spare cells). Setup repair after placement adds buffers, some of them far out
 along the port nets at the die's edge, and ``flow/spare_topup.tcl`` then
-builds a module at every standard cell that is still more than 36 um from
-one. On the release 1.6 layout (run 31) the first step placed 65 modules of
-13 cells and the second added 5, 70 in all. Their flops are plain
-``DFFHQNx1`` cells and stay off the chains.
+builds a module for every standard cell that is still more than 36 um from
+one, on the nearest free sites within that reach. Sites under a macro, a
+fixed cell or a blockage are not free. A cell that global placement left over
+a macro is judged at the macro's nearest edge, where legalization will put
+it, and macros that abut count as one. On the release 1.7 layout (run 32) the
+first step placed 64 modules of 13 cells and the second added 3, 67 in all.
+Their flops are plain ``DFFHQNx1`` cells and stay off the chains.
 
 Once the clock tree stands, ``flow/scan_order.tcl`` stitches the chains again
 by clock leaf, before hold repair. A link between flops under one leaf net
@@ -207,13 +210,18 @@ the southwest corner to every flop, clock gate and SRAM clock pin:
    its enable logic, and a branch that runs out to a distant gate and back
    made the gate's registers the latest sinks of the tree.
 #. The tree builder builds one tree for the whole clock with a skew limit of
-   15 ps (``CLOCK_MAX_SKEW``), and balances the branches behind the 187 clock
-   gates against the ungated ones. Its buffers are SLVT (``CLOCK_BUFFER_CELLS``),
-   because with LVT buffers the far corner was reached only after about
-   420 ps and with RVT buffers after about 530 ps (estimated before
-   routing). Clock wires are estimated with the figures fitted over the extracted
-   clock nets (``flow/layer_rc.tcl``), and not with the platform's value,
-   which is about twice their resistance.
+   40 ps (``CLOCK_MAX_SKEW``), and balances the branches behind the 187 clock
+   gates against the ungated ones. With a limit of 15 ps the builder kept
+   about 40 ps as a reserve for routing and balanced every branch to the
+   latest, so on the first layouts of the release 1.7 RTL the tree came out
+   later than the insertion target allowed (376.5 ps at SS on the flow's
+   extraction), and 40 ps spends part of the 60 ps of skew that the
+   specification allows to keep the insertion down. Its buffers are SLVT
+   (``CLOCK_BUFFER_CELLS``), because with LVT buffers the far corner was
+   reached only after about 420 ps and with RVT buffers after about 530 ps
+   (estimated before routing). Clock wires are estimated with the figures
+   fitted over the extracted clock nets (``flow/layer_rc.tcl``), and not
+   with the platform's value, which is about twice their resistance.
 #. Each SRAM clock pin then gets a buffer of its own beside the pin, of the
    same cell as the leaf buffers, fed from the net above one of the eight
    nearest leaves of its own branch (the one fed earliest). The SRAM is so
@@ -235,8 +243,9 @@ the southwest corner to every flop, clock gate and SRAM clock pin:
    wire longer than 40 um, or else with a larger driver or a twin
    (``flow/post_detail_route.tcl``). The changed nets are then routed again.
    The estimates before routing read some long clock wires up to 14% faster
-   than sign-off. On the release 1.6 layout this step added 9 repeaters and
-   gave two ``BUFx24`` drivers a twin each (run 31).
+   than sign-off. On the release 1.7 layout this step added 3 repeaters,
+   stepped up the clock gate of a staging queue and gave one ``BUFx24``
+   driver a twin (run 32).
 
 An own trunk to the centre of the block with an H-tree of 16 taps, and the
 tree builder run on the tap nets and the gated nets, was tried first. The
@@ -280,43 +289,49 @@ extracted nets of the run 12 layout), so that the global-route estimate lies
 within 10 ps of sign-off on 99 of sign-off's 100 worst setup endpoints and 88
 of its 100 worst hold endpoints (run 19). On the release 1.4 layout the
 global-route estimate was within 10 ps on 44 of the setup endpoints and 99 of
-the hold endpoints (run 29), and it was measured on neither the release 1.5
-nor the release 1.6 layout. The repair margins that follow from the gap left
+the hold endpoints (run 29), and it was measured on none of the release 1.5,
+1.6 and 1.7 layouts. The repair margins that follow from the gap left
 are derived in the specification (Specification, section Repair margins).
 
-Run 31, the layout of the current flow and of release 1.6, gave these
+Run 32, the layout of the current flow and of release 1.7, gave these
 figures (slack with the 5% derates, setup at SS, hold at FF where both corners
 are loaded, from the stage logs and reports):
 
 ==========================  ==========  ========  ==========  =====================================
 Stage                       Setup (ps)  TNS (ps)  Hold (ps)   Notes
 ==========================  ==========  ========  ==========  =====================================
-Placement, after repair     +44.5       0         -8.8        ideal clock, 41 hold buffers, 5 spare
+Placement, after repair     +29.4       0         -10.0       ideal clock, 24 hold buffers, 3 spare
                                                               modules added
-Clock tree, after repair    +44.2       0         +10.0       no leaf driver over its aim, 13 upper
-                                                              drivers left at the builder's sizes,
-                                                              no gate lifted, 3,507 hold buffers
-Global route, after repair  +38.5       0         +10.0       4 drivers sized twice and 3 beside
-                                                              them, no twin, 3,092 and then 129
-                                                              more hold buffers
-Finish (extracted)          +47.2       0         +8.8        9 clock repeaters and 2 twins after
-                                                              detailed routing, no slew or load
-                                                              misses
+Clock tree, after repair    +40.8       0         +10.0       no leaf driver over its aim, 21 upper
+                                                              drivers left at the builder's sizes
+                                                              (one at 64.6 ps), no gate lifted,
+                                                              3,833 hold buffers
+Global route, after repair  +43.7       0         +10.0       8 drivers sized, 4 of them twice, 11
+                                                              beside them and 2 twins, 1,599 and
+                                                              then 164 more hold buffers
+Finish (extracted)          +41.7       0         +9.8        3 clock repeaters, a gate stepped up
+                                                              and 1 twin after detailed routing,
+                                                              5 clock pins over the slew limit,
+                                                              no load misses
 ==========================  ==========  ========  ==========  =====================================
 
 The setup repair after placement also buffers the ends that miss hold on the
-ideal clock, at the SRAM data pins. The hold at the finish is that of a
-scan link between two data registers of the write channel
-(``u_issuer.u_w.main_data[117]`` to ``main_data[123]``). Global routing left
-an overflow of 488 tracks over the adjusted capacity (367 on M6), 395 after
-the repairs and 343 after the clock drivers were sized and the repairs ran
-again, against 352, 265 and 191 in run 30. Nearly half of the 488 lie in the
-north row, most of them at its top, in the mouths of its channels between
-x = 200 and 295 um. About 40% lie in the south row, along the south edge at
-x = 195 to 310 um beside the write issuer and over the easternmost south
-macro, and the rest beside the middle row's macros, most of them at slice
-1's (``doc/congestion.png``). The detailed router closed with no violations,
-also after the clock repair.
+ideal clock, at the SRAM data pins. The hold at the finish is that of a scan
+link between two data registers of the write channel
+(``u_issuer.u_w.main_data[126]`` to ``main_data[80]``). The five slew misses
+at the finish, 61.2 to 64.7 ps on the flow's extraction, are all loads of the
+twin that the clock repair after routing gave to a ``BUFx24`` of the issuer's
+gated tree: four leaf buffers and a repeater. Global routing left an overflow
+of 377 tracks over the adjusted capacity (249 on M6), 371 after the repairs
+and 320 after the clock drivers were sized and the repairs ran again, against
+488, 395 and 343 in run 31. About two thirds of the 377 lie in the north row,
+most of them at its top in the mouth of slice 2's completion channel, where
+190 lie between x = 245 and 260 um. About a fifth lie in the south row, along
+the south edge beside the third staging channel (x = 243 to 246 um) and over
+the easternmost south macro, and the rest beside the middle row's macros, most
+of them at slice 2's and slice 1's (``doc/congestion.png``). The detailed
+router closed with no violations, also after the clock repair, so no net was
+routed again for violations left.
 
 The ``eco`` target takes the finished layout, times it on extracted wires at
 both corners and, where setup, hold, slew or capacitance fails, repairs it,
