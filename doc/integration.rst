@@ -31,7 +31,7 @@ Pins
 ----
 
 The block has 2,049 signal pins and two supply pins, ``VDD`` and ``VSS``, as
-the DEF of the release 1.6 layout places them. Every signal pin is a rectangle
+the DEF of the release 1.7 layout places them. Every signal pin is a rectangle
 0.024 um wide that reaches 0.084 um into the die. Pins on the west and east
 edges are on M4, and pins on the north and south edges are on M5. The pin
 script also allows M6 and M7, but the layout put no pin on them.
@@ -80,7 +80,7 @@ script also allows M6 and M7, but the layout put no pin on them.
      - 152
      - North
      - M5
-     - x = 54.64 to 122.70
+     - x = 62.89 to 122.70
    * - Scan
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 34
@@ -97,7 +97,7 @@ Routing layers
 
 Signals inside the block route on M2 to M7. M1 carries the cells' own shapes
 and the rails. The power grid uses M1, M2 and M5 to M9, and its M8 and M9
-straps are the supply pins. The DEF of the release 1.6 layout holds no signal
+straps are the supply pins. The DEF of the release 1.7 layout holds no signal
 wire or via above M7.
 
 ==========  =================================================  ===============================
@@ -258,44 +258,44 @@ other input, and its removal slack was at least 51.8 ps, at FF (run 31).
 Scan
 ----
 
-The block contains 24,499 scan flops in 16 chains. The two synchronizer stages
+The block contains 24,519 scan flops in 16 chains. The two synchronizer stages
 stay plain flops, and so do the spare flops (see Spare cells). The chains are ordered by clock leaf once the clock tree
 stands: the 16 chains take whole leaves from west to east, and chain i runs
 from ``scan_in[i]`` north through the west half of its leaves and back south
 through the east half to ``scan_out[i]``, so that consecutive flops share a
-leaf wherever they can (1,217 leaf changes over the 16 chains, run 31). Both
+leaf wherever they can (1,183 leaf changes over the 16 chains, run 32). Both
 pins of a chain lie on the south edge below its part of the die. The chains as traced
-from the netlist of the release 1.6 layout (run 31):
+from the netlist of the release 1.7 layout (run 32):
 
 =====  ===================  ====================  =======  ==========================
 Chain  ``scan_in`` x (um)   ``scan_out`` x (um)   Flops    ``scan_out`` after a load
 =====  ===================  ====================  =======  ==========================
-0      10.524               12.492                1,531    Inverted
-1      33.516               35.532                1,531    Inverted
-2      56.556               58.524                1,531    Inverted
-3      79.548               81.564                1,531    Inverted
-4      102.588              104.556               1,531    Inverted
+0      10.524               12.492                1,532    Same as shifted in
+1      33.516               35.532                1,532    Same as shifted in
+2      56.556               58.524                1,533    Inverted
+3      79.548               81.564                1,532    Same as shifted in
+4      102.588              104.556               1,533    Inverted
 5      125.580              127.596               1,532    Same as shifted in
-6      148.620              150.636               1,531    Inverted
-7      171.612              173.628               1,531    Inverted
-8      194.652              196.668               1,531    Inverted
-9      217.644              219.660               1,531    Inverted
+6      148.620              150.636               1,533    Inverted
+7      171.612              173.628               1,532    Same as shifted in
+8      194.652              196.668               1,532    Same as shifted in
+9      217.644              219.660               1,533    Inverted
 10     240.684              242.700               1,532    Same as shifted in
-11     263.724              265.692               1,531    Inverted
-12     286.716              288.732               1,531    Inverted
-13     309.756              311.724               1,531    Inverted
-14     332.748              334.764               1,531    Inverted
-15     355.788              357.756               1,532    Same as shifted in
+11     263.724              265.692               1,533    Inverted
+12     286.716              288.732               1,532    Same as shifted in
+13     309.756              311.724               1,533    Inverted
+14     332.748              334.764               1,532    Same as shifted in
+15     355.788              357.756               1,533    Inverted
 =====  ===================  ====================  =======  ==========================
 
 ``scan_en`` is at x = 181.164 um and ``scan_mode`` at x = 187.164 um. A full
-load takes 1,532 shift cycles, or 15.3 us at the shift clock of 100 MHz.
+load takes 1,533 shift cycles, or 15.3 us at the shift clock of 100 MHz.
 
 ASAP7's scan flop (``SDFH``) has only a QN output, so every stage of a chain
 inverts, and the links between the flops add no inversion. Where repair put
-inverters on a link (21 links in the release 1.6 netlist), it put them in
+inverters on a link (17 links in the release 1.7 netlist), it put them in
 pairs. Seen from the pins, a chain of 1,532 flops returns a bit at
-``scan_out`` unchanged after 1,532 shifts, and a chain of 1,531 flops returns
+``scan_out`` unchanged after 1,532 shifts, and a chain of 1,533 flops returns
 it inverted. Inside a chain, flop k counted from ``scan_in`` captures the
 shifted-in bit inverted k - 1 times, so neighbouring flops hold opposite
 values. Pattern generation must take these
@@ -306,7 +306,7 @@ gate. ``scan_mode`` only selects the reset bypass. In functional use both are
 held at 0, and ``scan_out`` follows the last flop of each chain, so those pins
 toggle. The shift mode is timed at a 10 ns period with ``scan_mode`` at 1 and
 ``scan_en`` free, so it times the shift paths, the capture paths and the
-``scan_en`` network into all 24,499 SE pins and every clock gate, with inputs
+``scan_en`` network into all 24,519 SE pins and every clock gate, with inputs
 4 ns and 0 ns after the mean clock arrival. From ``scan_en`` to the SE pins
 the worst setup slack is 3,453.3 ps at SS and the worst hold slack 31.7 ps at
 FF (94.1 ps at SS), as sign-off's timing of the shift mode gives them
@@ -323,16 +323,16 @@ Spare cells
 
 The layout carries spare gates for fixes made in metal and vias only. They
 are derived in the specification (Specification, section Spare cells). On
-the release 1.6 layout they are:
+the release 1.7 layout they are:
 
 =====================  ==================================================
-Figure (run 31)        Value
+Figure (run 32)        Value
 =====================  ==================================================
-Modules                70, 13 cells each, 910 cells in all
-Modules by region      ``front`` 10, ``staging`` 6, ``slice0`` 13,
-                       ``slice1`` 10, ``slice2`` 3, ``slice3`` 10,
-                       ``issuer`` 16, ``config`` 2
-Cell area              95.9 um2 (1.371 um2 a module)
+Modules                67, 13 cells each, 871 cells in all
+Modules by region      ``front`` 11, ``staging`` 8, ``slice0`` 9,
+                       ``slice1`` 7, ``slice2`` 9, ``slice3`` 6,
+                       ``issuer`` 14, ``config`` 3
+Cell area              91.8 um2 (1.371 um2 a module)
 Kinds in each module   2 ``INVx2``, 1 ``BUFx2``, 2 ``NAND2x1``,
                        2 ``NOR2x1``, 1 ``AO21x1``, 1 ``OA21x2``,
                        1 ``AO22x1``, 1 ``XOR2x1``, 1 ``DFFHQNx1``,
@@ -341,7 +341,7 @@ Names                  ``spare_<region>_m<n>_<kind>_<i>``, tie nets
                        ``spare_<region>_m<n>_tie``
 Reach                  Every standard cell of the routed layout within
                        40 um (Manhattan) of a whole module, the farthest
-                       at 38.5 um (run 31)
+                       at 35.8 um (run 32)
 =====================  ==================================================
 
 Every input of a spare is tied low through its module's ``TIELOx1``, every
@@ -354,7 +354,7 @@ the cells and tie nets that it changes.
 Revisions
 ---------
 
-Release 1.6 reads version 0x14 in the ``ID`` register, which its RTL sets
+Release 1.7 reads version 0x15 in the ``ID`` register, which its RTL sets
 (Interface, section Registers). It has no metal revision. ``make handoff``
 builds its views into ``build/handoff/``. The head of ``MANIFEST.txt`` names
 the commit, the layout, the revision, the version as read from the RTL and
