@@ -730,7 +730,7 @@ and tie nets that it changes.
 Spare flops are not on a scan chain. The chains are stitched before the
 spares are placed and take only scan flops. A spare flop holds a tied 0 and
 drives nothing, so a chain would gain nothing from it, and it would break the
-balanced lengths of 1,531 and 1,532 flops, so a fix that used it would also
+balanced lengths of 1,532 and 1,533 flops, so a fix that used it would also
 have to cut it out of its chain with metal. A flop that a fix takes into use
 is therefore not scanned.
 
@@ -787,9 +787,14 @@ spares are placed. Every step is deterministic.
 Setup repair after placement adds buffers after the spares are placed, some
 of them far out along port nets at the die's edge (a reset buffer 42.7 um
 from the nearest module in run 31). Once the repair is done,
-``flow/spare_topup.tcl`` builds a module at every standard cell that is still
-beyond 36 um of one, the farthest cell first, in the region of the nearest
-module. On the release 1.6 layout it added 5 modules (run 31).
+``flow/spare_topup.tcl`` builds a module for every standard cell that is
+still beyond 36 um of one, the farthest cell first, in the region of the
+nearest module. A cell that global placement left over a macro is judged at
+the macro's nearest edge, where legalization will put it. The module goes on
+the nearest two rows of free sites within 36 um of the cell, clear of macros,
+fixed cells and blockages, because a module dropped onto a macro is scattered
+by legalization. On the release 1.7 layout it added 3 modules, the first for a
+cell 50.0 um from the nearest module (run 32).
 
 .. list-table::
    :header-rows: 1
