@@ -133,10 +133,10 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - Hand-off clock report on sign-off's parasitics (no derates), run 31
      - 316.7 / 330.9 / 367.0
      - 209.5 / 226.4 / 251.2
-   * - 24,571 register clock pins, the 70 spare flops included
-     - Sign-off, run 31
-     - 310.4 / 323.9 / 357.5
-     - 205.8 / 222.4 / 246.3
+   * - 24,588 register clock pins, the 67 spare flops included
+     - Sign-off, run 32
+     - 288.2 / 306.1 / 332.6
+     - 189.7 / 208.4 / 232.4
 
 In the release 1.6 tree the skew over all sinks is 50.3 ps at SS and 41.6 ps
 at FF. The latest sink at SS, a flop, lies 13.0 ps under the 380 ps limit.
@@ -144,8 +144,8 @@ at FF. The latest sink at SS, a flop, lies 13.0 ps under the 380 ps limit.
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
 register whose clock arrives nearest the mean at every corner
-(``-reference_pin``). In run 31 that was
-``u_config.rsp_second[32]``, at 323.9 ps at SS. Balance the
+(``-reference_pin``). In run 32 that was
+``g_slice[2].u_slice.ring_last[16]``, at 306.1 ps at SS. Balance the
 controller's clock spine so that the partner registers of every port are
 clocked at the block's mean arrival. The spine must therefore reach the
 ``clk`` pin earlier than those registers by the mean insertion delay at each
@@ -247,7 +247,7 @@ in flight, and responses to them must not arrive after it.
 
 The constraints bound the path from the pin into the synchronizer at 952 ps
 without clock latency, and drop its hold check. The release passed with
-703.2 ps of recovery slack at SS (run 31), and the crossing check found the two
+667.1 ps of recovery slack at SS (run 32), and the crossing check found the two
 reset crossings into the synchronizer.
 
 With ``scan_mode`` high the synchronizer is bypassed, and ``rst_n`` reaches the
@@ -436,7 +436,7 @@ What rests on estimates
      - What it rests on
    * - Timing through the SRAM macros
      - Typical views only, derated by 10% in the constraints. The worst setup
-       path at SS (+56.7 ps, run 31) starts at a pointer-file output.
+       path at SS (+47.0 ps, run 32) starts at a pointer-file output.
    * - Power and IR drop of the SRAM macros
      - What their typical Liberty states, plus the fixed estimates per macro
    * - Switching activity
@@ -488,11 +488,11 @@ These are the open items of the project's status as they stand after run 31.
        insertion delay at SS, less than the aim of 19 ps, and 9.7 ps on
        skew.
      - Run 31
-   * - Global routing reports 488 tracks over its adjusted capacity (367 on
-       M6), most of them at the top of the north row's channels and along the
-       south edge beside the write issuer, and 343 at the end of the stage,
-       although detailed routing is clean.
-     - Run 31
+   * - Global routing reports 377 tracks over its adjusted capacity (249 on
+       M6), most of them at the top of slice 2's completion channel in the
+       north row, and 320 at the end of the stage, although detailed routing
+       is clean.
+     - Run 32
    * - With write responses delayed 300 cycles the bench measures 83 frames
        per 1,000 cycles. Plan the controller's write response time with this
        in mind (Specification, section Write issuer).
@@ -535,8 +535,8 @@ every interface, and ``integration_figures.tsv`` every port. A port with no
 arc to ``clk`` in mode ``func`` (scan enables held by case analysis, inputs that
 the block does not read, outputs that it ties) has no figure.
 
-The port slacks of sign-off on the release 1.6 layout in functional mode
-(run 31), each the worst over the ports of its row, are:
+The port slacks of sign-off on the release 1.7 layout in functional mode
+(run 32), each the worst over the ports of its row, are:
 
 .. list-table::
    :header-rows: 1
@@ -547,61 +547,62 @@ The port slacks of sign-off on the release 1.6 layout in functional mode
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - Receive stream, inputs
-     - +65.7
-     - +55.5
-     - +286.8
-     - +14.4
+     - +84.8
+     - +41.5
+     - +280.6
+     - +10.2
    * - Receive stream, output
-     - +169.9
-     - +241.6
-     - +324.1
-     - +123.6
+     - +228.6
+     - +246.7
+     - +370.0
+     - +120.7
    * - AXI4 write channels, inputs
-     - +89.7
-     - +58.4
-     - +202.2
-     - +26.8
+     - +73.4
+     - +51.2
+     - +190.2
+     - +24.9
    * - AXI4 write channels, outputs
-     - +104.8
-     - +127.6
-     - +190.9
-     - +60.6
+     - +108.4
+     - +109.7
+     - +196.8
+     - +51.8
    * - AXI4 read channels, inputs
-     - +128.2
-     - +58.4
-     - +224.4
-     - +20.0
+     - +107.6
+     - +60.6
+     - +224.2
+     - +14.5
    * - AXI4 read channels, outputs
-     - +124.8
-     - +155.1
-     - +230.3
-     - +73.5
+     - +73.6
+     - +154.8
+     - +224.4
+     - +71.3
    * - Configuration, responses and events, inputs
-     - +109.8
-     - +69.3
-     - +257.3
-     - +28.1
+     - +130.1
+     - +42.5
+     - +264.1
+     - +11.5
    * - Configuration, responses and events, outputs
-     - +132.1
-     - +157.6
-     - +265.9
-     - +76.1
+     - +158.0
+     - +168.2
+     - +276.6
+     - +79.2
    * - Scan, inputs
-     - +173.5
-     - +68.6
-     - +370.6
-     - +20.7
+     - +226.8
+     - +54.5
+     - +386.4
+     - +19.4
    * - Scan, outputs
-     - +278.9
-     - +101.7
-     - +407.2
-     - +39.4
+     - +294.5
+     - +110.6
+     - +413.4
+     - +51.9
 
 At SS the worst input setup paths do not end at a plain port register. They
-end at the receive registers that hold the position of the highest
-``rx_tkeep`` bit, found by a tree six levels deep (+65.7 ps), and at the
-enable of the write data buffer's clock gate under ``m_axi_wready``
-(+89.7 ps). On the receive stream and the configuration interface, the worst
-output setup path starts at the second stage of the reset synchronizer,
-which forces the valid and ready outputs low. On the AXI4 channels it starts
-at an output register (``m_axi_wdata[104]`` and ``m_axi_araddr[14]``).
+end at the enable of the write data buffer's clock gate under
+``m_axi_wready`` (+73.4 ps), and at the receive registers that hold the
+position of the highest ``rx_tkeep`` bit, found by a tree six levels deep
+(+84.8 ps). On the configuration interface, the worst output setup path
+starts at the second stage of the reset synchronizer, which forces the valid
+and ready outputs low. On the receive stream it starts at the skid buffer's
+valid register (``u_rx.skid_valid``), and on the AXI4 channels at an output
+register (``m_axi_awaddr[15]`` and ``m_axi_araddr[37]``).
