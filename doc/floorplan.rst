@@ -241,11 +241,15 @@ the southwest corner to every flop, clock gate and SRAM clock pin:
 #. After detailed routing, the routed wires are extracted, and every load of
    the tree over 93% of the limit is mended with a repeater halfway along a
    wire longer than 40 um, or else with a larger driver or a twin
-   (``flow/post_detail_route.tcl``). The changed nets are then routed again.
-   The estimates before routing read some long clock wires up to 14% faster
-   than sign-off. On the release 1.7 layout this step added 3 repeaters,
-   stepped up the clock gate of a staging queue and gave one ``BUFx24``
-   driver a twin (run 32).
+   (``flow/post_detail_route.tcl``). The changed nets are then routed again,
+   and the step repeats until no load is over 93%, in up to three rounds. In
+   a later round a load of a twin, or of a driver grown earlier, gets a
+   repeater whatever its wire, because a twin beside its driver keeps the
+   long wires to the far loads. The estimates before routing read some long
+   clock wires up to 14% faster than sign-off. On the release 1.7 layout
+   the first round stepped up the clock gate of a staging queue, gave one
+   ``BUFx24`` driver a twin and added 3 repeaters, and the second added 6
+   repeaters on the loads of the twin (run 32).
 
 An own trunk to the centre of the block with an H-tree of 16 taps, and the
 tree builder run on the tap nets and the gated nets, was tried first. The
@@ -309,29 +313,25 @@ Clock tree, after repair    +40.8       0         +10.0       no leaf driver ove
 Global route, after repair  +43.7       0         +10.0       8 drivers sized, 4 of them twice, 11
                                                               beside them and 2 twins, 1,599 and
                                                               then 164 more hold buffers
-Finish (extracted)          +41.7       0         +9.8        3 clock repeaters, a gate stepped up
+Finish (extracted)          +41.7       0         +9.8        9 clock repeaters, a gate stepped up
                                                               and 1 twin after detailed routing,
-                                                              5 clock pins over the slew limit,
-                                                              no load misses
+                                                              no slew or load misses
 ==========================  ==========  ========  ==========  =====================================
 
 The setup repair after placement also buffers the ends that miss hold on the
 ideal clock, at the SRAM data pins. The hold at the finish is that of a scan
 link between two data registers of the write channel
-(``u_issuer.u_w.main_data[126]`` to ``main_data[80]``). The five slew misses
-at the finish, 61.2 to 64.7 ps on the flow's extraction, are all loads of the
-twin that the clock repair after routing gave to a ``BUFx24`` of the issuer's
-gated tree: four leaf buffers and a repeater. Global routing left an overflow
-of 377 tracks over the adjusted capacity (249 on M6), 371 after the repairs
-and 320 after the clock drivers were sized and the repairs ran again, against
-488, 395 and 343 in run 31. About two thirds of the 377 lie in the north row,
-most of them at its top in the mouth of slice 2's completion channel, where
-190 lie between x = 245 and 260 um. About a fifth lie in the south row, along
-the south edge beside the third staging channel (x = 243 to 246 um) and over
-the easternmost south macro, and the rest beside the middle row's macros, most
-of them at slice 2's and slice 1's (``doc/congestion.png``). The detailed
-router closed with no violations, also after the clock repair, so no net was
-routed again for violations left.
+(``u_issuer.u_w.main_data[126]`` to ``main_data[80]``). Global routing left an
+overflow of 377 tracks over the adjusted capacity (249 on M6), 371 after the
+repairs and 320 after the clock drivers were sized and the repairs ran again,
+against 488, 395 and 343 in run 31. About two thirds of the 377 lie in the
+north row, most of them at its top in the mouth of slice 2's completion
+channel, where 190 lie between x = 245 and 260 um. About a fifth lie in the
+south row, along the south edge beside the third staging channel (x = 243 to
+246 um) and over the easternmost south macro, and the rest beside the middle
+row's macros, most of them at slice 2's and slice 1's
+(``doc/congestion.png``). The detailed router closed with no violations, also
+after the clock repair, so no net was routed again for violations left.
 
 The ``eco`` target takes the finished layout, times it on extracted wires at
 both corners and, where setup, hold, slew or capacitance fails, repairs it,
