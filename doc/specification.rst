@@ -557,9 +557,12 @@ it in four steps, the first three since run 23 and the last since run 31:
 - After detailed routing, the routed wires are extracted, and every load of
   the tree over 93% of the limit gets a repeater halfway along a wire longer
   than 40 um, or else a larger driver or a twin. The changed nets are then
-  routed again (``flow/post_detail_route.tcl``). Before routing, some long
-  clock wires were estimated up to 14% faster than sign-off, and one or two
-  tree pins of every layout tried came out at 60.6 to 61.4 ps at SS.
+  routed again (``flow/post_detail_route.tcl``), and the step repeats until
+  no load is over 93%, in up to three rounds. In a later round a load of a
+  twin, or of a driver grown earlier, gets a repeater whatever its wire.
+  Before routing, some long clock wires were estimated up to 14% faster than
+  sign-off, and one or two tree pins of every layout tried came out at 60.6
+  to 61.4 ps at SS.
 
 On the release 1.6 layout and sign-off's extraction, the worst pin of the
 tree reads 56.9 ps at SS, at the output of a staging queue's clock gate and
