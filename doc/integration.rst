@@ -135,8 +135,8 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - 209.5 / 226.4 / 251.2
    * - 24,588 register clock pins, the 67 spare flops included
      - Sign-off, run 32
-     - 288.2 / 306.1 / 332.6
-     - 189.7 / 208.4 / 232.4
+     - 288.2 / 306.1 / 336.1
+     - 189.7 / 208.4 / 229.5
 
 In the release 1.6 tree the skew over all sinks is 50.3 ps at SS and 41.6 ps
 at FF. The latest sink at SS, a flop, lies 13.0 ps under the 380 ps limit.
@@ -145,7 +145,7 @@ The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
 register whose clock arrives nearest the mean at every corner
 (``-reference_pin``). In run 32 that was
-``g_slice[2].u_slice.ring_last[16]``, at 306.1 ps at SS. Balance the
+``u_staging.g_end[31].entry[0]``, at 306.1 ps at SS. Balance the
 controller's clock spine so that the partner registers of every port are
 clocked at the block's mean arrival. The spine must therefore reach the
 ``clk`` pin earlier than those registers by the mean insertion delay at each
@@ -253,7 +253,7 @@ reset crossings into the synchronizer.
 With ``scan_mode`` high the synchronizer is bypassed, and ``rst_n`` reaches the
 reset logic directly. Set ``scan_mode`` before a test and hold it through the
 test. In functional use it is 0. In the shift mode ``rst_n`` is timed like every
-other input, and its removal slack was at least 51.8 ps, at FF (run 31).
+other input, and its removal slack was at least 66.7 ps, at FF (run 32).
 
 Scan
 ----
@@ -308,9 +308,9 @@ toggle. The shift mode is timed at a 10 ns period with ``scan_mode`` at 1 and
 ``scan_en`` free, so it times the shift paths, the capture paths and the
 ``scan_en`` network into all 24,519 SE pins and every clock gate, with inputs
 4 ns and 0 ns after the mean clock arrival. From ``scan_en`` to the SE pins
-the worst setup slack is 3,453.3 ps at SS and the worst hold slack 31.7 ps at
-FF (94.1 ps at SS), as sign-off's timing of the shift mode gives them
-(run 31). The functional mode holds ``scan_en`` at 0, so a change of
+the worst setup slack is 3,198.4 ps at SS and the worst hold slack 33.7 ps at
+FF (76.0 ps at SS), as sign-off's timing of the shift mode gives them
+(run 32). The functional mode holds ``scan_en`` at 0, so a change of
 ``scan_en`` must keep to the shift mode's input delays.
 
 The shift of all 16 chains was simulated on the netlist of the release 1.6
@@ -457,7 +457,7 @@ What rests on estimates
      - One set of RC rules serves the slow and the fast corner
    * - Clock crossings
      - Searched in both modes with ``scan_en`` and ``scan_in`` taken as 0
-       (run 31). The 8,594 paths of ``rst_n`` through the bypass into the
+       (run 32). The 8,594 paths of ``rst_n`` through the bypass into the
        registers in the shift mode are listed with a reason and not verified.
 
 Open items
@@ -547,61 +547,61 @@ The port slacks of sign-off on the release 1.7 layout in functional mode
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - Receive stream, inputs
-     - +84.8
-     - +41.5
-     - +280.6
-     - +10.2
+     - +84.9
+     - +41.6
+     - +280.2
+     - +9.7
    * - Receive stream, output
-     - +228.6
-     - +246.7
-     - +370.0
-     - +120.7
+     - +228.5
+     - +246.6
+     - +370.4
+     - +121.1
    * - AXI4 write channels, inputs
-     - +73.4
-     - +51.2
-     - +190.2
-     - +24.9
+     - +73.5
+     - +51.3
+     - +189.8
+     - +24.5
    * - AXI4 write channels, outputs
-     - +108.4
-     - +109.7
-     - +196.8
-     - +51.8
+     - +108.3
+     - +109.6
+     - +197.2
+     - +52.2
    * - AXI4 read channels, inputs
-     - +107.6
-     - +60.6
-     - +224.2
-     - +14.5
+     - +107.7
+     - +60.7
+     - +223.8
+     - +14.0
    * - AXI4 read channels, outputs
-     - +73.6
-     - +154.8
-     - +224.4
-     - +71.3
+     - +73.5
+     - +154.7
+     - +224.8
+     - +71.7
    * - Configuration, responses and events, inputs
-     - +130.1
-     - +42.5
-     - +264.1
-     - +11.5
+     - +130.2
+     - +42.6
+     - +263.7
+     - +11.1
    * - Configuration, responses and events, outputs
-     - +158.0
-     - +168.2
-     - +276.6
-     - +79.2
+     - +157.9
+     - +168.1
+     - +277.0
+     - +79.6
    * - Scan, inputs
-     - +226.8
+     - +226.9
      - +54.5
-     - +386.4
-     - +19.4
+     - +386.0
+     - +19.0
    * - Scan, outputs
      - +294.5
-     - +110.6
-     - +413.4
-     - +51.9
+     - +110.5
+     - +413.8
+     - +52.3
 
 At SS the worst input setup paths do not end at a plain port register. They
 end at the enable of the write data buffer's clock gate under
-``m_axi_wready`` (+73.4 ps), and at the receive registers that hold the
+``m_axi_wready`` (+73.5 ps), and at the receive registers that hold the
 position of the highest ``rx_tkeep`` bit, found by a tree six levels deep
-(+84.8 ps). On the configuration interface, the worst output setup path
+(+84.9 ps). On the configuration interface, the worst output setup path
 starts at the second stage of the reset synchronizer, which forces the valid
 and ready outputs low. On the receive stream it starts at the skid buffer's
 valid register (``u_rx.skid_valid``), and on the AXI4 channels at an output
