@@ -863,13 +863,13 @@ Cost
 
    * - Figure
      - Run 21
-     - Release 1.6 (run 31)
+     - Release 1.7 (run 32)
    * - Modules, cells
      - 61, 793 (61 flops)
-     - 70, 910 (70 flops)
+     - 67, 871 (67 flops)
    * - Cell area
      - 83.6 um2, 0.47% of the standard-cell area at placement
-     - 95.9 um2, 0.50% of the routed standard-cell area (19,334.1 um2)
+     - 91.8 um2, 0.48% of the routed standard-cell area (19,255.8 um2)
    * - Utilization of the core (366.12 x 244.08 um, 89,362.6 um2)
      - 0.094 percentage points
-     - 0.107 percentage points
+     - 0.103 percentage points
