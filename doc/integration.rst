@@ -19,12 +19,12 @@ less 1.08 um on every side, and is derived in the specification
 (Specification, section Outline).
 
 =========================  ==========================================
-Figure (run 31)            Value
+Figure (run 32)            Value
 =========================  ==========================================
 Die                        368.28 x 246.24 um, 90,685.3 um2
 Core                       366.12 x 244.08 um from (1.08, 1.08)
 Core area                  89,362.6 um2
-Utilization of the core    65.0%, routed
+Utilization of the core    64.9%, routed
 =========================  ==========================================
 
 Pins
@@ -383,20 +383,20 @@ VDD    M8     10      y = 8.28 to 235.08      x = 1.08 to 367.20
 VSS    M8     10      y = 5.08 to 231.88      x = 1.08 to 367.20
 =====  =====  ======  ======================  =====================
 
-Sign-off measured 227.5 mW on the release 1.6 layout, on the workload run
+Sign-off measured 227.4 mW on the release 1.7 layout, on the workload run
 (``+test=workload``) in functional mode at TT, with ``clk`` at 952 ps. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. Leakage is 4.5 mW of the total. The logic apart from the macros takes
-30.2 mW, against 30.3 mW on the release 1.5 layout (run 30).
+30.1 mW, against 30.2 mW on the release 1.6 layout (run 31).
 
 =====================  ==========
-Part (run 31)          Power (mW)
+Part (run 32)          Power (mW)
 =====================  ==========
 SRAM macros            197.3
 Sequential cells       15.6
-Clock tree             9.8
+Clock tree             9.7
 Combinational cells    4.7
-Total                  227.5
+Total                  227.4
 =====================  ==========
 
 The macros' figure is the sum of two parts. Sign-off adds a fixed estimate per
@@ -404,9 +404,9 @@ macro, set in its limits (``power.macro_mw``), to what the macros' typical
 Liberty states for the same run.
 
 ======================  =====  ==================  ===============  ========================
-Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 31 (mW)
+Macro                   Count  Estimate per macro  Estimates (mW)   Liberty, run 32 (mW)
 ======================  =====  ==================  ===============  ========================
-``fakeram_256x128``     24     3.0 mW              72.0             71.4
+``fakeram_256x128``     24     3.0 mW              72.0             71.3
 ``fakeram_256x64``      5      2.0 mW              10.0             14.8
 ``fakeregfile_128x64``  4      1.5 mW              6.0              23.1
 All                     33                         88.0             109.3
