@@ -7,7 +7,7 @@ Isopod-RSS is placed in the network controller as one hard macro,
 place the block and to join its pins, supplies, clock, reset and scan to the
 controller. What the ports do is given in *Isopod-RSS interface*.
 
-The figures come from release 1.6 (run 31), its layout and its release run.
+The figures come from release 1.7 (run 32), its layout and its release run.
 A table or a sentence that names another run takes the figure from that run.
 Positions are in um from the southwest corner of the die.
 
@@ -416,11 +416,11 @@ Static IR drop adds level by level. The chip's own drop from its supply down
 to the block's pins comes on top of the block's share below, so the chip's
 budget must leave that share to the block. Sign-off held each net at its ideal
 voltage over the whole length of its 15 M9 pin straps, took no source on M8,
-and loaded the grid with each instance's power from the workload run (227.5 mW
-at 0.7 V, run 31). The block's limit is 3% per rail.
+and loaded the grid with each instance's power from the workload run (227.4 mW
+at 0.7 V, run 32). The block's limit is 3% per rail.
 
 =====  =========  ==============  ===============================================
-Rail   Drop (mV)  Share of 0.7 V  Worst place (run 31)
+Rail   Drop (mV)  Share of 0.7 V  Worst place (run 32)
 =====  =========  ==============  ===============================================
 VDD    15.6       2.23%           Slice 0's pointer file, at (50.836, 143.832)
 VSS    16.2       2.31%           Slice 0's pointer file, at (50.836, 144.216)
@@ -463,7 +463,7 @@ What rests on estimates
 Open items
 ----------
 
-These are the open items of the project's status as they stand after run 31.
+These are the open items of the project's status as they stand after run 32.
 
 .. list-table::
    :header-rows: 1
