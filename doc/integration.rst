@@ -443,10 +443,10 @@ What rests on estimates
      - A simulation without cell delays, so glitch power is left out
    * - DRC
      - The kit's deck on a draw of 185 of the die's 925 windows in each
-       sign-off run. Markers in the 17 rules that stock blocks break too are
-       not judged. The release run of release 1.6 (run 31) judged a draw of
-       its layout, and five draws of the run 12 layout judged 447 windows
-       (run 15). None found a marker outside the stock rules. The macros are
+       sign-off run. Markers in the rules that stock blocks break too are not
+       judged, 15 rules in the draw of run 32. The release run of release 1.7
+       (run 32) judged a draw of its layout, and five draws of the run 12
+       layout judged 447 windows (run 15). None found a marker outside the stock rules. The macros are
        black boxes, taken as their LEF pins.
    * - LVS
      - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to
@@ -470,12 +470,12 @@ These are the open items of the project's status as they stand after run 32.
 
    * - Item
      - Run
-   * - DRC runs on a draw of 185 of 925 windows and leaves the markers of 17
-       rules unjudged. On the run 12 layout five draws judged 408 of the 642
+   * - DRC runs on a draw of 185 of 925 windows and leaves the markers of the
+       stock rules unjudged (15 rules in run 32). On the run 12 layout five draws judged 408 of the 642
        windows that hold standard cells and few of those over the macros.
        LVS traces metal and vias only. Timing, power and IR drop through the
        macros rest on their typical views (see above).
-     - Runs 15 and 31
+     - Runs 15 and 32
    * - Five mutants survive (extractor VLAN bound, slice 0 ``ring_back``
        reset value, two staging read details, a write error on a slice-1 ring
        that is not Enabled). Proofs show that each changes no output of its
