@@ -312,6 +312,18 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 488
      - 0
      - 129,998 / 19,334 um2 placed
+   * - 32 release 1.7
+     - 7c6c3eb
+     - RTL mend of the write error bit in the write registers; tree skew
+       limit 40 ps, spare modules on free sites, clock slew repair and
+       router violations in rounds after routing; whole sign-off with the
+       record from a clean clone, SIGNOFF PASS, hand-off views
+     - +47.0
+     - 0
+     - +9.4 (FF)
+     - 377
+     - 0
+     - 129,239 / 19,256 um2 placed
 
 Releases
 --------
@@ -397,6 +409,19 @@ Releases
        power 227.6 to 227.5 mW
      - SIGNOFF PASS from a clean clone of 3526ec5, 27 passed with the lock
        check run on its own, project checks passed (run 31)
+   * - 1.7
+     - 5ca62a9
+     - The run 32 layout: a writeback held in the write data register takes
+       the write error bit of a later error of its ring, and its data beat
+       waits for its address (``ID`` version 0x15); the clock tree built
+       with a 40 ps skew limit, spare modules on free sites, the clock slew
+       repair in rounds. Against release 1.6: setup +56.7 to +47.0 ps, hold
+       +8.2 to +9.4 ps, insertion at SS 367.0 to HO_INS_SS ps, skew at SS 50.3 to
+       HO_SKEW_SS ps, clock transition 56.9 to 55.9 ps, hold buffers 2.84% to
+       2.29%, SLVT 9.33% to 10.08%, overflow 488 to 377, cell area 19,334 to
+       19,256 um2, power 227.5 to 227.4 mW
+     - SIGNOFF PASS from a clean clone of 7c6c3eb, 27 passed, lock 3 of 3
+       alone, project checks passed, ``make handoff`` built (run 32)
 
 Release 1.5 is commit 3775683, a new layout of RTL that mends five
 faults of the ring slices and the write issuer, each with a phase of the bench
@@ -488,14 +513,17 @@ Between release 1.1 and release 1.2 these were fixed:
 Open items
 ----------
 
-These items are open at release 1.6 (run 31). The goals that releases 1.3
+These items are open at release 1.7 (run 32). The goals that releases 1.3
 and 1.4 set against their predecessors and missed (runs 24 and 28, sections
-Goals missed) are history: releases 1.5 and 1.6 are new layouts with their
-own figures.
+Goals missed) are history: releases 1.5, 1.6 and 1.7 are new layouts with
+their own figures.
 
-- The bench checks the write error bit on a ring's later writebacks with a
-  grace of 40 cycles after the error, where the interface allows 2. It
-  treats a ring as Enabled only from its enable's response, so a frame
+- The phase ``writeback_stalled`` covers a writeback first or second in
+  the write registers behind one stalled write, with one error at fixed
+  offsets. No run combines random stalls of ``m_axi_awready`` and
+  ``m_axi_wready`` with write errors, and ``SLICES`` = 2 is not simulated
+  by the bench (run 32).
+- The bench treats a ring as Enabled only from its enable's response, so a frame
   accepted between the enable's beat and its response is expected only as
   dropped, and the phase ``enable_bound`` has never seen a frame after the
   bound written. Seeds 1 and 2 give the same log in the ``disable`` and
@@ -516,10 +544,10 @@ own figures.
   Its twelve runs never build such a queue. Stress runs outside the bench
   that did failed its checks, and the one failure traced came from this rule
   (run 30).
-- Global routing reports 352 tracks over its adjusted capacity on the
-  release 1.5 layout, 302 of them on M6, along the channels of the north row
-  and at the south edge beside the write issuer (``doc/congestion.png``).
-  Detailed routing is clean. On the run 19 layout it reported 461 (396 on
+- Global routing reports 377 tracks over its adjusted capacity on the
+  release 1.7 layout (488 on release 1.6, 352 on release 1.5), most along
+  the channels of the north row and the top of slice 2's completion channel
+  (``doc/congestion.png``). Detailed routing is clean. On the run 19 layout it reported 461 (396 on
   M6), and the goal of no overflow has never been met.
 - The global-route estimate read hold at the SRAM pins 6.4 ps high and put the
   latest clock sink 20.8 ps late on the release 1.4 layout, from the
@@ -598,4 +626,5 @@ a4733e2  8 jobs, beside another CI run  14.0     10 passed, 0 failed  Run 30's d
 5e60985  4 jobs, beside a sign-off run  25.6     10 passed, 0 failed  Spare top-up and routed clock repair
 3526ec5  4 jobs, beside a release run   25.5     10 passed, 0 failed  Release 1.6 flow (run 31)
 ffc23f4  8 jobs, beside check-cases     23.2     10 passed, 0 failed  Release 1.6 write-up and case guard
+e2d919e  8 jobs, beside a release run   25.5     10 passed, 0 failed  Release 1.7 flow and documents (run 32)
 =======  =============================  =======  ===================  ==========================================
