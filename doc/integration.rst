@@ -149,10 +149,10 @@ register whose clock arrives nearest the mean at every corner
 controller's clock spine so that the partner registers of every port are
 clocked at the block's mean arrival. The spine must therefore reach the
 ``clk`` pin earlier than those registers by the mean insertion delay at each
-corner. The 2,122 registers at the block's ports lie within 30.3 ps of the
-mean at SS (run 31, limit 47.6 ps). The latest of them,
-``u_issuer.u_w.main_data[262]``, is at 354.2 ps, and the latest register of
-the block at 357.5 ps.
+corner. The 2,129 registers at the block's ports lie within 14.7 ps of the
+mean at SS (run 32, limit 47.6 ps). The latest of them,
+``u_issuer.queue_line[5][33]``, is at 320.8 ps, and the latest register of
+the block at 336.1 ps.
 
 The constraints drive ``clk`` from a ``BUFx4_ASAP7_75t_L``. Both modes'
 constraints limit the transition at every pin of the clock tree to 60 ps at
