@@ -157,22 +157,22 @@ the block at 336.1 ps.
 The constraints drive ``clk`` from a ``BUFx4_ASAP7_75t_L``. Both modes'
 constraints limit the transition at every pin of the clock tree to 60 ps at
 every corner (Specification, section Clock transition limit). The clock slew
-check of run 31 read these worst transitions on sign-off's parasitics, the
+check of run 32 read these worst transitions on sign-off's parasitics, the
 same in both modes:
 
 ======  ==================  ===================  ===================
 Corner  Any pin of the      Register clock pins  SRAM clock pins
         tree (ps)           (ps)                 (ps)
 ======  ==================  ===================  ===================
-SS      56.9                44.0                 38.6
-TT      48.9                39.2                 27.2
-FF      48.3                37.8                 21.1
+SS      55.9                40.8                 39.0
+TT      50.7                35.0                 27.5
+FF      49.6                33.2                 21.4
 ======  ==================  ===================  ===================
 
-At SS the worst pins are the output of the clock gate of a staging queue
-(``u_staging.g_queue[1]``) and the input of the ``BUFx24`` twin that it
-drives, which the clock repair after routing added. At TT and FF the worst
-pin is the input of an upper tree buffer (a ``BUFx12f``).
+At every corner the worst pin is the input of a leaf buffer
+(``clkbuf_leaf_27_u_staging__02144_``, a ``BUFx6f``) behind the clock gate of
+a staging queue (``u_staging.g_queue[0]``), fed by a ``BUFx16f`` with 11
+loads.
 
 Port budgets
 ------------
