@@ -313,8 +313,8 @@ FF (76.0 ps at SS), as sign-off's timing of the shift mode gives them
 (run 32). The functional mode holds ``scan_en`` at 0, so a change of
 ``scan_en`` must keep to the shift mode's input delays.
 
-The shift of all 16 chains was simulated on the netlist of the release 1.6
-layout (``make scan-sim``, run 31), and every chain passed. Sign-off's
+The shift of all 16 chains was simulated on the netlist of the release 1.7
+layout (``make scan-sim``, run 32), and every chain passed. Sign-off's
 equivalence check compares the netlist only with ``scan_en`` and
 ``scan_mode`` at 0, and leaves ``scan_out`` out.
 
