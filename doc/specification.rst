@@ -564,11 +564,11 @@ it in four steps, the first three since run 23 and the last since run 31:
   sign-off, and one or two tree pins of every layout tried came out at 60.6
   to 61.4 ps at SS.
 
-On the release 1.6 layout and sign-off's extraction, the worst pin of the
-tree reads 56.9 ps at SS, at the output of a staging queue's clock gate and
-the input of the twin that it drives, and 48.9 ps at TT and 48.3 ps at FF,
-at the inputs of upper tree buffers. The worst register clock pin reads 44.0,
-39.2 and 37.8 ps (run 31).
+On the release 1.7 layout and sign-off's extraction, the worst pin of the
+tree reads 55.9 ps at SS, 50.7 ps at TT and 49.6 ps at FF, at every corner
+the input of one leaf buffer behind a staging queue's clock gate. The worst
+register clock pin reads 40.8, 35.0 and 33.2 ps, and the worst SRAM clock
+pin 39.0 ps at SS (run 32).
 
 Repair margins
 ~~~~~~~~~~~~~~
