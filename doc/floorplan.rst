@@ -276,7 +276,7 @@ All flops and SRAMs         316.7 to 367.0    50.3       209.5 to 251.2    41.6
 Both corners meet the limits of 380 ps and 60 ps. The latest sink at SS is
 a flop, 13.0 ps under the insertion limit, and the skew over all sinks leaves
 9.7 ps. On the flow's own extraction the
-project's clock report reads 362.7 ps and 50.3 ps at SS (run 31).
+project's clock report reads 343.2 ps and 47.6 ps at SS (run 32).
 
 Routing
 -------
