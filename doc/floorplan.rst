@@ -260,23 +260,24 @@ trunk and H-tree put the insertion delay at 546 to 573 ps. Neither met the
 targets, so the tree is now the builder's, with the SRAMs on it as above.
 
 The hand-off clock report times the routed tree on sign-off's extracted
-wires without derates. On the release 1.6 layout, in functional mode, it
-gives these figures (run 31). The shift mode reads the same.
+wires without derates. On the release 1.7 layout, in functional mode, it
+gives these figures (run 32). The shift mode reads the same.
 
 ==========================  ================  =========  ================  =========
 Sinks                       SS latency (ps)   SS skew    FF latency (ps)   FF skew
 ==========================  ================  =========  ================  =========
-Flops (24,571)              316.7 to 367.0    50.3       209.5 to 251.2    41.6
-256x128 SRAMs (24)          332.9 to 351.0    18.1       223.5 to 240.8    17.3
-256x64 SRAMs (5)            339.0 to 344.6    5.6        225.4 to 239.6    14.2
-Pointer file clocks (8)     339.7 to 360.7    21.0       228.8 to 241.8    13.0
-All flops and SRAMs         316.7 to 367.0    50.3       209.5 to 251.2    41.6
+Flops (24,588)              295.4 to 343.6    48.2       193.1 to 233.8    40.8
+256x128 SRAMs (24)          311.3 to 333.2    21.9       204.2 to 224.6    20.4
+256x64 SRAMs (5)            311.8 to 318.0    6.1        204.8 to 220.7    15.9
+Pointer file clocks (8)     314.1 to 327.1    13.1       207.5 to 220.9    13.4
+All flops and SRAMs         295.4 to 343.6    48.2       193.1 to 233.8    40.8
 ==========================  ================  =========  ================  =========
 
 Both corners meet the limits of 380 ps and 60 ps. The latest sink at SS is
-a flop, 13.0 ps under the insertion limit, and the skew over all sinks leaves
-9.7 ps. On the flow's own extraction the
-project's clock report reads 343.2 ps and 47.6 ps at SS (run 32).
+a flop behind one of the write issuer's clock gates, 36.4 ps under the
+insertion limit, and the skew over all sinks leaves 11.8 ps. On the flow's
+own extraction the project's clock report reads 343.2 ps and 47.6 ps at SS
+(run 32).
 
 Routing
 -------
