@@ -129,17 +129,17 @@ gate and SRAM clock pin. Its insertion delay from the pin is:
      - Run
      - SS min / mean / max (ps)
      - FF min / mean / max (ps)
-   * - 24,608 flop and SRAM clock pins
-     - Hand-off clock report on sign-off's parasitics (no derates), run 31
-     - 316.7 / 330.9 / 367.0
-     - 209.5 / 226.4 / 251.2
+   * - 24,625 flop and SRAM clock pins
+     - Hand-off clock report on sign-off's parasitics (no derates), run 32
+     - 295.4 / 313.2 / 343.6
+     - 193.1 / 212.4 / 233.8
    * - 24,588 register clock pins, the 67 spare flops included
      - Sign-off, run 32
      - 288.2 / 306.1 / 336.1
      - 189.7 / 208.4 / 229.5
 
-In the release 1.6 tree the skew over all sinks is 50.3 ps at SS and 41.6 ps
-at FF. The latest sink at SS, a flop, lies 13.0 ps under the 380 ps limit.
+In the release 1.7 tree the skew over all sinks is 48.2 ps at SS and 40.8 ps
+at FF. The latest sink at SS, a flop, lies 36.4 ps under the 380 ps limit.
 
 The port budgets count from the mean clock arrival of the block's own
 registers. The constraints set every input and output delay against the
@@ -484,10 +484,10 @@ These are the open items of the project's status as they stand after run 32.
      - Runs 09 and 18
    * - The clock tree is one balanced tree with the SRAM clock pins on the
        register tree, not the planned hand-built trunk and H-tree. On the
-       release 1.6 layout it meets both targets, with 13.0 ps to spare on
-       insertion delay at SS, less than the aim of 19 ps, and 9.7 ps on
+       release 1.7 layout it meets both targets, with 36.4 ps to spare on
+       insertion delay at SS, more than the aim of 19 ps, and 11.8 ps on
        skew.
-     - Run 31
+     - Run 32
    * - Global routing reports 377 tracks over its adjusted capacity (249 on
        M6), most of them at the top of slice 2's completion channel in the
        north row, and 320 at the end of the stage, although detailed routing
