@@ -508,24 +508,24 @@ Figures from the views
 SS, FF and TT (Liberty), the netlists, the sign-off parasitics and constraints,
 and the clock report of the release into ``build/handoff/``. Read with a
 generated top in the timer, with an ideal clock at ``clk``, zero input slew
-and the functional constraints' loads, the views of the release 1.6 layout
-give a die of 368.28 x 246.24 um with 2,051 pins and these figures (run 31):
+and the functional constraints' loads, the views of the release 1.7 layout
+give a die of 368.28 x 246.24 um with 2,051 pins and these figures (run 32):
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          FF          TT
 =====================================  ==========  ==========  ==========
-Clock latency, early / late (ps)       296.6 /     198.3 /     232.4 /
-                                       359.4       247.4       285.9
-Receive stream inputs, worst setup /   136.6 /     22.4 /      60.0 /
-hold requirement (ps)                  254.8       189.5       208.2
-AXI4 write data outputs, clock to      454.5 to    289.5 to    347.8 to
-output (ps)                            606.3       423.2       485.8
-AXI4 read address outputs, clock to    483.2 to    303.1 to    368.5 to
-output (ps)                            587.2       385.1       453.8
-Configuration response outputs,        486.0 to    305.5 to    370.9 to
-clock to output (ps)                   610.2       386.4       465.1
-Events outputs, clock to output (ps)   508.5 to    326.9 to    391.4 to
-                                       606.5       394.4       467.5
+Clock latency, early / late (ps)       269.9 /     181.2 /     212.6 /
+                                       332.8       228.8       264.2
+Receive stream inputs, worst setup /   131.2 /     40.1 /      69.7 /
+hold requirement (ps)                  245.7       177.4       197.7
+AXI4 write data outputs, clock to      413.1 to    263.9 to    317.4 to
+output (ps)                            581.3       403.1       465.0
+AXI4 read address outputs, clock to    460.1 to    286.7 to    348.6 to
+output (ps)                            616.5       374.2       454.4
+Configuration response outputs,        474.3 to    292.6 to    356.8 to
+clock to output (ps)                   577.9       347.4       418.5
+Events outputs, clock to output (ps)   479.9 to    306.0 to    370.1 to
+                                       576.4       369.8       439.6
 =====================================  ==========  ==========  ==========
 
 The model's latency is the tree's own from an ideal pin with the constraints'
