@@ -565,10 +565,10 @@ it in four steps, the first three since run 23 and the last since run 31:
   to 61.4 ps at SS.
 
 On the release 1.7 layout and sign-off's extraction, the worst pin of the
-tree reads 55.9 ps at SS, 50.7 ps at TT and 49.6 ps at FF, at every corner
-the input of one leaf buffer behind a staging queue's clock gate. The worst
-register clock pin reads 40.8, 35.0 and 33.2 ps, and the worst SRAM clock
-pin 39.0 ps at SS (run 32).
+tree reads 55.9 ps at SS, 50.7 ps at TT and 49.6 ps at FF. At every corner
+it is the input of the same leaf buffer, behind a staging queue's clock
+gate. The worst register clock pin reads 40.8, 35.0 and 33.2 ps, and the
+worst SRAM clock pin 39.0 ps at SS (run 32).
 
 Repair margins
 ~~~~~~~~~~~~~~
