@@ -162,7 +162,19 @@ counts 5,620 hold buffers, 2.29% of the cell area (699 on scan links), and
 2.42% with every cell of the HB masters; SLVT cells are 10.08% of 129,239.
 All 16 scan chains shifted on the release netlist.
 
-HANDOFF_LINES
+``make handoff`` built the views in 1,665 s; its manifest names commit
+7c6c3eb, revision 1.7 and version 0x15 read from the RTL. Its clock report
+on sign-off's parasitics without derates reads, in mode ``func``:
+
+.. code-block:: text
+
+   func   SS     all                       24625    295.4    313.2    343.6     36.4     48.2     11.8         0
+   func   FF     all                       24625    193.1    212.4    233.8    146.2     40.8     19.2         0
+   worst insertion delay               343.6 ps   limit 380 ps, margin 36.4 ps (func SS flops)
+   worst skew within a group            48.2 ps   limit 60 ps, margin 11.8 ps (func SS flops)
+
+The floorplan check on the routed ``6_final.def`` reads the farthest cell at
+35.8 um from a spare module, as at placement.
 
 Before and after
 ----------------
@@ -172,8 +184,8 @@ Figure                                 Release 1.6     Release 1.7
 =====================================  ==============  ==============
 Setup at SS (sign-off)                 +56.7 ps        +47.0 ps
 Hold at FF (sign-off)                  +8.2 ps         +9.4 ps
-Insertion, SS and FF (hand-off)        367.0, 251.2    HO_INS
-Skew, SS and FF (hand-off)             50.3, 41.6      HO_SKEW
+Insertion, SS and FF (hand-off)        367.0, 251.2    343.6, 233.8
+Skew, SS and FF (hand-off)             50.3, 41.6      48.2, 40.8
 Clock transition at SS                 56.9 ps         55.9 ps
 Hold buffers (path report)             2.84%           2.29%
 SLVT share                             9.33%           10.08%

@@ -416,8 +416,8 @@ Releases
        waits for its address (``ID`` version 0x15); the clock tree built
        with a 40 ps skew limit, spare modules on free sites, the clock slew
        repair in rounds. Against release 1.6: setup +56.7 to +47.0 ps, hold
-       +8.2 to +9.4 ps, insertion at SS 367.0 to HO_INS_SS ps, skew at SS 50.3 to
-       HO_SKEW_SS ps, clock transition 56.9 to 55.9 ps, hold buffers 2.84% to
+       +8.2 to +9.4 ps, insertion at SS 367.0 to 343.6 ps, skew at SS 50.3 to
+       48.2 ps, clock transition 56.9 to 55.9 ps, hold buffers 2.84% to
        2.29%, SLVT 9.33% to 10.08%, overflow 488 to 377, cell area 19,334 to
        19,256 um2, power 227.5 to 227.4 mW
      - SIGNOFF PASS from a clean clone of 7c6c3eb, 27 passed, lock 3 of 3
