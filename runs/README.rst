@@ -554,8 +554,8 @@ their own figures.
   capacitance it gives the double-spaced upper clock nets (run 29). It was not
   measured again on the release 1.5 layout.
 - Sign-off's DRC runs the kit's deck on a draw of 185 of the die's 925
-  windows and does not judge the markers in 17 rules that stock blocks break
-  too. On the run 12 layout the release draw and the four draws of run 15
+  windows and does not judge the markers in the rules that stock blocks
+  break too (17 on the release 1.6 layout, 15 on the release 1.7 layout, run 32). On the run 12 layout the release draw and the four draws of run 15
   judged 447 windows (48%) and found no marker outside the stock rules. They
   reached 408 of the 642 windows that hold standard cells, but only 26 of the
   152 with routing only and 13 of the 131 inside a macro, because the draws
