@@ -174,7 +174,9 @@ on sign-off's parasitics without derates reads, in mode ``func``:
    worst skew within a group            48.2 ps   limit 60 ps, margin 11.8 ps (func SS flops)
 
 The floorplan check on the routed ``6_final.def`` reads the farthest cell at
-35.8 um from a spare module, as at placement.
+35.8 um from a spare module, as at placement. After ``make early-def``, ``make
+check-cases`` in the release clone refused 11 of 11 bad inputs, each for its
+own reason (453 s).
 
 Before and after
 ----------------
