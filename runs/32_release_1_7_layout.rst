@@ -66,10 +66,12 @@ Try  Flow                                                        Insertion (SS) 
 a    Release 1.6's                                               352.9 ps        not measured           module spread 31.2 um
 b    a, modules on free sites, every cell counted                383.1 ps        not measured           one router violation
 c    b, the router's last violations routed again                383.1 ps        not measured           388.6 ps on sign-off's
-e    c, cells over macros judged at the macro edge               376.5 ps        not measured           tree step 364 to 377 ps
+d    c, the free-site search leaving movable cells out           not measured    not measured           tree step 371 to 383 ps
+e    d, cells over macros judged at the macro edge               376.5 ps        not measured           tree step 364 to 377 ps
 f    e, BUFx24 as root and tree buffers                          not routed      not measured           tree step 402 to 422 ps
 g    e, tree skew limit 40 ps                                    347.8 ps        not measured           tree step 327 to 345 ps
 h    g, abutting macros merged as the top-up's comment states    339.4 ps        65.6 ps                five tree pins over 60 ps
+i    h, clock slew repair in rounds, first form                  not measured    not measured           repeaters at a gate's twins
 j    h, clock slew repair in rounds                              343.2 ps        55.9 ps
 ===  ==========================================================  ==============  =====================  ==============================
 
@@ -102,17 +104,21 @@ Four changes landed:
   branch to the latest. From try b on, the tree step read 364 to 386 ps
   (330 to 351 ps in release 1.6), and the routed trees 376 to 388 ps, with
   sign-off's extraction 4 to 6 ps above the flow's. With 40 ps the limit
-  spends part of the specification's 60 ps of skew on insertion. Try f, with the largest buffer throughout the
-  tree, built a slower tree and was dropped before routing.
+  spends part of the specification's 60 ps of skew on insertion. Try f,
+  with the largest buffer throughout the tree, built a slower tree and was
+  dropped before routing.
 - The clock slew repair after routing runs in rounds until no tree load is
   over 93% of the limit on the extracted wires, at most three. In try h the
   repair grew a leaf driver of the write issuer's queue gate, and the twin
   that growth puts beside a driver kept the long wires to its far loads:
   ``make clock-slew`` read 65.6 ps at ``clkbuf_leaf_76_u_issuer__03550_``.
   A load of a twin, or of a driver grown in an earlier round, now gets a
-  repeater halfway along its wire. On try j the first round put 3 repeaters
-  and grew 2 drivers, the second put 6 repeaters on a twin's loads, and the
-  third found no load over 55.8 ps.
+  repeater halfway along its wire. Its first form (try i) also gave
+  repeaters to the other loads of a driver grown earlier in the same round,
+  among them two twins 1 to 2 um from a staging queue's gate, which put a
+  repeater stage into that branch; it was mended before any measure. On try
+  j the first round put 3 repeaters and grew 2 drivers, the second put 6
+  repeaters on a twin's loads, and the third found no load over 55.8 ps.
 
 Release run
 -----------
