@@ -403,7 +403,10 @@ beat below the buffer size becomes one write address and one data beat. When
 the frame's last beat has been taken, the completion goes to the slice.
 
 The writeback queue holds 8 lines. An entry leaves when the count of write
-responses reaches its sequence number. Writebacks have priority over data on
+responses reaches its sequence number. The head's due flag is a register, set
+at the edge that counts that response, because it is computed for the count
+and the head after the edge, so the line enters the write address and data
+registers at the next edge. Writebacks have priority over data on
 the write channels. All writes use ID 0 and one beat, so responses return in
 order, and the issuer keeps a queue of outstanding frames (ring and last
 sequence number) to find the ring of a write that failed, and a queue of
