@@ -5060,6 +5060,202 @@ module isopod_rss_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // writeback_follows: a due writeback follows its last write response
+  //--------------------------------------------------------------------------
+
+  // Lines complete within 16 cycles of their last data write's address at an
+  // idle block. Wait three times that before any response is taken, so the
+  // writeback waits for the responses and not for the line.
+  localparam int LINE_SETTLE = 48;
+
+  task automatic wait_line_settled(input int id);
+    longint rise_edge;
+    rise_edge = sb.frames[id].aw_first_edge - 1;
+    while (sb.cycle < rise_edge + LINE_SETTLE) @(posedge clk);
+  endtask
+
+  function automatic void check_line_waits(input int r, input int writebacks_before, input string what);
+    if (sb.ring_writebacks[r] != writebacks_before || sb.ring_completions[r].size() != 4)
+      sb.fail($sformatf("ring %0d: %0d writebacks and %0d completions waiting with every response held, expected 0 and 4, so the case was not reached (%0s)",
+                        r, sb.ring_writebacks[r] - writebacks_before, sb.ring_completions[r].size(), what));
+  endfunction
+
+  // Take the held response of frame ids[k] at edge edges[k]
+  function automatic void answer_at(input int ids[$], input longint edges[$], input string what);
+    bit found;
+    if (b_fifo.size() != ids.size())
+      sb.fail($sformatf("%0d write responses held, expected %0d, so the case was not reached (%0s)", b_fifo.size(),
+                        ids.size(), what));
+    foreach (ids[k]) begin
+      found = 1'b0;
+      foreach (b_fifo[i]) begin
+        if (b_fifo[i].aw.kind == KIND_DATA && b_fifo[i].aw.frame == ids[k]) begin
+          b_fifo[i].due = edges[k];
+          found = 1'b1;
+        end
+      end
+      if (!found) sb.fail($sformatf("frame %0d: no held write response, so the case was not reached (%0s)", ids[k], what));
+    end
+    b_valid_pct = 100;
+  endfunction
+
+  function automatic void check_taken(input int ids[$], input longint edges[$], input string what);
+    foreach (ids[k]) begin
+      if (sb.frames[ids[k]].acked_edge != edges[k])
+        sb.fail($sformatf("frame %0d: write response taken at cycle %0d, planned for cycle %0d, so the case was not reached (%0s)",
+                          ids[k], sb.frames[ids[k]].acked_edge, edges[k], what));
+    end
+  endfunction
+
+  // Compare with the edge that took the last response, planned or not. The
+  // rise is one edge before the first edge that sees m_axi_awvalid high,
+  // which with m_axi_awready high is the address handshake.
+  function automatic longint check_rise(input int r, input int ids[$], input longint response_edge, input string what);
+    frame_t first;
+    longint rise_edge;
+    first = sb.frames[ids[0]];
+    rise_edge = first.wb_edge - 1;
+    foreach (ids[k]) begin
+      if (sb.frames[ids[k]].wb_edge != first.wb_edge)
+        sb.fail($sformatf("ring %0d: count %0d was not written back with count %0d (%0s)", r, sb.frames[ids[k]].count,
+                          first.count, what));
+    end
+    if (first.wb_edge < 0)
+      sb.fail($sformatf("ring %0d: no writeback of counts %0d to %0d (%0s)", r, first.count, first.count + 3, what));
+    else if (rise_edge != response_edge + 2)
+      sb.fail($sformatf("ring %0d: the writeback of counts %0d to %0d raised m_axi_awvalid at cycle %0d, %0d cycles after cycle %0d, which took its last write response, expected 2 (%0s)",
+                        r, first.count, first.count + 3, rise_edge, rise_edge - response_edge, response_edge, what));
+    return rise_edge;
+  endfunction
+
+  // Ring r fills a line with counts 0 to 3, and the held responses are taken
+  // gaps[k] cycles apart once the line has completed
+  task automatic follow_line(input int r, input int gaps[$]);
+    string what;
+    int ids[$];
+    longint edges[$];
+    int mark;
+    int writebacks_before;
+    longint rise_edge;
+    what = $sformatf("ring %0d, responses %0d, %0d and %0d cycles apart", r, gaps[0], gaps[1], gaps[2]);
+    ring_up(r, 6, 2, 16);
+    writebacks_before = sb.ring_writebacks[r];
+
+    // Fill the line with every response held
+    b_valid_pct = 0;
+    mark = sb.data_writes_seen;
+    for (int k = 0; k < 4; k++) begin
+      ids.push_back(frame_to(r, 64, 0));
+      sb.queue_frame(ids[k]);
+    end
+    wait_data_writes(mark + 4, 500);
+    wait_line_settled(ids[3]);
+    check_line_waits(r, writebacks_before, what);
+
+    // Release the responses at planned edges
+    edges.push_back(sb.cycle + 10);
+    foreach (gaps[i]) edges.push_back(edges[i] + gaps[i]);
+    answer_at(ids, edges, what);
+    wait_writebacks(r, writebacks_before + 1, 300);
+    check_taken(ids, edges, what);
+    rise_edge = check_rise(r, ids, sb.frames[ids[3]].acked_edge, what);
+    sb.progress($sformatf("ring %0d: responses taken at cycles %0d, %0d, %0d and %0d, writeback rose at cycle %0d", r,
+                          sb.frames[ids[0]].acked_edge, sb.frames[ids[1]].acked_edge, sb.frames[ids[2]].acked_edge,
+                          sb.frames[ids[3]].acked_edge, rise_edge));
+    wait_idle(1000, what);
+    simple(OP_DISABLE, r, 32'h0);
+  endtask
+
+  // Ring a writes counts 0 to 2, ring b counts 0 to 2, ring a count 3 and,
+  // once a's line has completed, ring b count 3, every response held. Each
+  // writeback then waits for its own count 3, and those two responses are
+  // taken `gap` cycles apart.
+  task automatic follow_pair(input int a, input int b, input int gap);
+    string what;
+    int ids_a[$];
+    int ids_b[$];
+    int order[$];
+    longint edges[$];
+    int mark;
+    int before_a;
+    int before_b;
+    longint rise_a;
+    longint rise_b;
+    what = $sformatf("rings %0d and %0d in slices %0d and %0d, last responses %0d %0s apart", a, b, a / 128, b / 128,
+                     gap, (gap == 1) ? "cycle" : "cycles");
+    ring_up(a, 6, 2, 16);
+    ring_up(b, 6, 2, 16);
+    before_a = sb.ring_writebacks[a];
+    before_b = sb.ring_writebacks[b];
+
+    // Complete ring a's line with every response held
+    b_valid_pct = 0;
+    mark = sb.data_writes_seen;
+    for (int k = 0; k < 3; k++) ids_a.push_back(frame_to(a, 64, 0));
+    for (int k = 0; k < 3; k++) ids_b.push_back(frame_to(b, 64, 0));
+    ids_a.push_back(frame_to(a, 64, 0));
+    for (int k = 0; k < 3; k++) order.push_back(ids_a[k]);
+    for (int k = 0; k < 3; k++) order.push_back(ids_b[k]);
+    order.push_back(ids_a[3]);
+    foreach (order[i]) sb.queue_frame(order[i]);
+    wait_data_writes(mark + 7, 500);
+    wait_line_settled(ids_a[3]);
+
+    // Complete ring b's line
+    ids_b.push_back(frame_to(b, 64, 0));
+    order.push_back(ids_b[3]);
+    sb.queue_frame(ids_b[3]);
+    wait_data_writes(mark + 8, 500);
+    wait_line_settled(ids_b[3]);
+    check_line_waits(a, before_a, what);
+    check_line_waits(b, before_b, what);
+
+    // Release the first seven at successive edges and ring b's count 3 `gap` later
+    edges.push_back(sb.cycle + 10);
+    for (int k = 1; k < 7; k++) edges.push_back(edges[0] + k);
+    edges.push_back(edges[6] + gap);
+    answer_at(order, edges, what);
+    wait_writebacks(a, before_a + 1, 300);
+    wait_writebacks(b, before_b + 1, 300);
+    check_taken(order, edges, what);
+    rise_a = check_rise(a, ids_a, sb.frames[ids_a[3]].acked_edge, what);
+    rise_b = check_rise(b, ids_b, sb.frames[ids_b[3]].acked_edge, what);
+    sb.progress($sformatf("rings %0d and %0d (slices %0d and %0d): last responses taken at cycles %0d and %0d, writebacks rose at cycles %0d and %0d",
+                          a, b, a / 128, b / 128, sb.frames[ids_a[3]].acked_edge, sb.frames[ids_b[3]].acked_edge,
+                          rise_a, rise_b));
+    wait_idle(1000, what);
+    simple(OP_DISABLE, a, 32'h0);
+    simple(OP_DISABLE, b, 32'h0);
+  endtask
+
+  task automatic run_writeback_follows();
+    int rings[$];
+    int gaps[$];
+    sb.watchdog_cycles = 20000;
+    apply_reset(5, 0.3);
+    wait_cycles(3);
+    rings = '{90, 91, 347};
+    write_key(MS_KEY);
+    table_for_rings(rings);
+    set_timeout(0);
+
+    // One line, four held responses
+    gaps = '{1, 1, 1};
+    follow_line(90, gaps);
+    gaps = '{2, 2, 2};
+    follow_line(90, gaps);
+    gaps = '{6, 6, 6};
+    follow_line(90, gaps);
+    gaps = '{1, 1, 12};
+    follow_line(90, gaps);
+
+    // Two lines with different last responses, other slice and same slice
+    for (int gap = 1; gap <= 3; gap++) follow_pair(90, 347, gap);
+    for (int gap = 1; gap <= 3; gap++) follow_pair(90, 91, gap);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Frames of a disabled ring across its next enable
   //--------------------------------------------------------------------------
 
@@ -5421,6 +5617,8 @@ module isopod_rss_tb;
         run_latency();
         end_phase("latency");
         run_prefetch_doorbell();
+        end_phase("prefetch_doorbell");
+        run_writeback_follows();
       end
       "timeout": run_timeout();
       "errors": begin
@@ -5460,6 +5658,7 @@ module isopod_rss_tb;
       "error_other_rings": run_error_other_rings();
       "error_pair": run_error_pair();
       "writeback_stalled": run_writeback_stalled();
+      "writeback_follows": run_writeback_follows();
       "enable_block_full": run_enable_block_full();
       "enable_frame_queued": run_enable_frame_queued();
       "enable_bound": run_enable_bound();
