@@ -74,5 +74,13 @@ reason = "every transfer is one 64-byte INCR beat, so every write beat is its la
 registers = ["u_issuer.queue_address*", "u_issuer.u_aw.main_data*", "u_issuer.u_aw.spare_data*"]
 reason = "synthesis merges and renames the writeback queue's address bits and the write-address skid data, which the register-by-register comparison cannot follow; the equivalence tool proves the final netlist equal to the RTL (make equivalence)"
 
+[[fault]]
+patch = "tests/faults/writeback_due_late.patch"
+fails = "bench:test=latency"
+
+[[fault]]
+patch = "tests/faults/writeback_next_due_late.patch"
+fails = "bench:test=latency"
+
 [power]
 workload = "test=workload"
