@@ -281,15 +281,17 @@ event for it.
 
 A writeback waits for the responses of every write whose address was presented
 before its line completed, and follows the last of them at once. When that
-response is an OKAY of a data write, ``m_axi_awvalid`` rises for the writeback 2
-cycles after the edge that takes the response, provided that the line has
-completed by that edge, ``m_axi_awready`` and ``m_axi_wready`` are high at the 2
-edges before it and stay high, no data write is presented from that edge until
-the writeback, fewer than 8 writebacks and 60 writes are without a response,
-and no writeback ahead of it waits for the same response. Writebacks whose last
-responses are taken at successive edges therefore rise at successive edges. At a block
-with no other frame in flight, a line completes within 16 cycles after
-``m_axi_awvalid`` rises for the last data write of the frame that completes it.
+response is an OKAY of a data write, ``m_axi_awvalid`` rises for the writeback
+2 cycles after the edge that takes the response, so that the address can be
+taken at the third edge after it. This holds provided that the line has
+completed by that edge, ``m_axi_awready`` and ``m_axi_wready`` are high at that
+edge and the one before it and stay high, no data write is presented from that
+edge until the writeback, fewer than 8 writebacks and 60 writes are without a
+response, and no writeback ahead of it waits for the same response. Writebacks
+whose last responses are taken at successive edges therefore rise at successive
+edges. At a block with no other frame in flight, a line completes within 16
+cycles after ``m_axi_awvalid`` rises for the last data write of the frame that
+completes it.
 
 Timeout
 -------
