@@ -76,11 +76,11 @@ reason = "synthesis merges and renames the writeback queue's address bits and th
 
 [[fault]]
 patch = "tests/faults/writeback_due_late.patch"
-fails = "bench:test=latency"
+fails = "bench:run/test=latency"
 
 [[fault]]
 patch = "tests/faults/writeback_next_due_late.patch"
-fails = "bench:test=latency"
+fails = "bench:run/test=latency"
 
 [power]
 workload = "test=workload"
