@@ -324,6 +324,18 @@ needs a reason from a report, a review or a failing test, and its run names it.
      - 377
      - 0
      - 129,239 / 19,256 um2 placed
+   * - 33 writeback timing
+     - 571a8e5
+     - Bench phase ``writeback_follows`` and two planted faults of a late
+       writeback; whole sign-off of the release 1.7 layout from a clean
+       clone, 28 passed, the faults check failed on an item name (mended
+       in 7ced2f3 and run alone)
+     - +47.0
+     - 0
+     - +9.4 (FF)
+     - 377
+     - 0
+     - 129,239 / 19,256 um2 placed
 
 Releases
 --------
@@ -513,7 +525,7 @@ Between release 1.1 and release 1.2 these were fixed:
 Open items
 ----------
 
-These items are open at release 1.7 (run 32). The goals that releases 1.3
+These items are open at release 1.7 (runs 32 and 33). The goals that releases 1.3
 and 1.4 set against their predecessors and missed (runs 24 and 28, sections
 Goals missed) are history: releases 1.5, 1.6 and 1.7 are new layouts with
 their own figures.
@@ -531,6 +543,13 @@ their own figures.
   later in another slice fails on release 1.5 (run 31).
 - The reference model does not time an enable against the frames ahead of
   dispatch (run 31).
+- The phase ``writeback_follows`` checks a writeback's timing after its last
+  write response only at an idle block with both ready inputs and
+  ``evt_ready`` high. It relies on the 16-cycle completion bound without
+  testing it, and covers no last response before the line completes, no
+  SLVERR or writeback response as the last one, and neither the limit of 8
+  writebacks nor that of 60 writes without a response. The other runs bound
+  the timing only from below (run 33).
 
 - The disable's bound of 60 cycles in the interface document comes from an
   exhaustive search of a model of the slice's issue arbitration, which
@@ -627,4 +646,6 @@ a4733e2  8 jobs, beside another CI run  14.0     10 passed, 0 failed  Run 30's d
 3526ec5  4 jobs, beside a release run   25.5     10 passed, 0 failed  Release 1.6 flow (run 31)
 ffc23f4  8 jobs, beside check-cases     23.2     10 passed, 0 failed  Release 1.6 write-up and case guard
 e2d919e  8 jobs, beside a release run   25.5     10 passed, 0 failed  Release 1.7 flow and documents (run 32)
+571a8e5  8 jobs, beside a sign-off run  24.6     10 passed, 0 failed  Phase ``writeback_follows`` (run 33)
+7ced2f3  8 jobs, beside a faults run    25.0     10 passed, 0 failed  Faults entries named as sign-off names them
 =======  =============================  =======  ===================  ==========================================
