@@ -339,7 +339,9 @@ write error sends one event of kind 2 and counts in ``WRITE_ERRORS``. An
 error takes effect within 2 cycles after the edge that accepts its response,
 also while ``evt_ready`` is low and its event waits. Frames, reads and
 writebacks that go out before then are handled as in the ring's earlier
-state. Every writeback of the ring that leaves after that (its
+state, except that a writeback whose W beat is presented on ``m_axi_w``
+after the response can carry the write error bit although its address left
+earlier. Every writeback of the ring that leaves after that (its
 ``m_axi_awvalid`` rises 2 or more cycles after the response), until the ring
 is enabled again, carries the write error bit in all its completions, and so
 does the writeback of the frame whose write failed. What happens to the ring
